@@ -1,0 +1,8 @@
+// Clock gate with test enable.
+module scrb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+endmodule

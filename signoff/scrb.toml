@@ -1,0 +1,26 @@
+include = "signoff/scrb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/scrb/synth/1_2_yosys.v"
+odb = "build/scrb/final/6_final.odb"
+gds = "build/scrb/final/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
