@@ -244,8 +244,9 @@ strip and 15 the stored Q strip. It must keep these rules.
   either port, in any order within the rules below.
 * Stripes start in request order, and the first beat of a stripe is sent only
   after the last beat of the stripe requested two before it.
-* For the full rate, at most two 64-byte granules (4 beat offsets of every
-  member) are open at once.
+* At most two 64-byte granules (4 beat offsets of every member) are open at
+  once. The window holds two open granules and the entries waiting to drain,
+  so more can stall both ports until an entry timeout closes a stripe.
 * A request for a stripe is accepted only when every host write that was
   notified for that stripe has finished on all members.
 * The fetch engine is reset by ``core_rst_n`` with the block, and then starts
@@ -279,7 +280,9 @@ error stripe.
      - timeout
 
 A beat whose tag has no lock entry is dropped and counted in FOREIGN_BEATS,
-since it has no stripe to mark.
+since it has no stripe to mark. A member beat repeated after its offset has
+completed is flagged late or duplicate, depending on whether the offset has
+drained yet; either flag gives verdict 7.
 
 Two beats of one beat offset on the two ports in one cycle, from different
 members, are both accepted and combine. A beat that arrives for a stripe whose
@@ -356,7 +359,9 @@ Status record:
      - 0
 
 The bad-byte count is given for every verdict. For a stale or protocol error
-stripe it describes the data as received.
+stripe it describes the data as received, without the dropped beats. A stripe
+with the timeout flag has offsets that were never written, so its count is
+not specified.
 
 Write notify
 ------------
@@ -497,7 +502,8 @@ effect.
      - RO
      - core
      - 0x0
-     - 3:0 descriptor queue level, 7:4 lock entries valid, 10:8 requeue level
+     - 3:0 descriptor queue level, 7:4 lock entry valid (bit 4+t for tag t),
+       10:8 requeue level
    * - 0x08
      - RING_STATUS
      - RO
@@ -641,10 +647,13 @@ localizing and sending time, plus a few cycles at each stripe boundary:
    * - 4
      - 513
      - 641
+   * - 5
+     - 640
+     - 705
    * - 6
+     - 768
      - 769
-     - 769
-   * - 8 to 16
+   * - 7 to 16
      - 128N
      - 128N
 
