@@ -273,8 +273,8 @@ error stripe.
    * - the member has already arrived for this beat offset, including the same
        beat on both ports in one cycle (the beat on port 1 is dropped)
      - duplicate
-   * - the first beat of a stripe arrives while the stripe requested two before
-       it is still filling
+   * - a beat of a stripe arrives before the stripe requested two before it
+       has had a beat
      - order
    * - an entry or the stripe timed out (see Timeouts)
      - timeout
@@ -286,8 +286,11 @@ drained yet; either flag gives verdict 7.
 
 Two beats of one beat offset on the two ports in one cycle, from different
 members, are both accepted and combine. A beat that arrives for a stripe whose
-syndrome buffer is still held by the stripe two before it (localizing or
-sending) waits in its port.
+syndrome buffer is still held by the stripe two before it (filling, localizing
+or sending) waits in its port. The last beats of that stripe can still be on
+their way through the other port or the window when a legal fetch engine sends
+the next stripe's first beat, so this is no error. A fetch engine that breaks
+the order rule this way stalls the port until the older stripe times out.
 
 Timeouts
 --------
@@ -299,8 +302,10 @@ whose fill has not ended has a stripe timer, restarted by each of its beats.
 After STRIPE_TIMEOUT cycles the stripe's open entries are closed, every offset
 still missing counts as drained, and the stripe gets the timeout flag. Both
 kinds of timer hold their value while a beat waits in a port for a syndrome
-buffer, and the stripe timer also holds while the stripe's own buffer is still
-held by the stripe two before it. A value of 0 turns a timeout off. A stripe
+buffer that is localizing or sending, and the stripe timer also holds while
+the stripe's own buffer is still held by the stripe two before it. A wait for
+a buffer that is still filling holds no timer, so that a fetch order that
+stalls the older stripe ends in its timeout. A value of 0 turns a timeout off. A stripe
 with the timeout flag still ends with its record and frees its lock entry and
 buffer.
 

@@ -158,12 +158,20 @@ Window rules. For the head beat of tag t, with pair p = t[0]:
   ``foreign_beat``.
 * If the pair's owner is t and the pair is FILLING, it is a normal beat.
 * If the pair's owner is t and the pair is not FILLING, the beat is dropped
-  with flag late.
+  with flag late when the fill of t has ended, and with flag order when it has
+  not begun (the stripe two before t has had no beat yet).
 * If the owner is the other tag of the pair and the pair is FREE, the beat
   claims the pair and is a normal beat.
-* If the owner is the other tag and the pair is FILLING, the beat is dropped
-  with flag order.
-* If the owner is the other tag and the pair is FULL or BUSY, the beat waits.
+* If the owner is the other tag and the pair is FILLING, FULL or BUSY, the
+  beat waits. Only a wait for a FULL or BUSY pair holds the timers.
+
+Pair p resets FREE with owner tag p+2, so the first beats of tags 0 and 1
+claim their pairs. Only one pair is claimed in a cycle, so port 1 waits a
+cycle when both ports bring the first beat of a different stripe. A stripe
+whose stripe timer expires before its first beat claims its pair without a
+pop and ends its fill with a marker slot, so that it still gives a record.
+The per-tag flags and ``foreign_beat`` are registered one edge after the
+drop, and ``drain_last`` is always carried by a marker slot.
 
 A normal beat whose member is outside the stripe is dropped with flag member.
 One whose offset is set in the drained map is dropped with flag late, and one
