@@ -232,6 +232,10 @@ Stripes wait in the descriptor queue (eight places, pushed over the ring) and
 the requeue queue (four places). When the lock table entry of the next tag is
 free, the block raises ``fr_valid`` with the stripe, N-1 and the tag.
 Requeued stripes go ahead of firmware descriptors, each queue in its own order.
+A stripe requeued at a commit point at edge c is queued from edge c+1, so no
+request raised at edge c+1 or later carries a firmware descriptor ahead of it.
+A stripe leaves its queue at the edge at which it is loaded onto ``fr_*``, so
+the queue levels in STATUS do not count the request on ``fr_*``.
 Tags are handed out in order, 0, 1, 2, 3, 0 and so on, and the lock entry of
 the tag is allocated at the transfer. No request is raised while CONTROL.ENABLE
 is 0.
@@ -630,7 +634,9 @@ The core reset's length lets the ring see it and finish or end any transfer
 between the domains before the core runs again. During a core reset
 ``eg_tvalid`` and every ``wnK_ack`` are low, except that a notify accepted
 before the reset is still answered exactly 3 cycles after it, from the table as
-it stood. Stripes in flight at a core reset are lost without a record.
+it stood. This includes a notify, and a fetch request transfer, at the first
+edge that samples ``core_rst_n`` low, because the lock table is cleared only at
+the next edge. Stripes in flight at a core reset are lost without a record.
 Firmware reads STATUS and STRIPES after a core reset and pushes the lost
 stripes again.
 

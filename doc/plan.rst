@@ -191,11 +191,23 @@ and t+1. The match sets the stale bit at t+1, and the answer registers load at
 t+2, so the host samples them at t+3. ``entry_stale_view`` is the stale bit or
 a match in the compare stage, so a record that commits at t+1 is stale. At the
 commit edge, a stale entry with a retry count below RETRY_LIMIT raises
-``requeue_valid`` in the next cycle, with the count plus one.
+``requeue_valid`` in the next cycle, with the count plus one. At one edge an
+entry takes reset first, then allocation, release and the stale bit, so a
+match on an entry that is released at that edge is dropped. The fields of a
+free entry follow ``alloc_*`` of its tag and mean nothing until it is valid.
+``notify_hit`` is the compare stage's hit, high in the cycle whose edge loads
+the answer registers.
 
 Stripe queue. ``fr_valid`` is a register. A request is raised when the lock
 entry of the next tag is free, a queue holds a stripe and ENABLE is set. The
-transfer is ``alloc_valid``, with ``alloc_*`` equal to ``fr_*``.
+transfer is ``alloc_valid``, with ``alloc_*`` equal to ``fr_*``. A requeue that
+arrives with ``requeue_valid`` is a candidate in that same cycle, after the
+head of the requeue queue and ahead of the descriptor queue. Without this a
+descriptor can be requested ahead of a stripe that committed stale one edge
+before, and the requeue queue then needs a fifth place (see the ordering
+models, section Counterexamples). A stripe leaves its queue when it is loaded
+into the ``fr_*`` registers, and a new request can load at the edge of a
+transfer when the next tag's entry is already free.
 
 Register crossing. The ring side holds ``x_req``, ``x_op``, ``x_addr`` and
 ``x_wdata`` in ring-clock registers. The core side answers with ``x_ack``,
