@@ -31,7 +31,18 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=orders",
+                 "+test=short",
+                 "+test=verdicts",
+                 "+test=stale",
+                 "+test=protocol",
+                 "+test=core_reset",
+                 "+test=ring_reset",
+                 "+test=resets",
+                 "+test=ring",
+                 "+test=notify",
+                 "+test=backpressure"]
   },
   "spec": "doc/interface.rst",
   "model": "model/scrb_model.py",

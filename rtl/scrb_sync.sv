@@ -7,4 +7,17 @@ module scrb_sync #(
   input  logic d,
   output logic q
 );
+
+  logic capture;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      capture <= d;
+      q <= capture;
+    end
+  end
+
 endmodule
