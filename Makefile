@@ -1,0 +1,128 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+WINDOW_DEPTH ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+SIGNOFF_CORES ?= 8
+
+# The base variant builds where signoff/scrb.toml looks for its files.
+BUILD := build/scrb$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/scrb/base
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  WINDOW_DEPTH=$(WINDOW_DEPTH)
+PYTHON_DB := $(OPENROAD) -no_splash -exit -python
+
+# The placed database: after detailed placement where that is newer, else
+# after global placement
+PLACED = $(shell if [ $(RESULTS)/3_place.odb -nt $(RESULTS)/3_3_place_gp.odb ]; \
+  then echo $(RESULTS)/3_place.odb; else echo $(RESULTS)/3_3_place_gp.odb; fi)
+CHECK_FLOORPLAN = $(PYTHON_DB) flow/check_floorplan.py --config flow/config.mk \
+  --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(PLACED)
+
+SIGNOFF := signoff run signoff/scrb.toml -j $(SIGNOFF_CORES)
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all synth floorplan global-place place picture timing cts route final
+.PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
+.PHONY: ci signoff model clean
+
+all: place
+
+# FLOW
+synth:
+	$(ORFS) synth
+	mkdir -p $(BUILD)/synth
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth/1_2_yosys.v
+
+floorplan: synth
+	$(ORFS) floorplan
+
+global-place: floorplan
+	$(ORFS) 3_3_place_gp
+
+place: floorplan
+	$(ORFS) place
+	mkdir -p $(BUILD)/place
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BUILD)/place/
+	$(MAKE) --no-print-directory picture
+
+picture:
+	mkdir -p $(BUILD)/place
+	$(PYTHON_DB) flow/layout_image.py $(PLACED) $(BUILD)/place/layout.png
+
+# Setup and hold in functional mode at both corners, worst paths and the
+# accumulate loop
+timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing \
+	  REPORT_DATABASE=$(notdir $(PLACED)) REPORT_SDC=$(CURDIR)/constraints/func.sdc
+	mkdir -p $(BUILD)/place
+	grep -v -e '^read_liberty' -e '^\[WARNING STA-1' -e '^\[INFO ODB' \
+	  $(ORFS_WORK)/logs/asap7/scrb/base/timing.log > $(BUILD)/place/timing.rpt
+
+cts route final:
+	@echo "make $@: not implemented; the flow is built through detailed placement (make place)" >&2
+	@false
+
+# CHECKS
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+early:
+	$(SIGNOFF) --early $(PLACED) --out $(SIGNOFF_OUT)/early
+
+# Unconstrained endpoints, names that match nothing, illegal macros and
+# unconnected supplies, in both modes
+CHECK_PLACED = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl CHECK_DATABASE=$(notdir $(PLACED))
+
+check-setup:
+	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed \
+	  CHECK_SDC="$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc"
+
+# The bad constraints must fail with each line that they name
+test-setup-check:
+	@case=tests/cases/constraints_missing_delays.sdc; log=$(BUILD)/check_bad_constraints.log; \
+	if $(CHECK_PLACED) RUN_LOG_NAME_STEM=check_bad CHECK_SDC=$(CURDIR)/$$case > $$log 2>&1; then \
+	  echo "$$case: the placed design check passed bad constraints" >&2; exit 1; \
+	fi; \
+	sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	  grep -qF "$$expected" $$log || { echo "$$case: no line '$$expected' in $$log" >&2; exit 1; }; \
+	done || exit 1; \
+	echo "$$case: failed as expected"
+
+check-floorplan:
+	$(CHECK_FLOORPLAN)
+
+# Each bad case overrides one setting and must fail with the line that it names
+test-floorplan-check:
+	@for case in tests/cases/floorplan_*.mk; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(BUILD)/$$(basename $$case .mk).log; \
+	  if $(CHECK_FLOORPLAN) --config $$case > $$log 2>&1; then \
+	    echo "$$case: the floorplan check passed a bad input" >&2; exit 1; \
+	  fi; \
+	  grep -qF "$$expected" $$log || { echo "$$case: no line '$$expected' in $$log" >&2; exit 1; }; \
+	  echo "$$case: failed as expected"; \
+	done
+
+ci: global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
+
+signoff:
+	@echo "make signoff: no routed database yet; the flow ends at detailed placement" >&2
+	@false
+
+# MODEL
+ifneq ($(wildcard model/murphi/Makefile.inc),)
+include model/murphi/Makefile.inc
+else
+model:
+	@echo "make model: model/murphi/Makefile.inc does not exist yet" >&2
+	@false
+endif
+
+clean:
+	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/place $(BUILD)/*.log

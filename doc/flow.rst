@@ -1,0 +1,208 @@
+Physical flow
+=============
+
+The block is built with OpenROAD-flow-scripts on the ASAP7 platform, driven
+from the repository. ``flow/config.mk`` holds the settings by stage, and hook
+scripts in ``flow/`` add what the stock flow lacks: synthesis with clock gates,
+the scan swap and stitching, the floorplan, the power grid and the checks. The
+flow is built through detailed placement. Clock tree, routing and the final
+views are not part of it yet, and their targets fail with a message that says
+so.
+
+Running
+-------
+
+Every target works from the repository's root and writes under
+``build/scrb``. ``FLOW_VARIANT=name`` builds in ``build/scrb/name`` instead,
+and ``WINDOW_DEPTH`` sets the top's parameter (8 by default). Flow runs use 8
+cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make synth``
+     - synthesis, netlist in ``build/scrb/synth/1_2_yosys.v``
+   * - ``make floorplan``
+     - scan swap, floorplan, taps and power grid
+   * - ``make global-place``
+     - scan stitching, pin placement and global placement
+   * - ``make place``
+     - through detailed placement, ``build/scrb/place/3_place.odb`` and a
+       picture in ``build/scrb/place/layout.png``
+   * - ``make check-setup``
+     - the placed design against both modes' constraints, the macros, the
+       supplies and the cell flavours (``flow/check_placed.tcl``)
+   * - ``make check-floorplan``
+     - the placed design and the settings against the floorplan and scan
+       targets (``flow/check_floorplan.py``)
+   * - ``make test-setup-check``, ``make test-floorplan-check``
+     - the two checks on the bad inputs in ``tests/cases``, which must fail
+   * - ``make early``
+     - ``signoff run --early`` on the placed database
+   * - ``make bench``, ``make mutants``
+     - ``signoff run --only lock,design,bench``, and with mutants
+   * - ``make ci``
+     - what CI runs (``.ci/run``): global placement, every check above, and
+       the bench with mutants
+   * - ``make model``
+     - the protocol models, outside CI
+   * - ``make cts``, ``route``, ``final``, ``signoff``
+     - not implemented yet, and fail
+
+Each ``signoff run`` writes to its own folder under ``build/signoff``.
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the two modes, in
+ps and fF. Port budgets are those of the sign-off limits and count from the
+mean clock arrival (``at_mean_arrival``), so the same files serve before and
+after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ports
+   * - func
+     - 1,000 ps
+     - 10,000 ps
+     - 0
+     - limits' budgets, 40% of the period where none is given
+   * - shift
+     - 10,000 ps
+     - 10,000 ps
+     - 1
+     - 40% of the period
+
+The exceptions are few:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - reason
+   * - ``set_max_delay 1000 -ignore_clock_latency`` both ways between the
+       clocks, with ``set_false_path -hold``
+     - every crossing passes a two-stage synchronizer or carries held data
+   * - ``group_path accum_loop``, the accumulator's entry registers to
+       themselves
+     - its slack is a delivery target of its own
+   * - case analysis on ``scan_en``
+     - selects the mode
+
+Scan chain 39 holds the ``ring_clk`` registers, so its ports are timed on
+``ring_clk`` and chains 0 to 38 on ``core_clk``. The flow itself reads
+``flow/flow.sdc``, which is the functional file with ``scan_en`` left free, so
+that hold repair also sees the shift paths.
+
+Synthesis
+---------
+
+Yosys reads the RTL with slang and synthesizes flat at the WC corner. The
+stock adder map is left out, the generic ABC pass is skipped (``-noabc``), and
+the final ABC mapping sees only LVT cells. Flops map to LVT DFFHQN, since
+DFFHQx4 has no scan twin. Registers of 16 bits or more that share an enable
+get an ``ICGx1_ASAP7_75t_R`` from Yosys's ``clockgate``, with its test enable
+joined to ``scan_en``. SLVT is left to timing repair.
+
+Scan
+----
+
+Before the floorplan is sized, ``flow/scan_replace.tcl`` replaces every
+DFFHQN by the SDFH of the same drive. Both store the inverse of D and drive
+only QN, so the logic is unchanged, and a shift chain inverts at every flop.
+After the first global placement, ``flow/scan_stitch.tcl`` cuts each clock
+domain into vertical strips of equal flop count, one strip a chain. A chain
+climbs the west half of its strip and comes down the east half, so both ends
+lie near the scan pins on the south edge. No chain ends on a register that
+samples the other clock.
+
+Floorplan
+---------
+
+``flow/floorplan.py`` runs on a copy of the floorplan database and returns
+Tcl for the macros and the pin regions. The core is sized by
+``CORE_UTILIZATION`` at 52% of the scan netlist's area with an aspect of 2:1,
+and the margins are 4.32 um west and east and 2.16 um north and south, so the
+die is 2:1 as well.
+
+* The SRAMs stand in ``SRAM_ROW`` order (P0 MY, Q0 R0, P1 MY, Q1 R0) on the
+  core's south edge, from the centre line eastwards. The script checks from
+  the LEF that each pair turns its pin edges towards its channel.
+* A channel is sized for the mean pair's wrapper cells (found by name) plus
+  five ``BUFx2`` hold buffers for each SRAM input, at 40% density
+  over the 84 um macro height, plus the keep-out on both sides. Synthesis
+  merges the write data registers of the two pairs, which is why the mean is
+  used.
+* Every macro keeps 1.08 um (four rows) free on all sides. The same figure is
+  the halo for tapcell, the macro placer's check and the SRAM power grid.
+* Each edge lists its port groups in order, and a group gets a share of the
+  edge in proportion to its ports. The pin placer then orders the pins inside
+  each region. The scan pins take only the part of the south edge west of the
+  SRAM row.
+
+The power grid (``flow/pdn.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails
+   * - M5
+     - 0.12
+     - 5.4
+     - straps, cross the SRAMs' M4 supply bars
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 10.8
+     - straps
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - straps and the block's supply pins
+
+The M6 to M7 vias get a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,
+because the platform's via arrays are denser than the DRC deck allows.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - holds
+     - bad input
+   * - ``flow/check_placed.tcl``
+     - every name in each mode's constraints matches an object, check_setup
+       is clean (in shift mode without the registers behind clock gates, which
+       OpenSTA leaves untimed there), macros are fixed, upright, inside the
+       core, on grid and apart, every supply pin is on its net and both grids
+       are in one piece, SLVT is at most 28% of cells and every flop is LVT
+     - ``tests/cases/constraints_missing_delays.sdc``
+   * - ``flow/check_floorplan.py``
+     - utilization at floorplan, the 2:1 outline, SRAM order, orientation,
+       row and channels, keep-outs, pin sides, ``core_clk`` near the middle
+       of the north edge, no signal pin or wire above M7, supply pins on M8
+       and M9, and once chains exist, their ends, clocks and lengths
+     - ``tests/cases/floorplan_rotated_sram.mk``,
+       ``tests/cases/floorplan_pin_side.mk``
+
+Each bad input names the failure lines that it must produce. The results of
+the runs are in ``runs/``.

@@ -1,0 +1,158 @@
+set block [ord::get_db_block]
+
+# Latest arrival of the clock at a pin at the slow corner, in ps
+proc slow_arrival {pin_name side} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow } [$path tag]]} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {$arrival eq "" || ($side eq "max" ? $time > $arrival : $time < $arrival)} {
+      set arrival $time
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# Registers that drive an instance's inputs, through at most a few gates
+proc driving_registers {inst depth} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal]} {
+        continue
+      }
+      set driver [$source getInst]
+      if {[string match SDFH* [[$driver getMaster] getName]]} {
+        lappend found $driver
+      } elseif {$depth > 0} {
+        lappend found {*}[driving_registers $driver [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# TIMING WITH THE TREE
+# Port budgets count from the tree's mean arrival, so the constraints are read
+# again once it exists.
+set ::clock_tree_built 1
+source $::env(SCRB_FLOW_SDC)
+estimate_parasitics -placement
+
+# SRAM CLOCK LEAVES
+# Each SRAM clock pin hangs on a buffer of its own, fed from the tree level
+# above its request registers' leaf buffer. The SRAM then samples slightly
+# before those registers launch, which eases the 50 ps SRAM hold. Where that
+# is not early enough, the buffer moves one level up.
+set leaf_cell [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  set sram [$inst getName]
+  set registers [driving_registers $inst 3]
+  set leaves {}
+  foreach register $registers {
+    dict incr leaves [[[$register findITerm CLK] getNet] getName]
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set feed [[[clock_driver [$block findNet $leaf]] findITerm A] getNet]
+
+  set pin [$inst findITerm clk]
+  $pin connect $feed
+  set box [$pin getBBox]
+  set side [expr {[$inst getOrient] eq "MY" ? 1.5 : -1.5}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0 + $side}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set name [string map {u_syndrome. "" .u_mem ""} $sram]
+  insert_buffer -buffer_cell [$leaf_cell getName] -load_pins [get_pins $sram/clk] \
+    -location [list $x $y] -buffer_name sram_clock_$name -net_name sram_clock_$name
+  set buffer [clock_driver [$pin getNet]]
+
+  set launch {}
+  foreach register $registers {
+    lappend launch [slow_arrival [$register getName]/CLK min]
+  }
+  set launch [tcl::mathfunc::min {*}$launch]
+  for {set level 0} {$level < 3} {incr level} {
+    estimate_parasitics -placement
+    set sample [slow_arrival $sram/clk max]
+    puts [format "%s: clock %.1f ps, request registers from %.1f ps (%d registers, fed from %s)" \
+      $sram $sample $launch [llength $registers] [$feed getName]]
+    if {$sample <= $launch} {
+      break
+    }
+    set upper [clock_driver $feed]
+    if {$upper eq "NULL" || [$upper findITerm A] eq "NULL"} {
+      break
+    }
+    set feed [[$upper findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+  }
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ROOT NETS
+# The nets of the tree that drive no register, from the port down to the leaf
+# buffers and the clock gates, get double width and spacing. The tree was
+# built without a rule of its own, which would stop repair_timing (ODB-0445).
+create_ndr -name clock_root -spacing {M2:M7 *2} -width {M2:M7 *2}
+set root_nets {}
+set level [list [[$block findBTerm core_clk] getNet]]
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match {BUF*} [[$load getMaster] getName]]} {
+        lappend next [[$load findITerm Y] getNet]
+      } elseif {[string match {ICG*} [[$load getMaster] getName]]} {
+        lappend next [[$load findITerm GCLK] getNet]
+      } else {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      lappend root_nets $net
+    }
+  }
+  set level $next
+}
+foreach net $root_nets {
+  assign_ndr -ndr clock_root -net [$net getName]
+}
+puts "clock_root rule on [llength $root_nets] nets"
+
+estimate_parasitics -placement
+source $::env(SCRB_FLOW)/report_clock.tcl

@@ -1,0 +1,1 @@
+source $::env(OBJECTS_DIR)/floorplan/pins.tcl
