@@ -99,7 +99,9 @@ The exceptions are few:
 Scan chain 39 holds the ``ring_clk`` registers, so its ports are timed on
 ``ring_clk`` and chains 0 to 38 on ``core_clk``. The flow itself reads
 ``flow/flow.sdc``, which is the functional file with ``scan_en`` left free, so
-that hold repair also sees the shift paths.
+that hold repair also sees the shift paths. There ``scan_en`` gets ten core
+periods to reach the scan muxes and clock gates, since it moves only while the
+clocks run at the shift rate.
 
 Synthesis
 ---------
@@ -174,7 +176,7 @@ The power grid (``flow/pdn.tcl``):
      - straps
    * - M8, M9
      - 1.6
-     - 21.6
+     - 10.8
      - straps and the block's supply pins
 
 The M6 to M7 vias get a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,

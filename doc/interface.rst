@@ -453,7 +453,7 @@ serving one.
 The error bit is set for an unknown address, a write to a read-only register,
 a read of DESC_PUSH, a push that the descriptor queue refuses, and an access to
 a core register while the core domain is in reset. Such an access has no
-effect.
+effect, and a read with the error bit returns data 0.
 
 .. list-table::
    :header-rows: 1
@@ -629,6 +629,13 @@ goes high.
      - both lengths
      - everything
      - n/a
+
+A ring reset clears a packet that is half way across a link of the node,
+so the neighbour would take the rest of it as a new packet. The ring is
+therefore reset as a whole, with every node together, or at a node only while
+no packet is on its links. The ring reset's minimum length assumes a core
+clock period of at most 7.5 ns, so that the core sees a cancelled request
+fall within it.
 
 The core reset's length lets the ring see it and finish or end any transfer
 between the domains before the core runs again. During a core reset
