@@ -9,9 +9,11 @@ SIGNOFF_CORES ?= 8
 BUILD := build/scrb$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/scrb/base
+# ORFS keeps its own variant name at base, so that a variant given on this
+# make's command line only moves the work folder.
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-  WINDOW_DEPTH=$(WINDOW_DEPTH)
+  WINDOW_DEPTH=$(WINDOW_DEPTH) FLOW_VARIANT=base
 PYTHON_DB := $(OPENROAD) -no_splash -exit -python
 
 # The placed database: after detailed placement where that is newer, else
@@ -26,7 +28,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all synth floorplan global-place place picture timing cts route final
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
-.PHONY: ci signoff model clean
+.PHONY: ci signoff signoff-scripts model clean
 
 all: place
 
@@ -61,9 +63,18 @@ timing:
 	grep -v -e '^read_liberty' -e '^\[WARNING STA-1' -e '^\[INFO ODB' \
 	  $(ORFS_WORK)/logs/asap7/scrb/base/timing.log > $(BUILD)/place/timing.rpt
 
-cts route final:
-	@echo "make $@: not implemented; the flow is built through detailed placement (make place)" >&2
-	@false
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+# The final database, GDS and views, and a picture of the routed layout
+final: route
+	$(ORFS) final
+	mkdir -p $(BUILD)/final
+	cp $(foreach view,odb gds def v sdc spef,$(RESULTS)/6_final.$(view)) $(BUILD)/final/
+	$(PYTHON_DB) flow/layout_image.py $(BUILD)/final/6_final.odb $(BUILD)/final/layout.png
 
 # CHECKS
 bench:
@@ -111,9 +122,27 @@ test-floorplan-check:
 
 ci: global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
 
-signoff:
-	@echo "make signoff: no routed database yet; the flow ends at detailed placement" >&2
-	@false
+# Every check of the command on this variant's final layout, then the
+# project's own scripts. Both run, and either failing fails the target.
+signoff: final
+	status=0; \
+	$(SIGNOFF) -D build=$(BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+# The project's own sign-off scripts, each an executable under
+# signoff/scripts that takes the build folder. None there is a failure.
+signoff-scripts:
+	@scripts=$$(find signoff/scripts -maxdepth 1 -type f -perm -u+x 2>/dev/null | sort); \
+	if [ -z "$$scripts" ]; then \
+	  echo "make signoff-scripts: no sign-off scripts under signoff/scripts" >&2; exit 1; \
+	fi; \
+	status=0; \
+	for script in $$scripts; do \
+	  echo "$$script"; \
+	  ./$$script $(BUILD) || { echo "$$script: FAIL" >&2; status=1; }; \
+	done; \
+	exit $$status
 
 # MODEL
 ifneq ($(wildcard model/murphi/Makefile.inc),)

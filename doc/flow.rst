@@ -4,10 +4,9 @@ Physical flow
 The block is built with OpenROAD-flow-scripts on the ASAP7 platform, driven
 from the repository. ``flow/config.mk`` holds the settings by stage, and hook
 scripts in ``flow/`` add what the stock flow lacks: synthesis with clock gates,
-the scan swap and stitching, the floorplan, the power grid and the checks. The
-flow is built through detailed placement. Clock tree, routing and the final
-views are not part of it yet, and their targets fail with a message that says
-so.
+the scan swap and stitching, the floorplan, the power grid, the clock tree and
+its SRAM leaves, the routing layers and the checks. The flow runs from the RTL
+to the GDS.
 
 Running
 -------
@@ -48,8 +47,20 @@ cores.
        the bench with mutants
    * - ``make model``
      - the protocol models, outside CI
-   * - ``make cts``, ``route``, ``final``, ``signoff``
-     - not implemented yet, and fail
+   * - ``make cts``
+     - clock tree, SRAM clock leaves, timing repair at both corners and the
+       root nets' rule (``flow/clock_pre.tcl``, ``flow/clock_post.tcl``)
+   * - ``make route``
+     - global route with repair, antenna check, detailed route and fill cells
+   * - ``make final``
+     - final database, DEF, netlist, SPEF and GDS, copied with a picture to
+       ``build/scrb/final``
+   * - ``make signoff``
+     - everything above from a clean folder, then every check of
+       ``signoff run`` (``build/signoff/full``) and ``make signoff-scripts``
+   * - ``make signoff-scripts``
+     - the project's own sign-off scripts, each executable in
+       ``signoff/scripts``, which fails while there is none
 
 Each ``signoff run`` writes to its own folder under ``build/signoff``.
 
@@ -181,6 +192,79 @@ The power grid (``flow/pdn.tcl``):
 
 The M6 to M7 vias get a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,
 because the platform's via arrays are denser than the DRC deck allows.
+
+Clock tree
+----------
+
+Both clocks get a tree of LVT ``BUFx12`` (root and leaves) and ``BUFx8``.
+The insertion limit is 350 ps at every register and SRAM clock pin at SS.
+Before the tree is built, ``flow/clock_pre.tcl`` prepares the design:
+
+* Clock wires are estimated on M5 (19 ohm/um). The platform's clock estimate
+  of 51 ohm/um belongs to the lower layers, and the clock is routed on M5 to
+  M7.
+* The four SRAM clock pins are taken off the net. The tree builder would
+  otherwise balance them on a macro tree of their own.
+* The clock gates become ``ICGx2_ASAP7_75t_L``. The gated branches set the
+  insertion of the whole tree, and the synthesized ``ICGx1_ASAP7_75t_R``
+  costs up to 45 ps on each of them.
+
+Leaf clusters of 25 registers within 50 um, and clusters of 10 clock gates
+within 100 um, were the first settings that kept every register within
+350 ps (``runs/clock_tree.rst``). The tree gets no rule of its own, because
+that stops ``repair_timing`` (ODB-0445).
+
+After the tree, ``flow/clock_post.tcl`` does the following:
+
+* It reads the flow's constraints again with ``::clock_tree_built`` set, so
+  that the port budgets count from the tree's mean arrival. The setup of
+  ``scan_en`` is then left out, because it is constant in functional mode and
+  the shift constraints time it at sign-off.
+* Each SRAM clock pin gets a ``BUFx8`` of its own. It is fed from the tree
+  level above the leaf buffer that clocks most of the SRAM's request
+  registers, and stands beside the driver of that level, so that its wire to
+  the SRAM does not load the tree. It moves up a level while the SRAM clock
+  comes later than the mean of its request registers, so that the SRAM
+  samples slightly before they launch.
+* Setup and hold are repaired at both corners, and the cells are legalized.
+* The nets that drive only clock buffers and gates, from the ports down to
+  the leaf buffers, get double width and spacing on M2 to M7
+  (``clock_root``).
+
+Hold is repaired with a margin of 20 ps. Each SRAM input needs 50 ps of hold
+in the SRAM's only, typical view, and the repair works on estimated wires,
+which the routed and extracted ones do not match exactly.
+
+Routing
+-------
+
+``flow/route_layers.tcl`` runs before global routing. Signals use M2 to M7
+and the clock M5 to M7, and every layer keeps the platform's adjustment of
+0.25. M8 and M9 carry only the supply straps, which are the block's supply
+pins. The global route stage repairs slew, capacitance, setup and hold again
+on the routed estimate. ASAP7 has no antenna rules, so the antenna repair
+finds nothing to do. Detailed routing follows the global routes, and fill
+cells then close every row.
+
+Final views
+-----------
+
+The platform gives M8 and M9 no resistance, which stops the drop analysis
+of the final report (PSM-0021). ``flow/final_layers.tcl`` gives them the
+extraction rules' resistance (8.4e-3 and 8.9e-3 in the units of the
+platform's ``setRC.tcl``) before it. The final
+report writes the database and the DEF before it extracts parasitics. ``make
+final`` copies the database, GDS, DEF, netlist, constraints and SPEF to the
+variant's ``final`` folder with a picture of the layout.
+
+Sign-off
+--------
+
+``signoff/scrb.toml`` finds its files under the variable ``build``, which
+is ``build/scrb`` unless ``-D build=`` names another variant's folder.
+``make signoff`` passes the variant's own folder, so a clean checkout is
+built and judged as the base variant. The items that still fail stand in
+``signoff/pending``.
 
 Checks
 ------

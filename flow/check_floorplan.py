@@ -152,9 +152,10 @@ for west, east in ((SRAMS[0], SRAMS[1]), (SRAMS[2], SRAMS[3])):
               f"{west} and {east} turn their pin edges to a shared channel")
 
 # KEEP-OUTS
-def overlap(first, second):
-    width = min(first.xMax(), second.xMax()) - max(first.xMin(), second.xMin())
-    height = min(first.yMax(), second.yMax()) - max(first.yMin(), second.yMin())
+def overlap(zone, box):
+    left, bottom, right, top = zone
+    width = min(right, box.xMax()) - max(left, box.xMin())
+    height = min(top, box.yMax()) - max(bottom, box.yMin())
     return width > 0 and height > 0
 
 
@@ -166,7 +167,7 @@ if not legal:
 keep_out = int(KEEP_OUT * dbu)
 for name, inst in macros.items():
     box = inst.getBBox()
-    zone = odb.Rect(box.xMin() - keep_out, box.yMin() - keep_out, box.xMax() + keep_out, box.yMax() + keep_out)
+    zone = (box.xMin() - keep_out, box.yMin() - keep_out, box.xMax() + keep_out, box.yMax() + keep_out)
     if legal:
         intruders = [other.getName() for other in block.getInsts()
                      if not other.isBlock() and other.isPlaced() and overlap(zone, other.getBBox())]

@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 
-# Latest arrival of the clock at a pin at the slow corner, in ps
+# Latest or earliest clock arrival at a pin at the slow corner, in ps
 proc slow_arrival {pin_name side} {
   sta::worst_slack_cmd max
   set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
@@ -43,6 +43,7 @@ proc driving_registers {inst depth} {
   return [lsort -unique $found]
 }
 
+# The cell that drives a net
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -57,13 +58,23 @@ proc clock_driver {net} {
 # again once it exists.
 set ::clock_tree_built 1
 source $::env(SCRB_FLOW_SDC)
+
+# scan_en is constant in functional mode, and the shift constraints time it
+# at 10 ns at sign-off. With the tree's latency in its input delay, its setup
+# at the functional period failed by 90 ps into the clock gates and by 190 ps
+# into the ring_clk registers, where the crossing bound applies. Its setup is
+# left out from here on, and its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAVES
 # Each SRAM clock pin hangs on a buffer of its own, fed from the tree level
-# above its request registers' leaf buffer. The SRAM then samples slightly
-# before those registers launch, which eases the 50 ps SRAM hold. Where that
-# is not early enough, the buffer moves one level up.
+# above its request registers' leaf buffer. The buffer stands beside the
+# driver of the net that feeds it, so that the long wire to the SRAM loads the
+# new buffer and not the tree above the registers. Where the SRAM clock comes
+# later than the mean launch of its request registers, the buffer moves one
+# level up, so that the SRAM samples slightly before them, which eases the
+# 50 ps SRAM hold.
 set leaf_cell [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
@@ -80,24 +91,23 @@ foreach inst [$block getInsts] {
 
   set pin [$inst findITerm clk]
   $pin connect $feed
-  set box [$pin getBBox]
-  set side [expr {[$inst getOrient] eq "MY" ? 1.5 : -1.5}]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0 + $side}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  estimate_parasitics -placement
+  lassign [[clock_driver $feed] getLocation] x y
   set name [string map {u_syndrome. "" .u_mem ""} $sram]
   insert_buffer -buffer_cell [$leaf_cell getName] -load_pins [get_pins $sram/clk] \
-    -location [list $x $y] -buffer_name sram_clock_$name -net_name sram_clock_$name
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name sram_clock_$name -net_name sram_clock_$name
   set buffer [clock_driver [$pin getNet]]
 
   set launch {}
   foreach register $registers {
-    lappend launch [slow_arrival [$register getName]/CLK min]
+    lappend launch [slow_arrival [$register getName]/CLK max]
   }
-  set launch [tcl::mathfunc::min {*}$launch]
-  for {set level 0} {$level < 3} {incr level} {
+  set launch [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+  for {set level 0} {$level < 4} {incr level} {
     estimate_parasitics -placement
     set sample [slow_arrival $sram/clk max]
-    puts [format "%s: clock %.1f ps, request registers from %.1f ps (%d registers, fed from %s)" \
+    puts [format "%s: clock %.1f ps, request registers %.1f ps on average (%d registers, fed from %s)" \
       $sram $sample $launch [llength $registers] [$feed getName]]
     if {$sample <= $launch} {
       break
@@ -109,6 +119,10 @@ foreach inst [$block getInsts] {
     set feed [[$upper findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
+    set driver [clock_driver $feed]
+    if {$driver ne "NULL"} {
+      $buffer setLocation {*}[$driver getLocation]
+    }
   }
 }
 
@@ -120,15 +134,19 @@ check_placement -verbose
 global_connect
 
 # ROOT NETS
-# The nets of the tree that drive no register, from the port down to the leaf
-# buffers and the clock gates, get double width and spacing. The tree was
+# The nets of both trees that drive no register, from the ports down to the
+# leaf buffers and the clock gates, get double width and spacing. The tree was
 # built without a rule of its own, which would stop repair_timing (ODB-0445).
 create_ndr -name clock_root -spacing {M2:M7 *2} -width {M2:M7 *2}
 set root_nets {}
-set level [list [[$block findBTerm core_clk] getNet]]
+set level [list [[$block findBTerm core_clk] getNet] [[$block findBTerm ring_clk] getNet]]
 while {[llength $level]} {
   set next {}
   foreach net $level {
+    # The tree builder leaves some balancing buffers without a load
+    if {$net eq "NULL"} {
+      continue
+    }
     set trunk 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

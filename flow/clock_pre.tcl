@@ -12,3 +12,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     [$inst findITerm clk] disconnect
   }
 }
+
+# CLOCK GATES
+# Synthesis maps every gate to ICGx1_ASAP7_75t_R, whose delay lies on every
+# gated branch, and the gated branches set the insertion of the whole tree.
+# The gates become LVT ICGx2, which the detailed placement after the tree
+# legalizes.
+set gate_cell [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_cell
+  }
+}

@@ -93,10 +93,15 @@ export SCAN_CHAIN_MAX = 320
 export SCAN_RING_CHAINS = 1
 
 # CLOCK TREE
-# LVT BUFx12 and BUFx8 only. The tree gets no rule of its own, because that
-# stops repair_timing (ODB-0445); clock_post.tcl gives its root nets one.
+# LVT BUFx12 and BUFx8 only. Leaf clusters of 25 registers within 50 um, and
+# clusters of up to 10 clock gates within 100 um, keep every register within
+# 350 ps of the port at SS. The tree gets no rule of its own, because that
+# stops repair_timing (ODB-0445). clock_post.tcl gives its root nets one.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_size 25 -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 100
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(SCRB_FLOW)/clock_pre.tcl
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 

@@ -17,7 +17,7 @@ foreach pin [sta::all_registers -clock_pins] {
     }
   }
   $paths finish
-  if {$arrival eq ""} {
+  if {$arrival eq "" || [$pin net] eq "NULL"} {
     continue
   }
   lappend arrivals $arrival

@@ -26,14 +26,12 @@ report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 # ENDPOINTS
 # Failing endpoints by unit show where the misses sit.
 set failing {}
-foreach pin [sta::endpoints] {
-  set slack [sta::pin_slack $pin max]
-  if {$slack < 0} {
-    set unit [lindex [split [get_full_name [$pin instance]] .] 0]
-    dict incr failing $unit
-  }
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set unit [lindex [split [get_full_name [get_property $path endpoint]] ./] 0]
+  dict incr failing $unit
 }
-puts "failing setup endpoints by unit:"
+puts "failing setup endpoints by unit: [dict size $failing] units"
 dict for {unit count} $failing {
   puts [format "  %-14s %6d" $unit $count]
 }

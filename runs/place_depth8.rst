@@ -77,10 +77,56 @@ The worst slack moved by 10 ps with the placement, and its path changed from
 the verdict counters to the window's lookup. Hold is before the clock tree,
 and its worst endpoints are the SRAM inputs, which need 50 ps.
 
+The scan_en paths
+-----------------
+
+Two more runs followed. The first took 9.56 um channels (the mean pair at 40%
+density) and chains that no longer end on a register that samples the other
+clock. Its functional slack was +78.5 ps, but the flow's own report read
+-43.0 ps and -2,492 ps of TNS. The flow's constraints leave ``scan_en`` free,
+and its paths from the port (400 ps of input delay) to 8,169 SE pins and the
+clock gates were timed at 1 GHz:
+
+::
+
+    detailedplace__timing__setup__ws -43.042
+    detailedplace__timing__setup__tns -2492.37
+
+``scan_en`` moves only while the clocks run at the shift rate, so
+``flow/flow.sdc`` now gives its paths ten core periods. With the M8 and M9
+straps at 10.8 um (``grid_pitch.rst``), the last run's flow report and the
+functional report agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow WNS (ps)
+     - functional WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - ``accum_loop`` (ps)
+   * - 9.56 um channels, chain ends
+     - -43.0
+     - +78.5
+     - 0
+     - -11.8
+     - +745.9
+   * - ``scan_en`` over ten periods
+     - +26.8
+     - +26.8
+     - 0
+     - -14.0
+     - +740.3
+
+The timing-driven placer no longer sees failing paths and spreads the logic
+less for slack, which costs 52 ps on the counter path below. Every path still
+meets, and the clock tree step will judge it with real clocks.
+
 Worst paths
 -----------
 
-After the last run, no setup endpoint fails. The worst path of each pair of
+No setup endpoint fails in the last run. The worst path of each pair of
 units:
 
 .. list-table::
@@ -90,37 +136,40 @@ units:
      - start
      - end
      - cells
-   * - +66.5
-     - ``u_ingress0.head_user[1]``
-     - ``u_window.entry_map[1][54]``
-     - 16
-   * - +86.0
-     - ``u_lock.members[2][1]``
-     - ``u_window.drain_beat[3]``
-     - 14
-   * - +90.5
+   * - +26.8
      - ``u_localizer.res_tag[0]``
      - ``u_regs.counter[5][21]``
+     - 14
+   * - +67.4
+     - ``u_ingress0.head_user[1]``
+     - ``u_window.entry_beat[1][8]``
      - 15
-   * - +104.9
-     - ``u_window.foreign_beat[1]``
+   * - +100.9
+     - ``u_window.foreign_beat[0]``
      - ``u_regs.counter[10][31]``
      - 14
-   * - +118.0
+   * - +101.5
+     - ``u_lock.members[3][3]``
+     - ``u_window.drain_beat[5]``
+     - 14
+   * - +126.0
      - ``eg_tready``
-     - ``u_egress.eg_tdata[60]``
-     - 8
+     - ``u_egress.eg_tdata[5]``
+     - 9
 
-On the worst path, 195 ps go into fanning the head's TUSER bit out to the
-entry compares (a flop with 21 loads and a buffer with 21 more). The compare
-and the hit reduction take six cells and 310 ps. The entry map update then
-passes two more buffers, with 29 and 17 loads, before its AO221. The counter
-paths spend about 250 ps in the OR chain of a 32-bit increment after the
-verdict decode.
+The verdict counters hold the worst paths. From ``res_tag`` (93 ps of clock to
+output, 11 loads, then an inverter with 22), the verdict decode and the first
+OR of the increment take an OA211, an AO21 and an OR5 that drives 13 fF
+(230 ps). The carry of the 32-bit increment then runs through seven more OR
+gates (460 ps) before its XNOR and AND. The FOREIGN_BEATS counter shows the
+same chain, ten OR gates in 640 ps after a MAJ. On the window's lookup, 176 ps
+go into the head's TUSER bit and its buffer with 60 loads, seven cells of
+compare and hit reduction take 330 ps, and the entry update passes five more
+cells, among them an AOI22 with 22 loads (200 ps of slew), before its AO221.
 
 Not yet checked
 ---------------
 
-Hold after the clock tree, routing congestion and the IR drop have not been
-run. The SRAM timing rests on the typical view only, so the figures near the
-SRAMs are estimates.
+Hold after the clock tree and routing congestion have not been run, and the
+IR drop is only estimated (``grid_pitch.rst``). The SRAM timing rests on the
+typical view only, so the figures near the SRAMs are estimates.

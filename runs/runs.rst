@@ -82,3 +82,21 @@ there is no DRC count yet.
      - 0.10
      - 7,584
      - ``place_depth8.rst``
+   * - whole design 5
+     - all units
+     - detailed placement
+     - +78.5
+     - 0
+     - -11.8
+     - 0.10
+     - 7,575
+     - ``place_depth8.rst``
+   * - whole design 6
+     - all units
+     - detailed placement
+     - +26.8
+     - 0
+     - -14.0
+     - 0.10
+     - 7,576
+     - ``place_depth8.rst``, ``grid_pitch.rst``

@@ -2,10 +2,14 @@ include = "signoff/scrb.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder of the flow variant under judgement (make's BUILD)
+[vars]
+build = "build/scrb"
+
 [files]
-synth = "build/scrb/synth/1_2_yosys.v"
-odb = "build/scrb/final/6_final.odb"
-gds = "build/scrb/final/6_final.gds"
+synth = "$build/synth/1_2_yosys.v"
+odb = "$build/final/6_final.odb"
+gds = "$build/final/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
