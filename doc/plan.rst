@@ -290,11 +290,13 @@ The depth is chosen by this rule:
 * Among the depths that hold the rate, we take the one nearest the planned
   50,000 cells.
 
-The first synthesis runs at 8. Each further entry adds 256 flops, 512
-two-input XORs, the clear and hit gating and a 256-bit leg of the drain mux,
-which we estimate at 1,700 to 1,800 cells. From our estimate of 45,000 cells
-at depth 8, depth 12 would be about 52,000 cells. The trial synthesis record in
-runs/ will give the measured cells and ``stripe_cycles`` at 8 and 12.
+The first synthesis ran at 8. Each further entry adds 256 flops, 512
+two-input XORs, the clear and hit gating, a 256-bit leg of the drain mux and
+the window's compare and timer, about 2,400 cells in the flow's synthesis
+(53,155 cells at 8, 55,465 at 9 and 62,738 at 12). At 8 the bench's order with
+two granules opened in turn, member-major on both ports, takes 2,112 cycles a
+stripe. At 9 the worst order takes 2,066, so WINDOW_DEPTH is 9. The window
+depth record in runs/ gives the figures and the runs that made them.
 
 Clocks and modes
 ----------------
@@ -642,7 +644,7 @@ scan.
 Status
 ------
 
-Nothing has been synthesized or placed yet. The first synthesis runs at
-WINDOW_DEPTH 8, and its figures and those of the first placement will be
-recorded in runs/. The cell counts, flop counts, areas and clock figures above
-are estimates until then.
+The figures of the syntheses, placements and routed runs are in runs/, each
+with the run and commit that made it. The cell, flop and area figures in this
+plan that are not quoted from there are the estimates made before the first
+synthesis.

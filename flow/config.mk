@@ -9,7 +9,7 @@ export SCRB_FLOW = $(SCRB_ROOT)/flow
 export VERILOG_FILES = $(addprefix $(SCRB_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(SCRB_ROOT)/design.json))
-export WINDOW_DEPTH ?= 8
+export WINDOW_DEPTH ?= 9
 export VERILOG_TOP_PARAMS = WINDOW_DEPTH $(WINDOW_DEPTH)
 
 # The flow reads the functional constraints with scan_en left free, so that

@@ -1,6 +1,6 @@
 // RAID 6 parity-verify scrub engine, top level.
 module scrb #(
-  parameter int WINDOW_DEPTH = 8,
+  parameter int WINDOW_DEPTH = 9,
   parameter int SCAN_CHAINS = 40
 ) (
   // CLOCKS AND RESETS

@@ -40,5 +40,53 @@ under the same orders. That bench also gave 2,080 cycles at depth 8 for an
 order that forces both ports to start every granule together, against 2,064
 at depths 9 to 12, which is inside the 2,100 limit.
 
-Depth 8 holds the rate on every order that the top-level bench runs and is
-the nearest to 50,000 cells, so the design stays at 8.
+Depth 8 held the rate on every order of the first version of the bench, so
+the first placement and the first routed run were made at 8.
+
+A later bench run, orders, added two orders with both ports working on two
+granules member-major at once. At depth 8 the one that opens the granules in
+turn fails the limit:
+
+::
+
+    orders: two granules member-major, opened in pairs, 2081 core cycles per stripe
+    orders: two granules member-major, opened in turn, 2112 core cycles per stripe
+    BENCH FAIL orders: 2112 cycles per 16-member stripe with the two granules
+      member-major, opened in turn order, the limit is 2100
+
+The likely cause, not yet traced cycle by cycle, is that with both granules
+open and member-major their eight offsets complete together, so the first
+offset of the next granule waits for an entry while the eight drain one a
+cycle. The same bench run on copies
+of the RTL with the depth's default changed (the bench cannot override it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - WINDOW_DEPTH
+     - cells at synthesis
+     - worst order (cycles per stripe)
+     - orders run
+   * - 8
+     - 53,155
+     - 2,112 (opened in turn)
+     - fail
+   * - 9
+     - 55,465
+     - 2,066 (opened in pairs)
+     - pass
+   * - 10
+     - not synthesized
+     - 2,050 (opened in pairs)
+     - pass
+   * - 12
+     - 62,738
+     - not run
+     - n/a
+
+Depth 9 is the smallest depth that holds the rate, and it is nearer 50,000
+cells than 10 or 12, so the design moves to 9 (8,485 flops, 12,770 um2 at
+synthesis, ``make synth FLOW_VARIANT=d9 WINDOW_DEPTH=9``). The routed run r1
+was already in detailed routing at depth 8 and was finished there, because
+it measures every other item of the sign-off. Its figures are those of depth
+8, and the next routed run is at 9.

@@ -23,6 +23,10 @@ module scrb_tb;
   localparam int ORDER_BEAT = 2;              // each port its own granule, beat-major
   localparam int ORDER_OFFSET = 3;            // shared granules, one beat offset after the other
   localparam int ORDER_RANDOM = 4;            // shared granules, random beat order
+  localparam int ORDER_PAIRED = 5;            // two granules at once, member-major over eight offsets
+  localparam int ORDER_PORT0 = 6;             // member-major, every beat on port 0
+  localparam int ORDER_PORT1 = 7;             // member-major, every beat on port 1
+  localparam int ORDER_ROLLING = 8;           // as paired, each granule opened as soon as the older one is sent
   localparam int SHARED = 2;
 
   localparam int ERROR_STRIP = 0;             // nonzero bytes xored into one stored strip
@@ -88,9 +92,9 @@ module scrb_tb;
     forever #(period / 2.0) core_clk = ~core_clk;
   end
 
-  // The ring clock starts at a random phase between 120 and 220 ps past a
-  // quarter of the core period, so that its edges never meet a core edge or
-  // a bench step, and each seed sees the crossings at another phase.
+  // The ring clock starts at a random phase 120 to 220 ps past a quarter of
+  // the core period. Its edges then never meet a core edge or a bench step,
+  // and each seed sees the crossings at another phase.
   initial begin
     int unsigned draw;
     draw = $urandom;
@@ -315,7 +319,7 @@ module scrb_tb;
     return product;
   endfunction
 
-  // every byte of the word times 2^power
+  // bytes times 2^power
   function automatic logic [127:0] gf_scale(int power, logic [127:0] word);
     logic [127:0] result;
     for (int k = 0; k < 16; k++) begin
@@ -468,7 +472,7 @@ module scrb_tb;
     return offset / term_stride[s][t] < term_count[s][t];
   endfunction
 
-  // error that the stored strip of this member carries at this beat
+  // error word of a stored beat
   function automatic logic [127:0] error_word(int s, int member, int beat);
     logic [127:0] word;
     logic [7:0]   value;
@@ -539,8 +543,8 @@ module scrb_tb;
   endfunction
 
   // REQUESTS
-  // A request is one accepted fetch request; it keeps its beats and expected
-  // syndromes in slot (request number mod SLOTS) until its strip has left.
+  // Each accepted fetch request keeps its beats and expected syndromes in
+  // slot (request number mod SLOTS) until its strip has left.
   int           request_count;
   int           record_head;
   int           request_number [SLOTS];
@@ -564,7 +568,7 @@ module scrb_tb;
   logic [127:0] slot_syndrome_p [SLOTS][256];
   logic [127:0] slot_syndrome_q [SLOTS][256];
 
-  // stored strips and expected syndromes of one request
+  // stored beats and expected syndromes
   task automatic fill_slot(int slot, int s);
     int           members;
     int           code;
@@ -612,8 +616,7 @@ module scrb_tb;
     end
   endtask
 
-  // verdict of the syndromes alone, as the table in the interface
-  // specification, section Verdicts, gives it
+  // verdict from the syndromes alone
   function automatic void judge_slot(int slot, int members, output int verdict, output int z, output int bad);
     int         p_only;
     int         q_only;
@@ -764,7 +767,7 @@ module scrb_tb;
   logic [3:0]   fr_held_members;
   logic [1:0]   fr_held_tag;
 
-  // notify pipeline: accepted at edge t, answered at t+3
+  // notify pipeline
   bit           notify_valid [2][4];
   int           notify_edge [2][4];
   logic [31:0]  notify_stripe [2][4];
@@ -799,7 +802,7 @@ module scrb_tb;
   bit           manual_pair [2][MANUAL];
   int           manual_edge [2][MANUAL];
 
-  // open granules of the fetch engine model
+  // open granules
   bit           window_open [2];
   int           window_request [2];
   int           window_granule [2];
@@ -831,7 +834,7 @@ module scrb_tb;
   int           push_head;
   int           push_fifo [QUEUE];
 
-  // ring requests of a test, answered by ticket
+  // test ring requests by ticket
   int           post_tail = 0;
   logic [31:0]  post_header [OPS];
   logic [31:0]  post_data [OPS];
@@ -950,7 +953,7 @@ module scrb_tb;
     expect_field("reserved bits 63:61", r, 64'(record[63:61]), 64'h0);
     expect_field("reserved bits 127:77", r, 64'(record[127:77]), 64'h0);
 
-    // the commit edge releases the lock entry
+    // lock entry released
     if (!lock_valid[tag] || lock_request[tag] != r) begin
       fail($sformatf("record for tag %0d whose lock entry the bench does not hold", tag));
     end
@@ -996,7 +999,8 @@ module scrb_tb;
     if (egress_stalled && core_low_edges == 0) begin
       if (!s_eg_valid) begin
         fail("eg_tvalid fell before the beat was taken");
-      end else if (s_eg_data != egress_held_data || s_eg_user != egress_held_user || s_eg_last != egress_held_last) begin
+      end else if (s_eg_data != egress_held_data || s_eg_user != egress_held_user ||
+                   s_eg_last != egress_held_last) begin
         fail("egress beat changed before it was taken");
       end
     end
@@ -1066,7 +1070,7 @@ module scrb_tb;
     return hit;
   endfunction
 
-  // the table as it stands after edge k-1, for notifies accepted there
+  // notifies accepted at edge k-1
   task automatic evaluate_notifies(int k);
     int index;
     index = (k - 1) & 3;
@@ -1144,7 +1148,7 @@ module scrb_tb;
       fail($sformatf("fetch request for tag %0d while its lock entry still holds stripe %h", tag, lock_stripe[tag]));
     end
 
-    // requeued stripes first, each queue in its own order
+    // requeued stripes first
     s = -1;
     retry = 0;
     if (requeue_count > 0 && requeue_stripe[0] == s_fr_stripe) begin
@@ -1212,7 +1216,7 @@ module scrb_tb;
     request_z[slot] = z;
     request_bad[slot] = bad;
 
-    // the reference model's own record and strip for the same stripe
+    // reference model record and strip
     if (spec_case[s] >= 0) begin
       model = case_records[spec_case[s]];
       if (int'(model[39:36]) != verdict || int'(model[43:40]) != z || int'(model[76:64]) != bad ||
@@ -1223,7 +1227,8 @@ module scrb_tb;
       if (model[50]) begin
         for (int b = 0; b < 256; b++) begin
           if (case_words[4096 + b] != (verdict == VERDICT_Q ? slot_syndrome_q[slot][b] : slot_syndrome_p[slot][b])) begin
-            fail($sformatf("case %0d: correction beat %0d of the reference model differs from the bench's", spec_case[s], b));
+            fail($sformatf("case %0d: correction beat %0d of the reference model differs from the bench's",
+                           spec_case[s], b));
           end
         end
       end
@@ -1300,10 +1305,12 @@ module scrb_tb;
           if (request_number[slot] == present_request[p] && !request_lost[slot]) begin
             if (request_first_edge[slot] < 0) begin
               request_first_edge[slot] = k;
+              note($sformatf("request %0d: first beat", present_request[p]));
             end
             request_todo[slot]--;
             if (request_todo[slot] == 0) begin
               request_last_edge[slot] = k;
+              note($sformatf("request %0d: last beat", present_request[p]));
             end
           end
           w = present_window[p];
@@ -1320,7 +1327,8 @@ module scrb_tb;
   // FETCH ENGINE MODEL
   function automatic void decode_position(int order, int members, int owner, int position, output int index,
                                           output int offset);
-    if (order == ORDER_WORST || order == ORDER_STAGGER) begin
+    if (order == ORDER_WORST || order == ORDER_STAGGER || order == ORDER_PAIRED || order == ORDER_ROLLING ||
+        order == ORDER_PORT0 || order == ORDER_PORT1) begin
       index = position / 4;
       offset = position % 4;
       if (order == ORDER_STAGGER && owner == 1) begin
@@ -1333,10 +1341,11 @@ module scrb_tb;
   endfunction
 
   function automatic bit own_order(int order);
-    return order == ORDER_WORST || order == ORDER_STAGGER || order == ORDER_BEAT;
+    return order == ORDER_WORST || order == ORDER_STAGGER || order == ORDER_BEAT || order == ORDER_PORT0 ||
+           order == ORDER_PORT1;
   endfunction
 
-  // opens the next granule for port p, or returns -1
+  // next granule for port p, or -1
   function automatic int open_granule(int p);
     int w;
     int r;
@@ -1365,7 +1374,11 @@ module scrb_tb;
       end
       s = request_spec[slot];
       members = spec_members[s];
-      if (own_order(spec_order[s]) && ((window_open[0] && window_owner[0] == p) || (window_open[1] && window_owner[1] == p))) begin
+      if (own_order(spec_order[s]) &&
+          ((window_open[0] && window_owner[0] == p) || (window_open[1] && window_owner[1] == p))) begin
+        return -1;
+      end
+      if ((spec_order[s] == ORDER_PORT0 && p != 0) || (spec_order[s] == ORDER_PORT1 && p != 1)) begin
         return -1;
       end
       window_size[w] = 0;
@@ -1407,6 +1420,23 @@ module scrb_tb;
     int members;
     int member;
     int beat;
+    bit paired;
+
+    // paired granules open together
+    paired = (window_open[0] && window_order[0] == ORDER_PAIRED) ||
+             (window_open[1] && window_order[1] == ORDER_PAIRED) ||
+             (cursor_request < request_count && request_number[cursor_request % SLOTS] == cursor_request &&
+              spec_order[request_spec[cursor_request % SLOTS]] == ORDER_PAIRED);
+    if (paired && !window_open[0] && !window_open[1]) begin
+      void'(open_granule(p));
+      void'(open_granule(p));
+    end
+    if (((window_open[0] && window_order[0] == ORDER_ROLLING) || (window_open[1] && window_order[1] == ORDER_ROLLING) ||
+         (cursor_request < request_count && request_number[cursor_request % SLOTS] == cursor_request &&
+          spec_order[request_spec[cursor_request % SLOTS]] == ORDER_ROLLING)) &&
+        (!window_open[0] || !window_open[1])) begin
+      void'(open_granule(p));
+    end
     w = -1;
     for (int i = 0; i < 2; i++) begin
       if (window_open[i] && window_next[i] < window_size[i] && (window_owner[i] == p || window_owner[i] == SHARED) &&
@@ -1414,7 +1444,14 @@ module scrb_tb;
         w = i;
       end
     end
-    if (w < 0) begin
+    // lowest member first across both
+    if (w >= 0 && (window_order[w] == ORDER_PAIRED || window_order[w] == ORDER_ROLLING) && window_open[1 - w] &&
+        window_order[1 - w] == window_order[w] &&
+        window_next[1 - w] < window_size[1 - w] &&
+        window_list[1 - w][window_next[1 - w]] / 4 < window_list[w][window_next[w]] / 4) begin
+      w = 1 - w;
+    end
+    if (w < 0 && !paired) begin
       w = open_granule(p);
     end
     if (w < 0) begin
@@ -1468,7 +1505,7 @@ module scrb_tb;
     for (int p = 0; p < 2; p++) begin
       pending[p] = manual_head[p] != manual_tail[p];
     end
-    // paired manual beats go out in the same cycle
+    // paired test beats together
     if (!present_valid[0] && !present_valid[1] && pending[0] && pending[1] && manual_pair[0][manual_head[0] % MANUAL] &&
         manual_pair[1][manual_head[1] % MANUAL]) begin
       present_manual_beat(0);
@@ -1692,8 +1729,7 @@ module scrb_tb;
     node_replies = 0;
   endfunction
 
-  // the bench's node answers as the register ring section of the interface
-  // specification describes, with an idle core behind it
+  // bench node with an idle core behind it
   function automatic void node_serve(logic [31:0] header, logic [31:0] data, output logic [31:0] reply_header,
                                      output logic [31:0] reply_data);
     logic [7:0]  address;
@@ -1785,7 +1821,8 @@ module scrb_tb;
         fail($sformatf("reply header %h does not answer request %h", header, sent));
       end
       if (sent[30] && !header[29] && data != op_data[id]) begin
-        fail($sformatf("write reply for register %02h carries %h, the written value was %h", address, data, op_data[id]));
+        fail($sformatf("write reply for register %02h carries %h, the written value was %h", address, data,
+                       op_data[id]));
       end
       if (sent[30] && !header[29] && address >= 1 && address <= 5) begin
         dut_config[address] = op_data[id] & config_mask(address);
@@ -1887,7 +1924,7 @@ module scrb_tb;
     out_held_data = rs_out_data;
 
     if (ring_low_edges >= 1) begin
-      // the bench's side of the ring is reset with dut's ring domain
+      // The bench's side of the ring is reset with dut's ring domain.
       for (id = op_wait; id < op_send; id++) begin
         lose_op(id);
       end
@@ -1956,7 +1993,8 @@ module scrb_tb;
         void'(new_op(ring_header(1'b1, DUT_HOP, REG_DESC_PUSH), 32'(spec_members[s] - 1), KIND_DESC_PUSH, s, 1'b0));
         add_descriptor(s, 1'b0);
       end
-      // the push of a stripe whose DESC_STRIPE write was lost is not sent
+      // A push whose DESC_STRIPE write was lost is not sent, because the
+      // register holds its reset value again.
       while (!tx_busy && op_send != op_next && op_cancel[op_send % OPS]) begin
         op_state[op_send % OPS] = OP_LOST;
         for (int i = 0; i < descriptor_count; i++) begin
@@ -2066,7 +2104,8 @@ module scrb_tb;
   endtask
 
   function automatic bit bench_idle();
-    return push_head == push_tail && post_taken == post_tail && op_wait == op_next && !tx_busy && descriptor_count == 0 && requeue_count == 0 &&
+    return push_head == push_tail && post_taken == post_tail && op_wait == op_next && !tx_busy &&
+           descriptor_count == 0 && requeue_count == 0 &&
            record_head == request_count && egress_beat < 0 && !egress_shown && !lock_valid[0] && !lock_valid[1] &&
            !lock_valid[2] && !lock_valid[3] && !present_valid[0] && !present_valid[1] &&
            manual_head[0] == manual_tail[0] && manual_head[1] == manual_tail[1] && notify_head[0] == notify_tail[0] &&
@@ -2102,7 +2141,7 @@ module scrb_tb;
     notify_tail[p]++;
   endfunction
 
-  // the notify is sampled at the given edge
+  // notify sampled at the given edge
   task automatic notify_at(int p, logic [31:0] stripe, int target);
     wait_edge(target - 1);
     if (edge_count != target - 1) begin
@@ -2126,7 +2165,7 @@ module scrb_tb;
     end
   endtask
 
-  // a notify a few cycles from now, with its answer checked
+  // notify with a checked answer
   task automatic notify_expect(int p, logic [31:0] stripe, bit hit);
     int target;
     target = edge_count + 2;
@@ -2214,7 +2253,7 @@ module scrb_tb;
     end
   endtask
 
-  // configuration write that the core uses from now on
+  // configuration used by the core
   task automatic configure(logic [7:0] address, logic [31:0] value);
     check_write(DUT_HOP, address, value);
     cycles(60);
@@ -2273,7 +2312,7 @@ module scrb_tb;
     $finish;
   endtask
 
-  // mean interval between the commits of requests first to last
+  // mean commit interval
   function automatic int commit_interval(int first, int last);
     int start;
     int finish;
@@ -2287,9 +2326,9 @@ module scrb_tb;
   endfunction
 
   // BENCH STATE AT TIME ZERO
-  // Only the bench steps and this block write these; the test thread never
-  // does, because Verilator 5.046 carries a value that a thread wrote itself
-  // past a while loop that waits, and would miss the steps' updates.
+  // Only this block and the bench steps write these. The test thread must
+  // not, because Verilator 5.046 lets a thread read its own last write back
+  // after a while loop that waits, and it would then miss the steps' updates.
   initial begin
     edge_count = 0;
     ring_edge = 0;
@@ -2472,13 +2511,18 @@ module scrb_tb;
   function automatic int random_error_spec(int members, int order, bit always_strip);
     int s;
     int kind;
+    int first;
+    int count;
+    int stride;
     s = new_spec(members, order);
     kind = int'($urandom_range(always_strip ? 1 : 0, 4));
+    first = int'($urandom_range(0, 4000));
+    count = int'($urandom_range(1, 90));
+    stride = 1 + int'($urandom_range(0, 40));
     case (kind)
-      1: add_error(s, ERROR_STRIP, MEMBER_P, int'($urandom_range(0, 4000)), int'($urandom_range(1, 90)), 1 + int'($urandom_range(0, 40)));
-      2: add_error(s, ERROR_STRIP, MEMBER_Q, int'($urandom_range(0, 4000)), int'($urandom_range(1, 90)), 1 + int'($urandom_range(0, 40)));
-      3, 4: add_error(s, ERROR_STRIP, int'($urandom_range(0, members - 3)), int'($urandom_range(0, 4000)),
-                      int'($urandom_range(1, 90)), 1 + int'($urandom_range(0, 40)));
+      1: add_error(s, ERROR_STRIP, MEMBER_P, first, count, stride);
+      2: add_error(s, ERROR_STRIP, MEMBER_Q, first, count, stride);
+      3, 4: add_error(s, ERROR_STRIP, int'($urandom_range(0, members - 3)), first, count, stride);
       default: ;
     endcase
     return s;
@@ -2510,35 +2554,45 @@ module scrb_tb;
 
   // FETCH ORDERS
   task automatic test_orders();
-    int    order [4];
-    string name [4];
-    int    interval;
+    int    order [6];
+    string name [6];
+    int    interval [6];
     int    worst;
-    order = '{ORDER_STAGGER, ORDER_BEAT, ORDER_OFFSET, ORDER_RANDOM};
-    name = '{"staggered member-major", "beat-major", "offset by offset, shared", "random, shared"};
+    order = '{ORDER_STAGGER, ORDER_BEAT, ORDER_OFFSET, ORDER_RANDOM, ORDER_PAIRED, ORDER_ROLLING};
+    name = '{"staggered member-major", "beat-major", "offset by offset, shared", "random, shared",
+             "two granules member-major, opened in pairs", "two granules member-major, opened in turn"};
     start_run(100, 6);
     push(new_spec(16, ORDER_WORST));
-    for (int o = 0; o < 4; o++) begin
+    for (int o = 0; o < 6; o++) begin
       push(new_spec(16, order[o]));
       push(random_error_spec(16, order[o], 1'b0));
     end
-    wait_total_records(9, 40000);
+
+    // single-port stripes on both pairs
+    push(random_error_spec(4, ORDER_PORT0, 1'b1));
+    push(new_spec(5, ORDER_PORT0));
+    push(random_error_spec(4, ORDER_PORT1, 1'b1));
+    push(new_spec(6, ORDER_PORT1));
+    wait_total_records(17, 50000);
+    wait_idle(5000);
+
     worst = 0;
-    for (int o = 0; o < 4; o++) begin
-      interval = commit_interval(2 * o, 2 * o + 2);
-      $display("orders: %s, %0d core cycles per stripe", name[o], interval);
-      worst = (interval > worst) ? interval : worst;
-      if (interval > 2100) begin
-        fail($sformatf("%0d cycles per 16-member stripe with the %s order, the limit is 2100", interval, name[o]));
-      end
+    for (int o = 0; o < 6; o++) begin
+      interval[o] = commit_interval(2 * o, 2 * o + 2);
+      $display("orders: %s, %0d core cycles per stripe", name[o], interval[o]);
+      worst = (interval[o] > worst) ? interval[o] : worst;
     end
     $display("FIGURE stripe_cycles %0d", worst);
+    for (int o = 0; o < 6; o++) begin
+      if (interval[o] > 2100) begin
+        fail($sformatf("%0d cycles per 16-member stripe with the %s order, the limit is 2100", interval[o], name[o]));
+      end
+    end
   endtask
 
   // SHORT STRIPES
-  // The throughput table of the interface specification gives 513 cycles
-  // for a 4-member stripe without a strip and 641 with one, plus a few cycles
-  // at each boundary, which is taken as 4 percent.
+  // A 4-member stripe takes 513 cycles without a strip and 641 with one, plus
+  // a few cycles at each boundary, which is taken as 4 percent.
   task automatic test_short();
     int s;
     int plain;
@@ -2582,12 +2636,12 @@ module scrb_tb;
     load_case_records();
     start_run(100, 6);
 
-    // the reference model's cases
+    // reference model cases
     for (int i = 0; i < case_total; i++) begin
       push(new_case_spec(i, order[i % 4]));
     end
 
-    // the bench's own cases
+    // own cases
     first_own = spec_count;
     s = new_spec(16, ORDER_WORST);
     add_error(s, ERROR_STRIP, 0, 0, 1366, 3);
@@ -2622,6 +2676,15 @@ module scrb_tb;
     add_error(s, ERROR_STRIP, 11, 1, 2048, 2);
     spec_intent[s] = VERDICT_DATA;
     push(s);
+
+    // two z inside one 8-byte group
+    for (int i = 0; i < 3; i++) begin
+      s = new_spec(8, ORDER_WORST);
+      add_error(s, ERROR_STRIP, 1, (i == 0) ? 5 : ((i == 1) ? 13 : 1), 256, 16);
+      add_error(s, ERROR_STRIP, 2 + i, (i == 0) ? 7 : ((i == 1) ? 15 : 3), 256, 16);
+      spec_intent[s] = VERDICT_UNCORRECTABLE;
+      push(s);
+    end
     total = spec_count;
     wait_total_records(total, 60000);
     wait_idle(10000);
@@ -2711,7 +2774,7 @@ module scrb_tb;
     expect_record(s, 0, VERDICT_STALE, 0);
     expect_record(s, 1, VERDICT_CLEAN, 1);
 
-    // a hit while localizing: the stale record has no strip
+    // a hit while localizing
     s = new_spec(5, ORDER_WORST);
     add_error(s, ERROR_STRIP, 1, 0, 200, 19);
     push(s);
@@ -2722,7 +2785,7 @@ module scrb_tb;
     expect_record(s, 0, VERDICT_STALE, 0);
     expect_record(s, 1, VERDICT_DATA, 1);
 
-    // during the correction strip the entry is already released
+    // notify during the correction strip
     s = new_spec(4, ORDER_WORST);
     add_error(s, ERROR_STRIP, MEMBER_Q, 3, 100, 41);
     push(s);
@@ -2738,8 +2801,9 @@ module scrb_tb;
       fail("a stripe notified during its correction strip was scrubbed again");
     end
 
-    // commit edges: the latency from the last beat to the commit is learned
-    // on each buffer pair, then notifies are placed one edge either side
+    // notifies around the commit edge
+    // The latency from the last beat to the commit is learned on each buffer
+    // pair first.
     for (int n = 0; n < 2; n++) begin
       s = new_spec(4, ORDER_WORST);
       push(s);
@@ -2765,7 +2829,7 @@ module scrb_tb;
       wait_idle(6000);
     end
 
-    // allocation edges: the notify at the accepting edge hits, one edge before misses
+    // notifies around the allocation edge
     for (int delta = 0; delta >= -1; delta--) begin
       fr_ready_mode = READY_FIXED;
       fr_ready_value = 1'b0;
@@ -2789,7 +2853,7 @@ module scrb_tb;
       expect_record(s, 0, (delta == 0) ? VERDICT_STALE : VERDICT_CLEAN, 0);
     end
 
-    // both notify ports on one entry, in one cycle and in different cycles
+    // both ports on one entry
     s = new_spec(4, ORDER_WORST);
     push(s);
     wait_first_beat(s, 5000);
@@ -2875,7 +2939,7 @@ module scrb_tb;
     logic [127:0] data;
     start_run(100, 6);
 
-    // foreign tags, on an idle block and beside a running stripe
+    // foreign tags
     send_beat(0, 1, 0, 0, {4{$urandom}}, 1'b0);
     foreign_sent++;
     wait_manual(200);
@@ -2897,7 +2961,7 @@ module scrb_tb;
     send_beat(1, latest_tag(s), 13, 11, {4{$urandom}}, 1'b0);
     wait_records(s, 1, 5000);
 
-    // late beats: an offset that has drained, and a beat after the fill ended
+    // late beats
     s = new_spec(4, ORDER_WORST);
     spec_flags[s] = FLAG_LATE;
     push(s);
@@ -2913,7 +2977,7 @@ module scrb_tb;
     send_beat(1, latest_tag(s), 1, 7, {4{$urandom}}, 1'b0);
     wait_records(s, 1, 5000);
 
-    // a member sent twice for one offset
+    // duplicate member
     s = new_spec(6, ORDER_WORST);
     spec_flags[s] = FLAG_DUPLICATE;
     skip_beats(s, 2, 100, 100);
@@ -2923,8 +2987,9 @@ module scrb_tb;
     send_beat(0, latest_tag(s), 2, 100, ~stored_beat(s, 2, 100), 1'b0);
     wait_records(s, 1, 5000);
 
-    // one beat on both ports in one cycle: port 1's copy is dropped, so the
-    // wrong data on port 0 must show in the bad-byte count
+    // one beat on both ports
+    // Port 1's copy is dropped, so the wrong data on port 0 shows in the
+    // bad-byte count.
     s = new_spec(6, ORDER_WORST);
     spec_flags[s] = FLAG_DUPLICATE;
     add_error(s, ERROR_STRIP, 3, 16 * 120, 5, 3);
@@ -2940,7 +3005,7 @@ module scrb_tb;
     end
     wait_records(s, 1, 5000);
 
-    // different members of one offset on both ports in one cycle combine
+    // two members of one offset at once
     s = new_spec(6, ORDER_WORST);
     skip_beats(s, ALL_MEMBERS, 50, 50);
     push(s);
@@ -2956,7 +3021,7 @@ module scrb_tb;
     wait_records(s, 1, 5000);
     wait_idle(5000);
 
-    // a beat offset that never arrives, closed by the stripe timeout
+    // missing offset, stripe timeout
     configure(REG_ENTRY_TIMEOUT, 32'd0);
     configure(REG_STRIPE_TIMEOUT, 32'd600);
     s = new_spec(6, ORDER_WORST);
@@ -2966,7 +3031,7 @@ module scrb_tb;
     push(s);
     wait_records(s, 1, 8000);
 
-    // one member that never arrives, closed by the entry timeout
+    // missing member, entry timeout
     configure(REG_ENTRY_TIMEOUT, 32'd300);
     configure(REG_STRIPE_TIMEOUT, 32'd0);
     s = new_spec(6, ORDER_WORST);
@@ -2977,8 +3042,86 @@ module scrb_tb;
     wait_records(s, 1, 8000);
     wait_idle(5000);
 
-    // egress held for longer than both timeouts while the next stripe waits
-    // for its buffer: nothing may time out
+    // eight entries time out
+    configure(REG_ENTRY_TIMEOUT, 32'd300);
+    configure(REG_STRIPE_TIMEOUT, 32'd0);
+    s = new_spec(4, ORDER_PAIRED);
+    spec_flags[s] = FLAG_TIMEOUT;
+    spec_check_bad[s] = 1'b0;
+    skip_beats(s, 1, 248, 255);
+    push(s);
+    wait_records(s, 1, 8000);
+    wait_idle(5000);
+
+    // short entry timeout, slow entries
+    // Each entry fills for longer than the timeout, with short gaps between
+    // its beats, so none may time out.
+    configure(REG_ENTRY_TIMEOUT, 32'd40);
+    configure(REG_STRIPE_TIMEOUT, 32'h10000);
+    push(new_spec(16, ORDER_WORST));
+    push(new_spec(16, ORDER_PAIRED));
+    wait_idle(10000);
+
+    // stripe timeout beside open entries
+    // The first stripe times out while the other pair's stripe holds all
+    // eight entries, whose last beats are sent only after the first record.
+    configure(REG_ENTRY_TIMEOUT, 32'h1000);
+    configure(REG_STRIPE_TIMEOUT, 32'd1000);
+    hold[0] = new_spec(4, ORDER_WORST);
+    spec_flags[hold[0]] = FLAG_TIMEOUT;
+    spec_check_bad[hold[0]] = 1'b0;
+    skip_beats(hold[0], ALL_MEMBERS, 100, 100);
+    hold[1] = new_spec(4, ORDER_WORST);
+    skip_beats(hold[1], MEMBER_Q, 248, 255);
+    push(hold[0]);
+    push(hold[1]);
+    wait_last_beat(hold[1], 5000);
+    wait_records(hold[0], 1, 3000);
+    for (int b = 248; b < 256; b++) begin
+      send_beat(b % 2, latest_tag(hold[1]), MEMBER_Q, b, stored_beat(hold[1], MEMBER_Q, b), 1'b0);
+    end
+    wait_records(hold[1], 1, 5000);
+    wait_idle(5000);
+
+    // timers held behind a waiting beat
+    // The second stripe's last beats queue behind the third stripe's first
+    // beat, which waits while the first stripe's buffer is sending.
+    configure(REG_ENTRY_TIMEOUT, 32'd100);
+    configure(REG_STRIPE_TIMEOUT, 32'd150);
+    eg_ready_mode = READY_FIXED;
+    eg_ready_value = 1'b0;
+    fetch_enabled = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      hold[i] = new_spec(4, ORDER_WORST);
+      push(hold[i]);
+    end
+    add_error(hold[0], ERROR_STRIP, MEMBER_P, 9, 30, 101);
+    for (int i = 0; i < 3; i++) begin
+      wait_requests(hold[i], 1, 5000);
+      for (int b = 0; b < 256; b++) begin
+        for (int m = 0; m < 4; m++) begin
+          if (i == 1 && m == 3 && b >= 252) begin
+            continue;
+          end
+          send_beat((m + b) % 2, latest_tag(hold[i]), member_code(4, m), b,
+                    stored_beat(hold[i], member_code(4, m), b), 1'b0);
+          if (i == 2 && m == 0 && b == 0) begin
+            for (int late = 252; late < 256; late++) begin
+              send_beat(0, latest_tag(hold[1]), MEMBER_Q, late, stored_beat(hold[1], MEMBER_Q, late), 1'b0);
+            end
+          end
+        end
+      end
+    end
+    wait_records(hold[0], 1, 5000);
+    cycles(1500);
+    eg_ready_mode = READY_ALWAYS;
+    wait_records(hold[2], 1, 8000);
+    wait_idle(5000);
+    fetch_enabled = 1'b1;
+
+    // egress held past both timeouts
+    // The next stripe waits for its buffer, and nothing may time out.
     configure(REG_ENTRY_TIMEOUT, 32'd100);
     configure(REG_STRIPE_TIMEOUT, 32'd150);
     eg_ready_mode = READY_FIXED;
@@ -3001,8 +3144,9 @@ module scrb_tb;
     wait_records(hold[3], 1, 8000);
     wait_idle(5000);
 
-    // a beat that comes before the stripe two before it has had one is
-    // dropped with the order flag; the same beat sent again later counts
+    // order flag
+    // A beat that comes before the stripe two before it has had one is
+    // dropped, and the same beat sent again later counts.
     configure(REG_ENTRY_TIMEOUT, 32'h1000);
     configure(REG_STRIPE_TIMEOUT, 32'h10000);
     fetch_hold = 1'b1;
@@ -3019,7 +3163,7 @@ module scrb_tb;
     wait_records(hold[2], 1, 8000);
     wait_idle(5000);
 
-    // a stripe that gets no beat at all still ends with its record
+    // stripe with no beat
     configure(REG_STRIPE_TIMEOUT, 32'd400);
     s = new_spec(5, ORDER_WORST);
     spec_flags[s] = FLAG_TIMEOUT;
@@ -3029,9 +3173,10 @@ module scrb_tb;
     wait_records(s, 1, 5000);
     wait_idle(5000);
 
-    // three stripes interleaved granule by granule: the third stripe's beats
-    // wait while the first still fills, so both ports stall until the first
-    // stripe times out; its later beats then find no lock entry
+    // three stripes interleaved
+    // The third stripe's beats wait while the first still fills, so both
+    // ports stall until the first stripe times out. Its later beats then
+    // find no lock entry.
     configure(REG_STRIPE_TIMEOUT, 32'd1500);
     fetch_enabled = 1'b0;
     for (int i = 0; i < 3; i++) begin
@@ -3080,7 +3225,7 @@ module scrb_tb;
     configure(REG_ENTRY_TIMEOUT, 32'h0c00);
     configure(REG_STRIPE_TIMEOUT, 32'h00c000);
 
-    // traffic cut by a reset of exactly the minimum length
+    // reset of minimum length in traffic
     for (int i = 0; i < 4; i++) begin
       x[i] = new_spec(16, ORDER_WORST);
     end
@@ -3101,7 +3246,7 @@ module scrb_tb;
       fail("the core reset did not start at the edge the test set");
     end
 
-    // the ports open exactly at the second edge after the pin rises
+    // first transfers after the reset
     send_beat(0, 0, 0, 0, {4{$urandom}}, 1'b0);
     notify_now(1, spec_stripe[x[2]]);
     expect_answer(0, target, 1'b1);
@@ -3127,13 +3272,13 @@ module scrb_tb;
     check_read(DUT_HOP, REG_STRIPE_TIMEOUT, 32'h00c000);
     core_retry_limit = 1;
 
-    // no partial syndromes survive: clean stripes on both pairs
+    // clean stripes on both pairs
     for (int i = 0; i < 4; i++) begin
       push(new_spec(16, ORDER_WORST));
     end
     wait_idle(20000);
 
-    // the programmed retry limit is back in the core
+    // programmed retry limit
     s = new_spec(4, ORDER_WORST);
     push(s);
     for (int n = 1; n <= 2; n++) begin
@@ -3160,7 +3305,7 @@ module scrb_tb;
     check_read(DUT_HOP, REG_RING_STATUS, 32'h0);
     check_read(DUT_HOP, REG_ENTRY_TIMEOUT, 32'h0a00);
 
-    // the reset swept over a ring-to-core transfer
+    // reset swept over a transfer
     id = post(ring_header(1'b0, DUT_HOP, REG_STATUS), 32'h0);
     start = edge_count;
     ring_wait(id, 5000);
@@ -3194,7 +3339,7 @@ module scrb_tb;
     configure(REG_ENTRY_TIMEOUT, 32'h0900);
     configure(REG_STRIPE_TIMEOUT, 32'h9000);
 
-    // traffic that runs through the ring resets
+    // traffic through the resets
     for (int i = 0; i < 6; i++) begin
       s = new_spec(8, (i % 2) ? ORDER_RANDOM : ORDER_WORST);
       if (i % 2) begin
@@ -3213,7 +3358,7 @@ module scrb_tb;
     check_read(DUT_HOP, REG_ID, BLOCK_ID);
     check_config_defaults();
 
-    // the core now has the default retry limit of 3
+    // default retry limit in the core
     s = new_spec(4, ORDER_WORST);
     push(s);
     for (int n = 1; n <= 2; n++) begin
@@ -3227,7 +3372,7 @@ module scrb_tb;
     expect_record(s, 1, VERDICT_STALE, 1);
     expect_record(s, 2, VERDICT_CLEAN, 2);
 
-    // the reset swept over a ring-to-core transfer, with stripes running
+    // reset swept over a transfer
     for (int i = 0; i < 3; i++) begin
       push(random_error_spec(16, ORDER_WORST, 1'b0));
     end
@@ -3255,7 +3400,7 @@ module scrb_tb;
     wait_idle(30000);
     check_read(DUT_HOP, REG_STRIPES, 32'(records_seen));
 
-    // pushes met by a ring reset either reach the queue once or not at all
+    // pushes met by a reset
     for (int offset = 0; offset < 6; offset++) begin
       push(new_spec(4, ORDER_WORST));
       while (!(tx_busy && op_kind[op_send % OPS] == KIND_DESC_PUSH)) begin
@@ -3274,7 +3419,7 @@ module scrb_tb;
     int s;
     int lead;
 
-    // a random start state, run for a while with no reset
+    // random start state
     cycles(int'($urandom_range(20, 300)));
     bench_active = 1'b1;
     core_reset(64);
@@ -3292,7 +3437,7 @@ module scrb_tb;
     end
     wait_idle(20000);
 
-    // both resets at once, and one starting inside the other, in mid-traffic
+    // resets together and overlapping
     for (int n = 0; n < 4; n++) begin
       configure(REG_RETRY_LIMIT, 32'h2);
       for (int i = 0; i < 3; i++) begin
@@ -3363,14 +3508,24 @@ module scrb_tb;
     configure(REG_STRIPE_TIMEOUT, 32'h10000);
     configure(REG_RETRY_LIMIT, 32'h3);
 
-    // requests past both nodes and replies come back as they were sent,
-    // less one hop for each node
+    // writes that only pass dut
+    for (int a = 1; a <= 5; a++) begin
+      check_write(0, 8'(a), (a == 1) ? 32'h0 : 32'h0000_0009 + 32'(a));
+      id[0] = post(ring_header(1'b1, 2, 8'(a)), 32'h0000_0001);
+      ring_wait(id[0], 5000);
+    end
+    for (int a = 1; a <= 5; a++) begin
+      check_read(DUT_HOP, 8'(a), dut_config[a]);
+    end
+    check_read(DUT_HOP, REG_DESC_STRIPE, 32'h3333_4444);
+
+    // requests past both nodes
     id[0] = post(ring_header(1'b0, 2, REG_ID), 32'h0);
     id[1] = post(ring_header(1'b1, 9, REG_CONTROL), 32'h5a5a_0001);
     id[2] = post({1'b1, 1'b0, 1'b1, 5'b0, 8'd3, 8'h00, REG_STRIPES}, 32'hfeed_f00d);
     ring_wait(id[2], 5000);
 
-    // packets leave each node in the order they entered
+    // packet order
     ring_pipeline = 1'b1;
     id[0] = post(ring_header(1'b0, DUT_HOP, REG_STATUS), 32'h0);
     id[1] = post(ring_header(1'b0, 3, REG_ID), 32'h0);
@@ -3380,7 +3535,7 @@ module scrb_tb;
     id[5] = post(ring_header(1'b0, 0, REG_ID), 32'h0);
     ring_wait(id[5], 8000);
     ring_pipeline = 1'b0;
-    if (ticket_data[id[2] % OPS] != 32'h1111_2222 || ticket_data[id[4] % OPS] != 32'h0bad_cafe ||
+    if (ticket_data[id[2] % OPS] != node_register[5] || ticket_data[id[4] % OPS] != 32'h0bad_cafe ||
         ticket_data[id[0] % OPS][10:0] != 11'h0) begin
       fail("pipelined ring accesses returned the wrong values");
     end
@@ -3400,7 +3555,7 @@ module scrb_tb;
     end
     check_read(DUT_HOP, REG_STRIPES, 32'h0);
 
-    // a full descriptor queue refuses the ninth push
+    // full descriptor queue
     configure(REG_CONTROL, 32'h0);
     expect_no_fetch = 1'b1;
     for (int i = 0; i < 8; i++) begin
@@ -3420,7 +3575,7 @@ module scrb_tb;
     ring_ready_percent = 40;
     configure(REG_CONTROL, 32'h1);
     for (int i = 0; i < 6; i++) begin
-      check_read(0, REG_DESC_STRIPE, 32'h1111_2222);
+      check_read(0, REG_DESC_STRIPE, node_register[5]);
       cycles(100);
     end
     ring_ready_percent = 0;
@@ -3432,13 +3587,15 @@ module scrb_tb;
     int t;
     start_run(100, 6);
     configure(REG_RETRY_LIMIT, 32'h2);
-    notify_random_percent = 85;
+    notify_random_percent = 100;
     notify_target_per_10000 = 3;
     for (int i = 0; i < 10; i++) begin
       push(random_error_spec(int'($urandom_range(4, 16)), int'($urandom_range(0, 4)), 1'b0));
     end
     start = edge_count;
     while (!bench_idle()) begin
+      // every cycle at first, then gaps
+      notify_random_percent = (records_total < 8) ? 100 : 80;
       cycles(int'($urandom_range(300, 900)));
       t = int'($urandom_range(0, 3));
       if (lock_valid[t] && notify_head[0] == notify_tail[0]) begin
