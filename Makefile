@@ -1,7 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
-WINDOW_DEPTH ?= 8
+WINDOW_DEPTH ?= 9
 PYTHON ?= python3
+# A Python with the klayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 SIGNOFF_CORES ?= 8
 
@@ -26,7 +28,7 @@ CHECK_FLOORPLAN = $(PYTHON_DB) flow/check_floorplan.py --config flow/config.mk \
 SIGNOFF := signoff run signoff/scrb.toml -j $(SIGNOFF_CORES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth floorplan global-place place picture timing cts route final
+.PHONY: all synth floorplan global-place place picture timing cts route final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
 .PHONY: ci signoff signoff-scripts model clean
 
@@ -69,12 +71,18 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# The final database, GDS and views, and a picture of the routed layout
 final: route
 	$(ORFS) final
+	$(MAKE) --no-print-directory final-views
+
+# The final database, GDS and views beside the variant's other results, with
+# pictures of the placement and of the routed layout
+final-views:
 	mkdir -p $(BUILD)/final
 	cp $(foreach view,odb gds def v sdc spef,$(RESULTS)/6_final.$(view)) $(BUILD)/final/
 	$(PYTHON_DB) flow/layout_image.py $(BUILD)/final/6_final.odb $(BUILD)/final/layout.png
+	$(KLAYOUT_PYTHON) flow/layout_routed.py $(BUILD)/final/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/final/routed.png
 
 # CHECKS
 bench:
