@@ -30,7 +30,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all synth floorplan global-place place picture timing cts route final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
-.PHONY: ci signoff signoff-scripts model clean
+.PHONY: test-model ci signoff signoff-scripts model clean
 
 all: place
 
@@ -128,7 +128,11 @@ test-floorplan-check:
 	  echo "$$case: failed as expected"; \
 	done
 
-ci: global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
+ci: test-model global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
+
+# The reference model's own tests
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # Every check of the command on this variant's final layout, then the
 # project's own scripts. Both run, and either failing fails the target.
