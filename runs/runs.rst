@@ -100,3 +100,12 @@ there is no DRC count yet.
      - 0.10
      - 7,576
      - ``place_depth8.rst``, ``grid_pitch.rst``
+   * - depth 9
+     - all units, WINDOW_DEPTH 9 (d265e08)
+     - detailed placement
+     - +59.6
+     - 0
+     - -13.5
+     - not read
+     - 7,923
+     - ``place_depth9.rst``
