@@ -228,8 +228,10 @@ After the tree, ``flow/clock_post.tcl`` does the following:
   samples slightly before they launch.
 * Setup and hold are repaired at both corners, and the cells are legalized.
 * The nets that drive only clock buffers and gates, from the ports down to
-  the leaf buffers, get double width and spacing on M2 to M7
-  (``clock_root``).
+  the leaf buffers, get double spacing on M2 to M7 (``clock_root``). Double
+  width was tried and left out. The kit's width table allows no wire between
+  one and five times the minimum width, and the router could not clear the
+  RECTONLY markers on such wires (``runs/route_r1.rst``).
 
 Hold is repaired with a margin of 20 ps. Each SRAM input needs 50 ps of hold
 in the SRAM's only, typical view, and the repair works on estimated wires,

@@ -135,9 +135,12 @@ global_connect
 
 # ROOT NETS
 # The nets of both trees that drive no register, from the ports down to the
-# leaf buffers and the clock gates, get double width and spacing. The tree was
-# built without a rule of its own, which would stop repair_timing (ODB-0445).
-create_ndr -name clock_root -spacing {M2:M7 *2} -width {M2:M7 *2}
+# leaf buffers and the clock gates, get double spacing. The tree was built
+# without a rule of its own, which would stop repair_timing (ODB-0445). Double
+# width is left out, because the kit's width table allows no wire between one
+# and five times the minimum width, and the router left 2,500 RECTONLY markers
+# on such wires after seven passes.
+create_ndr -name clock_root -spacing {M2:M7 *2}
 set root_nets {}
 set level [list [[$block findBTerm core_clk] getNet] [[$block findBTerm ring_clk] getNet]]
 while {[llength $level]} {

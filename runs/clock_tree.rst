@@ -123,8 +123,8 @@ until the SRAM clock comes before the mean of its request registers.
 
 In run 4 the SRAMs are clocked 1 to 68 ps before the mean of their 138
 request registers (310 to 315 ps). The lowest arrivals (136 ps) are clock
-gate pins. The tree has 1,376 buffers, and 203 root nets got the double
-width and spacing rule.
+gate pins. The tree has 1,376 buffers, and its 203 root nets got the
+``clock_root`` rule, at first with double width and spacing.
 
 Setup of scan_en
 ----------------

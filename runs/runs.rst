@@ -2,10 +2,16 @@ Runs
 ====
 
 Every run below is WINDOW_DEPTH 8 at 1.0 GHz. Slack is at SS with 5% OCV and
-30 ps of setup uncertainty, in functional mode, with ideal clocks and
-placement parasitics. Hold is at FF before the clock tree. Area is the
-placed cell area without the SRAMs (5,618 um2). No run has been routed, so
-there is no DRC count yet.
+30 ps of setup uncertainty, in functional mode. Through detailed placement the
+clocks are ideal, the wires are estimated from placement and hold is at FF.
+From the clock tree on, the clocks are propagated and the figures are the
+flow's own over both corners, with ``scan_en`` free: placement estimates after
+the tree, global-route estimates after global routing, and the final report's
+extraction for the final views. Overflow is that of global placement through
+placement and of global routing after it. DRC is the detailed router's marker
+count. Area is the standard cell area without the SRAMs (5,618 um2), fill
+cells and taps. The ``r1`` runs are the variant built from the base placement
+of whole design 4. Sign-off figures are in ``signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +22,14 @@ there is no DRC count yet.
      - WNS (ps)
      - TNS (ps)
      - hold (ps)
-     - global placement overflow
+     - overflow
+     - DRC
      - area (um2)
      - record
    * - flow bring-up
      - window, lock and queue empty
      - macro placement (MPL-0006)
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -36,6 +44,7 @@ there is no DRC count yet.
      - n/a
      - n/a
      - n/a
+     - n/a
      - ``pdn_twice.rst``
    * - flow bring-up
      - window, lock and queue empty
@@ -44,11 +53,13 @@ there is no DRC count yet.
      - not timed
      - not timed
      - 0.10
+     - n/a
      - 2,330
      - none
    * - whole design 1
      - all units
      - floorplan, unreadable constraints (STA-0560)
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -62,6 +73,7 @@ there is no DRC count yet.
      - 0
      - -13.2
      - 0.10
+     - n/a
      - 7,584
      - ``place_depth8.rst``
    * - whole design 3
@@ -71,6 +83,7 @@ there is no DRC count yet.
      - 0
      - -13.2
      - 0.10
+     - n/a
      - 7,584
      - ``place_depth8.rst``
    * - whole design 4
@@ -80,6 +93,7 @@ there is no DRC count yet.
      - 0
      - -14.8
      - 0.10
+     - n/a
      - 7,584
      - ``place_depth8.rst``
    * - whole design 5
@@ -89,6 +103,7 @@ there is no DRC count yet.
      - 0
      - -11.8
      - 0.10
+     - n/a
      - 7,575
      - ``place_depth8.rst``
    * - whole design 6
@@ -98,14 +113,76 @@ there is no DRC count yet.
      - 0
      - -14.0
      - 0.10
+     - n/a
      - 7,576
      - ``place_depth8.rst``, ``grid_pitch.rst``
-   * - depth 9
-     - all units, WINDOW_DEPTH 9 (d265e08)
-     - detailed placement
-     - +59.6
+   * - r1 clock tree 1
+     - all units
+     - clock tree, stopped in the hook (EST-0104)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``clock_tree.rst``
+   * - r1 clock tree 2
+     - all units
+     - clock tree, stopped in the hook after repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``clock_tree.rst``
+   * - r1 clock tree 3
+     - all units
+     - clock tree, SRAM buffers at the SRAM pins, 610 registers over 350 ps
+     - +11.3
      - 0
-     - -13.5
+     - +17.5
+     - n/a
+     - n/a
      - not read
-     - 7,923
-     - ``place_depth9.rst``
+     - ``clock_tree.rst``
+   * - r1 clock tree 4
+     - all units
+     - clock tree, SRAM buffers at their feeding drivers
+     - +33.8
+     - 0
+     - +15.9
+     - n/a
+     - n/a
+     - not read
+     - ``clock_tree.rst``
+   * - r1 global route
+     - all units
+     - global route with repair
+     - +3.2
+     - 0
+     - +4.6
+     - 0
+     - n/a
+     - 8,540
+     - ``route_r1.rst``
+   * - r1 detailed route 1
+     - all units
+     - detailed route, stopped after 7 passes (double width on clock root nets)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2,500
+     - 8,540
+     - ``route_r1.rst``
+   * - r1 final
+     - all units
+     - GDS
+     - +6.3
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 8,540
+     - ``route_r1.rst``
