@@ -142,19 +142,15 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
-# The project's own sign-off scripts, each an executable under
-# signoff/scripts that takes the build folder. None there is a failure.
+# The project's own sign-off scripts (target signoff-scripts) live in
+# signoff/scripts/Makefile.inc. Without that file the target fails.
+ifneq ($(wildcard signoff/scripts/Makefile.inc),)
+include signoff/scripts/Makefile.inc
+else
 signoff-scripts:
-	@scripts=$$(find signoff/scripts -maxdepth 1 -type f -perm -u+x 2>/dev/null | sort); \
-	if [ -z "$$scripts" ]; then \
-	  echo "make signoff-scripts: no sign-off scripts under signoff/scripts" >&2; exit 1; \
-	fi; \
-	status=0; \
-	for script in $$scripts; do \
-	  echo "$$script"; \
-	  ./$$script $(BUILD) || { echo "$$script: FAIL" >&2; status=1; }; \
-	done; \
-	exit $$status
+	@echo "make signoff-scripts: signoff/scripts/Makefile.inc does not exist" >&2
+	@false
+endif
 
 # MODEL
 ifneq ($(wildcard model/murphi/Makefile.inc),)

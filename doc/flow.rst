@@ -59,8 +59,8 @@ cores.
      - everything above from a clean folder, then every check of
        ``signoff run`` (``build/signoff/full``) and ``make signoff-scripts``
    * - ``make signoff-scripts``
-     - the project's own sign-off scripts, each executable in
-       ``signoff/scripts``, which fails while there is none
+     - the project's own sign-off scripts, from
+       ``signoff/scripts/Makefile.inc``
 
 Each ``signoff run`` writes to its own folder under ``build/signoff``.
 

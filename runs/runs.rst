@@ -186,3 +186,23 @@ of whole design 4. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,540
      - ``route_r1.rst``
+   * - r1 sign-off
+     - all units, depth 8
+     - sign-off, FAIL (gatesim, rtl, crossings, clocks, electrical)
+     - +6.3
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 8,424
+     - ``signoff_r1.rst``
+   * - depth 9
+     - all units, WINDOW_DEPTH 9 (d265e08)
+     - detailed placement
+     - +59.6
+     - 0
+     - -13.5
+     - not read
+     - n/a
+     - 7,923
+     - ``place_depth9.rst``

@@ -19,37 +19,42 @@ between them, and the localizer, egress and lock table by their east pins.
 ## Status
 
 The design is not signed off. The RTL, bench, models and flow are complete
-at full size, and the design is placed at 1.0 GHz at WINDOW_DEPTH 9 with
-positive slack. WINDOW_DEPTH is 9 since commit c1c9487 (see
-`runs/window_depth.rst`). The one run past placement, r1, is at depth 8, the
-depth before it; the next routed run is at 9. No full `signoff run` has been
-made.
+at full size. WINDOW_DEPTH is 9 since commit c1c9487 (`runs/window_depth.rst`),
+and the design is placed at 1.0 GHz at depth 9 with positive slack. The one
+run taken to GDS, r1, is of depth 8, the depth before it, and a full
+`signoff run` on it gave SIGNOFF FAIL, with every failing check listed in
+`signoff/pending` (`runs/signoff_r1.rst`). The next routed run is at depth 9.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, slack >= 0 | +59.6 ps at detailed placement, ideal clocks | place, depth 9 (`runs/place_depth9.rst`) | d265e08 |
-| `accum_loop` path group | slack >= 0 at SS with OCV | +741.5 ps at detailed placement | place, depth 9 | d265e08 |
-| setup after the tree | slack >= 0 | +3.2 ps at global route (estimated parasitics) | r1, depth 8 (`runs/clock_tree.rst`) | 4f9e8ff |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.6 ps at global route, 862 hold buffers (estimate) | r1, depth 8 | 4f9e8ff |
-| clock insertion | <= 350 ps at every flop and SRAM clock pin | 306 ps mean, 346.7 ps max at SS (placement parasitics) | r1 tree, depth 8 | 4f9e8ff |
-| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 167 ps at three SRAM clock pins (estimate): open | r1 tree, depth 8 | 4f9e8ff |
+| setup at SS, routed, extracted, OCV | 1.0 GHz, slack >= 0 | +6.3 ps (func SS) | sign-off of r1, depth 8 | de00540 |
+| hold at SS and FF | slack >= 0 | +34.9 ps SS, +0.2 ps FF | sign-off of r1, depth 8 | de00540 |
+| setup at depth 9, placed | slack >= 0 | +59.6 ps at detailed placement, ideal clocks | place, depth 9 (`runs/place_depth9.rst`) | d265e08 |
+| `accum_loop` path group | slack >= 0 at SS with OCV | +726 ps routed (r1); +741.5 ps placed at depth 9 | r1; place, depth 9 | de00540; d265e08 |
+| clock insertion | <= 350 ps at every flop and SRAM clock pin | mean 286.6 ps, max 354.2 ps, 5 sinks up to 4.2 ps over (flow extraction) | r1 (`runs/route_r1.rst`) | de00540 |
+| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 144.6 ps, 126 of 8,169 pins over: open | sign-off of r1 | de00540 |
+| cell slew | Liberty's 320 ps | 46 pins over, worst 395 ps at SS: open | sign-off of r1 | de00540 |
+| static IR drop | <= 2.5% per rail | 1.05% (7.3 mV) | sign-off of r1 | de00540 |
+| DRC, LVS, routing | clean | 0 DRC beyond stock markers, LVS pass, 0 router markers, no signal above M7 | sign-off of r1 | de00540 |
 | 16-member stripe | <= 2,100 cycles | 2,048 (workload); 2,066 worst order (orders) | bench, depth 9 | c1c9487 |
 | write-notify answer | 3 cycles | exactly 3 on every notify (bench assertion) | bench run notify | c1c9487 |
+| coverage | 90% of lines and branches | 98.0% lines, 97.1% branches | sign-off of r1 | de00540 |
+| mutants | 85% and 70% | 93.3% (28 of 30), 100% control | sign-off of r1 | de00540 |
 | size | about 50,000 cells | 55,465 at synthesis (53,155 at depth 8) | `runs/window_depth.rst` | c1c9487 |
-| utilization, outline | 52% at the start, 2:1 | 52.2% placed, core 25,965 um2 at 2:1 | place, depth 9 | d265e08 |
-| SLVT share | <= 28% of cells | 0.1% | r1 tree, depth 8 | 4f9e8ff |
-| routing layers | signals to M7, supply on M8 and M9 | set in the flow; no routed database yet | n/a | n/a |
-| static IR drop | <= 2.5% per rail | 1.49% VDD, 1.33% VSS, flow estimate at placement with assumed activity | place, depth 8 | 4f9e8ff |
-| sign-off | SIGNOFF PASS | not run in full; lock, design and bench pass | `make bench` | c1c9487 |
+| utilization, outline | 52% at the start, 2:1 | 52.2% placed at depth 9; 56.0% routed (r1) | place, depth 9; r1 | d265e08; de00540 |
+| SLVT share | <= 28% of cells | 0.1% | r1 tree | 4f9e8ff |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, rtl, crossings, clocks, electrical | sign-off of r1 | de00540 |
 
 Closed: the interface specification and plan, the review table, the
 ordering protocol models, the reference model, the full RTL, the top-level
-bench (twelve runs pass, 28 of 30 mutants and 20 of 20 control mutants
-caught), constraints for both modes, and the flow through placement with its
-checks in CI. Open: detailed routing and GDS at depth 9, the full sign-off
-run, coverage, gate-level simulation, equivalence, crossings, the clock-pin
-slew at the SRAMs, and IR drop from the sign-off's own analysis.
-Figures from the SRAM's typical-only view are estimates.
+bench, constraints for both modes, and the flow to GDS with its checks in
+CI. Open, each in `signoff/pending`: the routed run at depth 9 (rtl and the
+orders run of gatesim fail on the depth-8 layout), gate-level runs from
+random starts, where the bench sees `ring_in_ready` high at the first ring
+edge, the crossings' [[crossing]] entries, clock-pin slew at the egress
+flops and SRAM leaves, and 46 slew misses for an ECO round. RTL freeze is
+not declared yet. Figures that rest on the SRAM's typical-only view are
+estimates.
 
 ## Building and testing
 
