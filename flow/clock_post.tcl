@@ -65,6 +65,55 @@ source $::env(SCRB_FLOW_SDC)
 # into the ring_clk registers, where the crossing bound applies. Its setup is
 # left out from here on, and its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
+
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# Below a clock gate, the tree builder leaves some leaf buffers by the gate,
+# up to 90 um from their registers and across an SRAM. The router keeps only
+# the upper levels on M5 to M7, so such a leaf net detoured round the SRAM on
+# M3 and M4 and reached 145 ps of slew at TT. These buffers, with the tree
+# builder's dummy loads on their nets, move to the centre of their registers,
+# and the long wire is left to the level above.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match SDFH* [[$load getMaster] getName]]} {
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    } elseif {[string match clkload* [$load getName]]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) < 20000} {
+    continue
+  }
+  foreach inst [list $driver {*}$loads] {
+    $inst setLocation $x $y
+  }
+  incr moved
+}
+puts "leaf buffers moved to their registers: $moved"
+detailed_placement
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAVES

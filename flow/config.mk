@@ -80,6 +80,11 @@ export PDN_TCL = $(SCRB_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# REPAIR
+# Routed nets came out longer than the estimates that repair works on, and 46
+# pins of the first routed run missed the 320 ps slew limit by up to 23%.
+export SLEW_MARGIN = 20
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SCRB_FLOW)/global_connect.tcl

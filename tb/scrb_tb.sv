@@ -81,8 +81,11 @@ module scrb_tb;
   real   quarter_ns;
 
   // CLOCKS
-  logic core_clk;
-  logic ring_clk;
+  // Both start low before time zero. A clock that started high or unknown
+  // would fall at time zero and run the bench steps on values that no edge
+  // has sampled yet (random ones in a gate-level run).
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
 
   initial begin
     real period;
