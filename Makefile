@@ -28,7 +28,7 @@ CHECK_FLOORPLAN = $(PYTHON_DB) flow/check_floorplan.py --config flow/config.mk \
 SIGNOFF := signoff run signoff/scrb.toml -j $(SIGNOFF_CORES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth floorplan global-place place picture timing cts route final final-views
+.PHONY: all synth floorplan global-place place picture timing cts route eco final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
 .PHONY: test-model ci signoff signoff-scripts model clean
 
@@ -71,7 +71,20 @@ cts: place
 route: cts
 	$(ORFS) route
 
-final: route
+# ECO on the routed database (flow/eco.tcl): slew, hold and setup repair on
+# extracted parasitics, then incremental routing. Its result replaces
+# 5_route.odb, from which final starts, and 5_3_fillcell.odb keeps the routed
+# database before it.
+eco: route
+	@if [ $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
+	  echo "eco: 5_4_eco.odb is newer than 5_3_fillcell.odb"; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  test $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb && \
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	fi
+
+final: eco
 	$(ORFS) final
 	$(MAKE) --no-print-directory final-views
 
@@ -89,7 +102,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
 
 early:
 	$(SIGNOFF) --early $(PLACED) --out $(SIGNOFF_OUT)/early

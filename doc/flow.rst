@@ -13,7 +13,7 @@ Running
 
 Every target works from the repository's root and writes under
 ``build/scrb``. ``FLOW_VARIANT=name`` builds in ``build/scrb/name`` instead,
-and ``WINDOW_DEPTH`` sets the top's parameter (8 by default). Flow runs use 8
+and ``WINDOW_DEPTH`` sets the top's parameter (9 by default). Flow runs use 8
 cores.
 
 .. list-table::
@@ -41,10 +41,11 @@ cores.
    * - ``make early``
      - ``signoff run --early`` on the placed database
    * - ``make bench``, ``make mutants``
-     - ``signoff run --only lock,design,bench``, and with mutants
+     - ``signoff run --only lock,design,bench``, and with coverage and
+       mutants
    * - ``make ci``
      - what CI runs (``.ci/run``): global placement, every check above, and
-       the bench with mutants
+       the bench with coverage and mutants
    * - ``make model``
      - the protocol models, outside CI
    * - ``make cts``
@@ -52,6 +53,9 @@ cores.
        root nets' rule (``flow/clock_pre.tcl``, ``flow/clock_post.tcl``)
    * - ``make route``
      - global route with repair, antenna check, detailed route and fill cells
+   * - ``make eco``
+     - repair on the extracted routed database and a second routing
+       (``flow/eco.tcl``)
    * - ``make final``
      - final database, DEF, netlist, SPEF and GDS, copied with a picture to
        ``build/scrb/final``
@@ -220,6 +224,12 @@ After the tree, ``flow/clock_post.tcl`` does the following:
   that the port budgets count from the tree's mean arrival. The setup of
   ``scan_en`` is then left out, because it is constant in functional mode and
   the shift constraints time it at sign-off.
+* Leaf buffers that stand more than 20 um from the centre of their registers
+  move there, with the tree builder's dummy loads on their nets. Below a
+  clock gate the tree builder left some leaf buffers by the gate, up to 90 um
+  from their registers and across an SRAM, and those leaf nets detoured on
+  M3 and M4 to 145 ps of slew at TT (r1). The longer wire then lies on the
+  level above, which is routed on M5 to M7.
 * Each SRAM clock pin gets a ``BUFx8`` of its own. It is fed from the tree
   level above the leaf buffer that clocks most of the SRAM's request
   registers, and stands beside the driver of that level, so that its wire to
@@ -244,9 +254,23 @@ Routing
 and the clock M5 to M7, and every layer keeps the platform's adjustment of
 0.25. M8 and M9 carry only the supply straps, which are the block's supply
 pins. The global route stage repairs slew, capacitance, setup and hold again
-on the routed estimate. ASAP7 has no antenna rules, so the antenna repair
+on the routed estimate. Slew is repaired with a margin of 20%
+(``SLEW_MARGIN``), because 46 pins of r1 came out of detailed routing up to
+23% over the 320 ps limit. ASAP7 has no antenna rules, so the antenna repair
 finds nothing to do. Detailed routing follows the global routes, and fill
 cells then close every row.
+
+ECO
+---
+
+``make eco`` (``flow/eco.tcl``) starts from the routed database with fill
+cells. It extracts parasitics with the platform's rules, reads them at both
+corners and repairs slew with a 10% margin, hold with 5 ps and setup, then
+legalizes. Routing only the touched nets made the detailed router take up
+every net again, so the repaired placement is routed again in full. The
+result replaces ``5_route.odb``, from which ``make final`` starts, and the log
+gives the slack and slew counts before and after
+(``build/scrb/orfs/logs/asap7/scrb/base/5_4_eco.log``).
 
 Final views
 -----------

@@ -512,6 +512,21 @@ about 38% of the area left outside the macros, which leaves room for buffers,
 hold fixes and the wide buses. We derive the outline again from the synthesized
 area at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit c1c9487 (WINDOW_DEPTH 9), the last commit that
+changed ``rtl/``. Later RTL changes need a reason from a report, a review or a
+failing test. Synthesis of the frozen RTL gives 55,465 cells and 12,770 um2,
+of which the four SRAMs are 5,618 um2 and the standard cells 7,152 um2 (8,485
+flops). The scan swap raises this to 13,503 um2, since an ``SDFHx1`` is
+larger than the ``DFFHQN`` it replaces. At 52% utilization the core is
+25,965 um2, and with the 2:1 outline, long west to east, it is 227.9 x
+113.9 um. The die, with the margins of 4.32 um west and east and 2.16 um north
+and south, is 236.5 x 118.3 um. The core is 7% larger than the first estimate,
+because the standard cells come to 7,885 um2 after the swap against the
+7,000 um2 estimated, with fewer flops (8,485) and more logic than counted.
+
 Placement
 ~~~~~~~~~
 

@@ -116,6 +116,68 @@ puts "leaf buffers moved to their registers: $moved"
 detailed_placement
 estimate_parasitics -placement
 
+# DELAY BUFFERS
+# The tree builder balances the gated branches against the register tree with
+# delay buffers, and overshoots: in r2, 157 registers behind clock gates
+# arrived up to 360 ps at SS, three delay buffers (113 ps) after the port.
+# While a register arrives later than 340 ps, which leaves 10 ps for the
+# routed wires, the delay buffer nearest to it on its clock path is taken out.
+set late_limit 340.0
+for {set round 0} {$round < 4} {incr round} {
+  set late 0
+  set buffers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[$pin net] eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[slow_arrival $name max] <= $late_limit} {
+      continue
+    }
+    incr late
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver [clock_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[string match delaybuf_* [$driver getName]]} {
+        dict set buffers [$driver getName] $driver
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  puts "round $round: $late registers later than $late_limit ps, [dict size $buffers] delay buffers to remove"
+  if {[dict size $buffers] == 0} {
+    break
+  }
+  dict for {name buffer} $buffers {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  estimate_parasitics -placement
+}
+
 # SRAM CLOCK LEAVES
 # Each SRAM clock pin hangs on a buffer of its own, fed from the tree level
 # above its request registers' leaf buffer. The buffer stands beside the
