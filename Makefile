@@ -71,15 +71,19 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# ECO on the routed database (flow/eco.tcl): slew, hold and setup repair on
-# extracted parasitics, then incremental routing. Its result replaces
-# 5_route.odb, from which final starts, and 5_3_fillcell.odb keeps the routed
-# database before it.
+# ECO on the routed database. flow/eco.tcl extracts it, reads both corners and
+# chooses the changes, and flow/eco_apply.tcl makes them on the routed
+# database, whose router patches the extraction would drop. Its result
+# replaces 5_route.odb, from which final starts, and 5_3_fillcell.odb keeps
+# the routed database before it.
 eco: route
 	@if [ $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
 	  echo "eco: 5_4_eco.odb is newer than 5_3_fillcell.odb"; \
 	else \
+	  rm -f $(RESULTS)/5_4_eco_changes.tcl && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  test -f $(RESULTS)/5_4_eco_changes.tcl && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply && \
 	  test $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb && \
 	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
 	fi

@@ -54,8 +54,8 @@ cores.
    * - ``make route``
      - global route with repair, antenna check, detailed route and fill cells
    * - ``make eco``
-     - repair on the extracted routed database and a second routing
-       (``flow/eco.tcl``)
+     - SLVT swaps on the extracted routed database (``flow/eco.tcl``,
+       ``flow/eco_apply.tcl``)
    * - ``make final``
      - final database, DEF, netlist, SPEF and GDS, copied with a picture to
        ``build/scrb/final``
@@ -230,6 +230,11 @@ After the tree, ``flow/clock_post.tcl`` does the following:
   from their registers and across an SRAM, and those leaf nets detoured on
   M3 and M4 to 145 ps of slew at TT (r1). The longer wire then lies on the
   level above, which is routed on M5 to M7.
+* While a register arrives later than 340 ps at SS, the tree builder's delay
+  buffer nearest to it on its clock path is taken out. The builder balances
+  the gated branches against the register tree with delay buffers and
+  overshoots, and in r2 three of them put 157 registers up to 10 ps over the
+  limit. The 10 ps under the limit are left for the routed wires.
 * Each SRAM clock pin gets a ``BUFx8`` of its own. It is fed from the tree
   level above the leaf buffer that clocks most of the SRAM's request
   registers, and stands beside the driver of that level, so that its wire to
@@ -263,14 +268,23 @@ cells then close every row.
 ECO
 ---
 
-``make eco`` (``flow/eco.tcl``) starts from the routed database with fill
-cells. It extracts parasitics with the platform's rules, reads them at both
-corners and repairs slew with a 10% margin, hold with 5 ps and setup, then
-legalizes. Routing only the touched nets made the detailed router take up
-every net again, so the repaired placement is routed again in full. The
-result replaces ``5_route.odb``, from which ``make final`` starts, and the log
-gives the slack and slew counts before and after
-(``build/scrb/orfs/logs/asap7/scrb/base/5_4_eco.log``).
+``make eco`` works on the routed database with fill cells. ``flow/eco.tcl``
+extracts parasitics with the platform's rules, reads them at both corners and
+reports slack and the slew and capacitance misses. The driver of each net
+over its slew limit becomes its SLVT twin, which has the same footprint and
+pin shapes, so that placement, routing and the extraction all stand. Scan
+flops stay LVT, so a net that a flop drives is left as a listed miss. The
+extraction drops the router's patches from the database, so this session only
+writes the changes, and ``flow/eco_apply.tcl`` makes them on the routed
+database as it was. The result replaces ``5_route.odb``, from which ``make
+final`` starts, and the log gives the figures before and after
+(``logs/asap7/scrb/base/5_4_eco.log`` in the variant's work folder).
+
+An ECO that resized or added cells and routed them again was tried on r1.
+Routing only the touched nets made the detailed router take up every net
+again, and a full second routing after ``repair_design`` on the extracted
+database left setup at -65 ps and 83 slew misses, because the new buffers
+had been placed for wires of no length.
 
 Final views
 -----------

@@ -66,53 +66,62 @@ source $::env(SCRB_FLOW_SDC)
 # left out from here on, and its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
 
-# LEAF BUFFERS BESIDE THEIR REGISTERS
-# Below a clock gate, the tree builder leaves some leaf buffers by the gate,
-# up to 90 um from their registers and across an SRAM. The router keeps only
-# the upper levels on M5 to M7, so such a leaf net detoured round the SRAM on
-# M3 and M4 and reached 145 ps of slew at TT. These buffers, with the tree
-# builder's dummy loads on their nets, move to the centre of their registers,
-# and the long wire is left to the level above.
-set moved 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [clock_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+# TREE BUFFERS BESIDE THEIR LOADS
+# The tree builder places its buffers on a grid of branch points, and those
+# that fall on an SRAM are legalized into a channel or against the SRAM's
+# edge, up to 90 um from their loads. In r1 and r2 such leaf nets detoured
+# round the SRAMs on M3 and M4 (up to 197 ps of slew at TT), and a level-4
+# buffer in the western channel fed the egress output registers 90 um east,
+# 61 ps after the mean arrival. Each tree buffer, with the tree builder's
+# dummy loads on its net, therefore moves to the centre of its loads when it
+# stands more than 15 um from it. Three passes let the upper levels follow
+# the lower ones. The first buffer after each clock port stays where it is.
+set moved {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set load [$iterm getInst]
-    if {[string match SDFH* [[$load getMaster] getName]]} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+        continue
+      }
       lassign [$load getLocation] x y
       lappend xs $x
       lappend ys $y
-    } elseif {[string match clkload* [$load getName]]} {
-      lappend loads $load
     }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 15000} {
+      continue
+    }
+    foreach inst [list $driver {*}$dummies] {
+      $inst setLocation $x $y
+    }
+    dict set moved [$driver getName] 1
   }
-  if {[llength $xs] == 0} {
-    continue
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  lassign [$driver getLocation] driver_x driver_y
-  if {abs($x - $driver_x) + abs($y - $driver_y) < 20000} {
-    continue
-  }
-  foreach inst [list $driver {*}$loads] {
-    $inst setLocation $x $y
-  }
-  incr moved
 }
-puts "leaf buffers moved to their registers: $moved"
+puts "tree buffers moved to their loads: [dict size $moved]"
 detailed_placement
 estimate_parasitics -placement
 
