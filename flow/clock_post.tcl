@@ -75,7 +75,9 @@ set_false_path -setup -from [get_ports scan_en]
 # 61 ps after the mean arrival. Each tree buffer, with the tree builder's
 # dummy loads on its net, therefore moves to the centre of its loads when it
 # stands more than 15 um from it. Three passes let the upper levels follow
-# the lower ones. The first buffer after each clock port stays where it is.
+# the lower ones. Buffers next to a clock gate or a port stay where they are:
+# in r3, moving those as well stretched the nets around the clock gates, and
+# global routing then put up to 300 ps of wire on them.
 set moved {}
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach net [$block getNets] {
@@ -87,7 +89,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
       continue
     }
     set input [[$driver findITerm A] getNet]
-    if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+    if {$input eq "NULL"} {
+      continue
+    }
+    set upper [clock_driver $input]
+    if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
       continue
     }
     set xs {}
@@ -101,6 +107,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {[string match clkload* [$load getName]]} {
         lappend dummies $load
         continue
+      }
+      if {[string match ICG* [[$load getMaster] getName]]} {
+        set xs {}
+        break
       }
       lassign [$load getLocation] x y
       lappend xs $x
@@ -192,9 +202,11 @@ for {set round 0} {$round < 4} {incr round} {
 # above its request registers' leaf buffer. The buffer stands beside the
 # driver of the net that feeds it, so that the long wire to the SRAM loads the
 # new buffer and not the tree above the registers. Where the SRAM clock comes
-# later than the mean launch of its request registers, the buffer moves one
-# level up, so that the SRAM samples slightly before them, which eases the
-# 50 ps SRAM hold.
+# more than 10 ps later than the mean launch of its request registers, the
+# buffer moves one level up, which eases the 50 ps SRAM hold. A level that
+# clocks the SRAM more than 30 ps before its registers is not taken, because
+# the read data then reaches the read registers too early: in r3 a step from
+# 315 to 216 ps left 172 ps of hold that repair could not mend.
 set leaf_cell [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
@@ -224,14 +236,25 @@ foreach inst [$block getInsts] {
     lappend launch [slow_arrival [$register getName]/CLK max]
   }
   set launch [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+  set previous ""
   for {set level 0} {$level < 4} {incr level} {
     estimate_parasitics -placement
     set sample [slow_arrival $sram/clk max]
     puts [format "%s: clock %.1f ps, request registers %.1f ps on average (%d registers, fed from %s)" \
       $sram $sample $launch [llength $registers] [$feed getName]]
-    if {$sample <= $launch} {
+    if {$sample < $launch - 30.0 && $previous ne ""} {
+      lassign $previous feed location
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      $buffer setLocation {*}$location
+      estimate_parasitics -placement
+      puts [format "%s: back to %s, clock %.1f ps" $sram [$feed getName] [slow_arrival $sram/clk max]]
       break
     }
+    if {$sample <= $launch + 10.0} {
+      break
+    }
+    set previous [list $feed [$buffer getLocation]]
     set upper [clock_driver $feed]
     if {$upper eq "NULL" || [$upper findITerm A] eq "NULL"} {
       break

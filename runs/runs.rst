@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below is WINDOW_DEPTH 8 at 1.0 GHz. Slack is at SS with 5% OCV and
+Every run below is at 1.0 GHz, at WINDOW_DEPTH 8 up to r1 and at 9 from
+the depth 9 placement on. Slack is at SS with 5% OCV and
 30 ps of setup uncertainty, in functional mode. Through detailed placement the
 clocks are ideal, the wires are estimated from placement and hold is at FF.
 From the clock tree on, the clocks are propagated and the figures are the
@@ -11,7 +12,8 @@ extraction for the final views. Overflow is that of global placement through
 placement and of global routing after it. DRC is the detailed router's marker
 count. Area is the standard cell area without the SRAMs (5,618 um2), fill
 cells and taps. The ``r1`` runs are the variant built from the base placement
-of whole design 4. Sign-off figures are in ``signoff.csv``.
+of whole design 4, and ``r2`` is the base variant built from an empty
+folder at depth 9. Sign-off figures are in ``signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +208,43 @@ of whole design 4. Sign-off figures are in ``signoff.csv``.
      - n/a
      - 7,923
      - ``place_depth9.rst``
+   * - r2 clock tree 1
+     - frozen RTL, depth 9
+     - clock tree, 157 registers over 350 ps, stopped in global routing
+     - +4.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - ``route_r2.rst``
+   * - r2 final
+     - frozen RTL, depth 9
+     - GDS, three delay buffers removed
+     - +7.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 8,994
+     - ``route_r2.rst``
+   * - r2 sign-off 1
+     - frozen RTL, depth 9
+     - sign-off of a final database written after extraction, FAIL (routing, DRC, LVS, clocks)
+     - +7.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,877
+     - ``route_r2.rst``
+   * - r2 sign-off 2
+     - frozen RTL, depth 9
+     - sign-off, FAIL (clocks, record), electrical open
+     - +7.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,877
+     - ``route_r2.rst``
