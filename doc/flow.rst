@@ -224,15 +224,16 @@ After the tree, ``flow/clock_post.tcl`` does the following:
   that the port budgets count from the tree's mean arrival. The setup of
   ``scan_en`` is then left out, because it is constant in functional mode and
   the shift constraints time it at sign-off.
-* Each tree buffer below the first level moves, with the tree builder's
-  dummy loads on its net, to the centre of its loads when it stands more
-  than 15 um from it, in three passes so that upper levels follow lower
-  ones. The builder places buffers on a grid of branch points, and those
-  that fall on the SRAM row are legalized into the channels or against an
-  SRAM's edge, up to 90 um from their loads. In r1 and r2 such leaf nets
-  detoured on M3 and M4 to 197 ps of slew at TT, and a buffer in the western
-  channel clocked the egress output registers 61 ps after the mean arrival
-  (``runs/route_r2.rst``).
+* Leaf buffers that stand more than 20 um from the centre of their
+  registers move there, with the tree builder's dummy loads on their nets.
+  The builder places buffers on a grid of branch points, and below a clock
+  gate it left some leaf buffers by the gate, up to 90 um from their
+  registers and across an SRAM. Those leaf nets detoured on M3 and M4 to
+  145 ps of slew at TT in r1. The longer wire then lies on the level above,
+  which is routed on M5 to M7. Leaf buffers in the SRAM channels that serve
+  registers spread along a channel stay, and they carry r2's clock misses
+  (``runs/route_r2.rst``). Moving more buffers broke hold in global routing
+  (``runs/clock_tree_r3.rst``).
 * While a register arrives later than 340 ps at SS, the tree builder's delay
   buffer nearest to it on its clock path is taken out. The builder balances
   the gated branches against the register tree with delay buffers and
@@ -242,9 +243,8 @@ After the tree, ``flow/clock_post.tcl`` does the following:
   level above the leaf buffer that clocks most of the SRAM's request
   registers, and stands beside the driver of that level, so that its wire to
   the SRAM does not load the tree. It moves up a level while the SRAM clock
-  comes more than 10 ps after the mean of its request registers, but not to
-  a level that clocks the SRAM more than 30 ps before them, since the read
-  data would then reach the read registers too early for hold repair.
+  comes later than the mean of its request registers, so that the SRAM
+  samples slightly before they launch.
 * Setup and hold are repaired at both corners, and the cells are legalized.
 * The nets that drive only clock buffers and gates, from the ports down to
   the leaf buffers, get double spacing on M2 to M7 (``clock_root``). Double

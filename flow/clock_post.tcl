@@ -66,72 +66,53 @@ source $::env(SCRB_FLOW_SDC)
 # left out from here on, and its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
 
-# TREE BUFFERS BESIDE THEIR LOADS
-# The tree builder places its buffers on a grid of branch points, and those
-# that fall on an SRAM are legalized into a channel or against the SRAM's
-# edge, up to 90 um from their loads. In r1 and r2 such leaf nets detoured
-# round the SRAMs on M3 and M4 (up to 197 ps of slew at TT), and a level-4
-# buffer in the western channel fed the egress output registers 90 um east,
-# 61 ps after the mean arrival. Each tree buffer, with the tree builder's
-# dummy loads on its net, therefore moves to the centre of its loads when it
-# stands more than 15 um from it. Three passes let the upper levels follow
-# the lower ones. Buffers next to a clock gate or a port stay where they are:
-# in r3, moving those as well stretched the nets around the clock gates, and
-# global routing then put up to 300 ps of wire on them.
-set moved {}
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# Below a clock gate, the tree builder leaves some leaf buffers by the gate,
+# up to 90 um from their registers and across an SRAM. The router keeps only
+# the upper levels on M5 to M7, so such a leaf net detoured round the SRAM on
+# M3 and M4 and reached 145 ps of slew at TT. These buffers, with the tree
+# builder's dummy loads on their nets, move to the centre of their registers,
+# and the long wire is left to the level above.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
       continue
     }
-    set driver [clock_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set input [[$driver findITerm A] getNet]
-    if {$input eq "NULL"} {
-      continue
-    }
-    set upper [clock_driver $input]
-    if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    set dummies {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[string match clkload* [$load getName]]} {
-        lappend dummies $load
-        continue
-      }
-      if {[string match ICG* [[$load getMaster] getName]]} {
-        set xs {}
-        break
-      }
+    set load [$iterm getInst]
+    if {[string match SDFH* [[$load getMaster] getName]]} {
       lassign [$load getLocation] x y
       lappend xs $x
       lappend ys $y
+    } elseif {[string match clkload* [$load getName]]} {
+      lappend loads $load
     }
-    if {[llength $xs] == 0} {
-      continue
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [$driver getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < 15000} {
-      continue
-    }
-    foreach inst [list $driver {*}$dummies] {
-      $inst setLocation $x $y
-    }
-    dict set moved [$driver getName] 1
   }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) < 20000} {
+    continue
+  }
+  foreach inst [list $driver {*}$loads] {
+    $inst setLocation $x $y
+  }
+  incr moved
 }
-puts "tree buffers moved to their loads: [dict size $moved]"
+puts "leaf buffers moved to their registers: $moved"
 detailed_placement
 estimate_parasitics -placement
 
@@ -202,11 +183,9 @@ for {set round 0} {$round < 4} {incr round} {
 # above its request registers' leaf buffer. The buffer stands beside the
 # driver of the net that feeds it, so that the long wire to the SRAM loads the
 # new buffer and not the tree above the registers. Where the SRAM clock comes
-# more than 10 ps later than the mean launch of its request registers, the
-# buffer moves one level up, which eases the 50 ps SRAM hold. A level that
-# clocks the SRAM more than 30 ps before its registers is not taken, because
-# the read data then reaches the read registers too early: in r3 a step from
-# 315 to 216 ps left 172 ps of hold that repair could not mend.
+# later than the mean launch of its request registers, the buffer moves one
+# level up, so that the SRAM samples slightly before them, which eases the
+# 50 ps SRAM hold.
 set leaf_cell [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
@@ -236,25 +215,14 @@ foreach inst [$block getInsts] {
     lappend launch [slow_arrival [$register getName]/CLK max]
   }
   set launch [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
-  set previous ""
   for {set level 0} {$level < 4} {incr level} {
     estimate_parasitics -placement
     set sample [slow_arrival $sram/clk max]
     puts [format "%s: clock %.1f ps, request registers %.1f ps on average (%d registers, fed from %s)" \
       $sram $sample $launch [llength $registers] [$feed getName]]
-    if {$sample < $launch - 30.0 && $previous ne ""} {
-      lassign $previous feed location
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $feed
-      $buffer setLocation {*}$location
-      estimate_parasitics -placement
-      puts [format "%s: back to %s, clock %.1f ps" $sram [$feed getName] [slow_arrival $sram/clk max]]
+    if {$sample <= $launch} {
       break
     }
-    if {$sample <= $launch + 10.0} {
-      break
-    }
-    set previous [list $feed [$buffer getLocation]]
     set upper [clock_driver $feed]
     if {$upper eq "NULL" || [$upper findITerm A] eq "NULL"} {
       break

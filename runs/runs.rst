@@ -248,3 +248,43 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,877
      - ``route_r2.rst``
+   * - r3 clock tree 1
+     - frozen RTL, depth 9
+     - global route, every tree buffer moved, stopped in hold repair
+     - n/a
+     - n/a
+     - -192
+     - 0
+     - n/a
+     - not read
+     - ``clock_tree_r3.rst``
+   * - r3 clock tree 2
+     - frozen RTL, depth 9
+     - global route, as 1, SRAM clock within 30 ps, stopped in hold repair
+     - n/a
+     - n/a
+     - -460
+     - 0
+     - n/a
+     - not read
+     - ``clock_tree_r3.rst``
+   * - r3 clock tree 3
+     - frozen RTL, depth 9
+     - global route, as 2, buffers by gates and ports kept, stopped in hold repair
+     - n/a
+     - n/a
+     - -237
+     - 0
+     - n/a
+     - not read
+     - ``clock_tree_r3.rst``
+   * - r3 clock tree 4
+     - frozen RTL, depth 9
+     - global route, leaf buffers only, 15 um, stopped in hold repair
+     - n/a
+     - n/a
+     - -322
+     - 0
+     - n/a
+     - not read
+     - ``clock_tree_r3.rst``

@@ -10,7 +10,7 @@ four-entry lock table answers host write notifies in exactly three cycles and
 requeues stripes that a write made stale. The block is one flat ASAP7 macro,
 `scrb`, with four 256x128 SRAMs, at 1.0 GHz at the SS corner.
 
-![Placed layout at depth 9](runs/place_depth9.png)
+![Routed layout of run r2](runs/layout_r2.png)
 
 The SRAM row is on the south edge of the east half (P0, channel, Q0, P1,
 channel, Q1), the ingress ports and lane groups on the west, the accumulator
@@ -18,48 +18,69 @@ between them, and the localizer, egress and lock table by their east pins.
 
 ## Status
 
-The design is not signed off. The RTL, bench, models and flow are complete
-at full size. WINDOW_DEPTH is 9 since commit c1c9487 (`runs/window_depth.rst`),
-and the design is placed at 1.0 GHz at depth 9 with positive slack. The one
-run taken to GDS, r1, is of depth 8, the depth before it, and a full
-`signoff run` on it gave SIGNOFF FAIL, with every failing check listed in
-`signoff/pending` (`runs/signoff_r1.rst`). The next routed run is at depth 9.
+The design is not signed off. The RTL is frozen at commit c1c9487
+(WINDOW_DEPTH 9): synthesis gives 55,465 cells and 12,770 um2, of which the
+four SRAMs are 5,618 um2, and at 52% utilization of the scan netlist the 2:1
+core is 227.9 x 113.9 um (`doc/plan.rst`, section RTL freeze). Later RTL
+changes need a reason from a report, a review or a failing test.
+
+Run r2 took the frozen RTL from an empty build folder to GDS in stages:
+`make place` at commit 4bd5dcf, `make route` with the clock tree hook of
+e3a93de, and `make final` with the ECO of efbed10, the commit named in the
+table. A full
+`signoff run` on it gave SIGNOFF FAIL with 26 checks passed, the clocks check
+failed and the electrical check open (`runs/route_r2.rst`). Every miss stands
+in `signoff/pending` with its figure. The figures below are from that run
+unless the row says otherwise.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, routed, extracted, OCV | 1.0 GHz, slack >= 0 | +6.3 ps (func SS) | sign-off of r1, depth 8 | de00540 |
-| hold at SS and FF | slack >= 0 | +34.9 ps SS, +0.2 ps FF | sign-off of r1, depth 8 | de00540 |
-| setup at depth 9, placed | slack >= 0 | +59.6 ps at detailed placement, ideal clocks | place, depth 9 (`runs/place_depth9.rst`) | d265e08 |
-| `accum_loop` path group | slack >= 0 at SS with OCV | +726 ps routed (r1); +741.5 ps placed at depth 9 | r1; place, depth 9 | de00540; d265e08 |
-| clock insertion | <= 350 ps at every flop and SRAM clock pin | mean 286.6 ps, max 354.2 ps, 5 sinks up to 4.2 ps over (flow extraction) | r1 (`runs/route_r1.rst`) | de00540 |
-| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 144.6 ps, 126 of 8,169 pins over: open | sign-off of r1 | de00540 |
-| cell slew | Liberty's 320 ps | 46 pins over, worst 395 ps at SS: open | sign-off of r1 | de00540 |
-| static IR drop | <= 2.5% per rail | 1.05% (7.3 mV) | sign-off of r1 | de00540 |
-| DRC, LVS, routing | clean | 0 DRC beyond stock markers, LVS pass, 0 router markers, no signal above M7 | sign-off of r1 | de00540 |
-| 16-member stripe | <= 2,100 cycles | 2,048 (workload); 2,066 worst order (orders) | bench, depth 9 | c1c9487 |
-| write-notify answer | 3 cycles | exactly 3 on every notify (bench assertion) | bench run notify | c1c9487 |
-| coverage | 90% of lines and branches | 98.0% lines, 97.1% branches | sign-off of r1 | de00540 |
-| mutants | 85% and 70% | 93.3% (28 of 30), 100% control | sign-off of r1 | de00540 |
-| size | about 50,000 cells | 55,465 at synthesis (53,155 at depth 8) | `runs/window_depth.rst` | c1c9487 |
-| utilization, outline | 52% at the start, 2:1 | 52.2% placed at depth 9; 56.0% routed (r1) | place, depth 9; r1 | d265e08; de00540 |
-| SLVT share | <= 28% of cells | 0.1% | r1 tree | 4f9e8ff |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, rtl, crossings, clocks, electrical | sign-off of r1 | de00540 |
+| setup at SS, routed, extracted, OCV | 1.0 GHz, slack >= 0 | +7.0 ps (func SS) | sign-off of r2 | efbed10 |
+| hold at SS and FF | slack >= 0 | +23.8 ps SS, +5.9 ps FF | sign-off of r2 | efbed10 |
+| `accum_loop` path group | slack >= 0 at SS with OCV | +716.7 ps setup, +16.8 ps hold at FF | sign-off of r2 | efbed10 |
+| clock insertion | <= 350 ps at every flop and SRAM clock pin at SS | mean 284.9 ps, max 368.7 ps: open | targets script on r2 | efbed10 |
+| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 197.4 ps, 42 of 8,485 pins over: open | sign-off of r2 | efbed10 |
+| port-register skew (sign-off's ASAP7 bar) | within 50 ps of the mean arrival | 61.1 ps, 58 of 951 registers over: open | sign-off of r2 | efbed10 |
+| cell slew | Liberty's 320 ps | 2 pins at 325.5 ps: open | sign-off of r2 | efbed10 |
+| static IR drop | <= 2.5% per rail | 1.05% (7.3 mV) | sign-off of r2 | efbed10 |
+| DRC, LVS, routing | clean | clean, no signal above M7 | sign-off of r2 | efbed10 |
+| power on the workload | reported | 44.4 mW (27.3 mW of it the SRAMs, typical view only) | sign-off of r2 | efbed10 |
+| 16-member stripe | <= 2,100 cycles | 2,048 (workload); 2,065 worst order (orders) | sign-off of r2 | efbed10 |
+| write-notify answer | 3 cycles | exactly 3 on all 76,029 answers | targets script on r2 | efbed10 |
+| gate-level runs | all pass | 24 of 24 on both netlists, random starts | sign-off of r2 | efbed10 |
+| coverage | 90% of lines and branches | 98.0% lines, 97.1% branches | sign-off of r2 | efbed10 |
+| mutants | 85% and 70% | 93.3% (28 of 30), 100% control | sign-off of r2 | efbed10 |
+| size | about 50,000 cells | 55,465 at synthesis, 66,380 placed | sign-off of r2 | efbed10 |
+| utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 55.8% routed; 236.5 x 118.3 um die | targets script on r2 | efbed10 |
+| SLVT share | <= 28% of cells | 0.1% (97 cells) | targets script on r2 | efbed10 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks; electrical open | sign-off of r2 | efbed10 |
 
 Closed: the interface specification and plan, the review table, the
-ordering protocol models, the reference model, the full RTL, the top-level
-bench, constraints for both modes, and the flow to GDS with its checks in
-CI. Open, each in `signoff/pending`: the routed run at depth 9 (rtl and the
-orders run of gatesim fail on the depth-8 layout), gate-level runs from
-random starts, where the bench sees `ring_in_ready` high at the first ring
-edge, the crossings' [[crossing]] entries, clock-pin slew at the egress
-flops and SRAM leaves, and 46 slew misses for an ECO round. RTL freeze is
-not declared yet. Figures that rest on the SRAM's typical-only view are
-estimates.
+ordering protocol models, the reference model, the full RTL (frozen), the
+top-level bench, constraints for both modes, and the flow to GDS with its
+ECO stage and its checks in CI. Sign-off passes timing, routing, DRC, LVS,
+the grid, power and drop, gate-level runs, equivalence, RTL comparison,
+crossings, coverage and mutants on r2.
+
+Open, each in `signoff/pending`:
+
+- Clock-pin slew at TT and the skew of the egress output registers. The tree
+  builder legalizes some of its buffers into the SRAM channels, up to 90 um
+  from their loads. Run r3 moved such buffers to their loads in four ways,
+  and each failed hold in global routing by 192 to 460 ps on the read
+  registers of one SRAM, for a cause not yet found (`runs/clock_tree_r3.rst`).
+  The clock hook is therefore r2's.
+- Clock insertion reaches 368.7 ps at SS on the same detoured leaf nets,
+  though the tree met 350 ps on estimated wires.
+- Two pins at 325.5 ps slew on the net of one scan flop, which the ECO
+  cannot swap to SLVT. An ECO that routes only the touched nets stopped with
+  DRT-1231.
+- Figures that rest on the SRAM's typical-only view are estimates.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks, the flow through global
+command's lock, design, bench, coverage and mutant checks, the flow through global
 placement with the placed-design checks, `signoff run --early` on the placed
 database, and the floorplan check with its failing inputs.
 
@@ -68,7 +89,7 @@ database, and the floorplan check with its failing inputs.
 | `make ci` | what CI runs |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan swap, floorplan, grid, stitching and placement |
-| `make cts`, `make route`, `make final` | clock tree, routing, final database and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, SLVT swaps on the extracted routed database, final database and GDS |
 | `make signoff` | everything from a clean folder to GDS, then `signoff run` and the project's own scripts |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `python3 -m pytest -q model` | the reference model's tests |
