@@ -84,9 +84,26 @@ registers of ``u_buf0_p``:
             0 |       0 |       0 |            0 |    +0.0% | -322.417 | -209141.375 | u_syndrome.u_buf0_p.rd_data[46]$_DFFE_PP_/SI
 
 Each attempt was stopped in the global route stage's hold repair, whose
-worst slack did not move in hundreds of iterations. We did not find why the
-global route estimate puts so much delay on short clock nets here and not in
-r2, whose hook differs from attempt 4 only in the leaf move's threshold and
-condition and in the SRAM rule. The clock hook is back at r2's (commit
+worst slack did not move in hundreds of iterations. A global route of
+attempt 4's tree in a session of our own, with input pins in the report,
+puts the whole miss on one wire:
+
+::
+
+    clkbuf_leaf_1_core_clk/Y (BUFx12_ASAP7_75t_L)   fanout 10, cap 112.9    24.5   96.8
+    _98054_/CLK (ICGx2_ASAP7_75t_L)                 slew 1075.1            358.2  455.0
+    ...
+    u_syndrome.u_buf0_p.rd_data[46]$_DFFE_PP_/CLK                                 537.1
+    -322.7   slack (VIOLATED)
+
+The net ``clknet_leaf_1_core_clk`` feeds ten clock gates, carries the
+``clock_root`` rule, and its guides run 95 gcells on M5 and 33 on M6. The
+clock gate ``_98054_``, which gates ``u_buf0_p``'s read registers, hangs at
+its far end through 358 ps of estimated wire. Neither leaf move touches this
+net, since its loads are clock gates. We did not find what in the r3 hook
+made it so much longer than in r2, whose hook differs from attempt 4 only in
+the leaf move's threshold and condition and in the SRAM rule. Checking the
+nets that feed clock gates for length after the tree, and buffering them,
+is the next step. The clock hook is back at r2's (commit
 e3a93de), so that a build from the repository gives r2, and r2's clock
 misses stay open.
