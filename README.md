@@ -27,9 +27,8 @@ changes need a reason from a report, a review or a failing test.
 Run r2 took the frozen RTL from an empty build folder to GDS in stages:
 `make place` at commit 4bd5dcf, `make route` with the clock tree hook of
 e3a93de, and `make final` with the ECO of efbed10, the commit named in the
-table. A full
-`signoff run` on it gave SIGNOFF FAIL with 26 checks passed, the clocks check
-failed and the electrical check open (`runs/route_r2.rst`). Every miss stands
+table. A full `signoff run` on it gave SIGNOFF FAIL with 26 checks passed,
+the clocks check failed and the electrical check open (`runs/route_r2.rst`). Every miss stands
 in `signoff/pending` with its figure. The figures below are from that run
 unless the row says otherwise.
 
@@ -68,10 +67,12 @@ Open, each in `signoff/pending`:
   builder legalizes some of its buffers into the SRAM channels, up to 90 um
   from their loads. Run r3 moved such buffers to their loads in four ways,
   and each failed hold in global routing by 192 to 460 ps on the read
-  registers of one SRAM, for a cause not yet found (`runs/clock_tree_r3.rst`).
-  The clock hook is therefore r2's.
-- Clock insertion reaches 368.7 ps at SS on the same detoured leaf nets,
-  though the tree met 350 ps on estimated wires.
+  registers of one SRAM. In the last attempt the whole miss lies on the
+  estimated wire of one net that feeds ten clock gates, and why that net
+  grew is not yet known (`runs/clock_tree_r3.rst`). The clock hook is
+  therefore r2's.
+- Clock insertion reaches 368.7 ps at SS at an egress buffer register,
+  though the tree met 350 ps (337.5 ps) on estimated wires.
 - Two pins at 325.5 ps slew on the net of one scan flop, which the ECO
   cannot swap to SLVT. An ECO that routes only the touched nets stopped with
   DRT-1231.
@@ -98,7 +99,10 @@ The build writes under `build/`. The project needs the installed tools:
 `signoff` (the project's sign-off command: only its SIGNOFF PASS signs the
 design off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its
 built-in slang front end, OpenROAD, Verilator, Icarus Verilog, KLayout and
-Python 3. `make model` needs Debian's `rumur`.
+Python 3, and `$PYTHON_EXE` must name a Python with the klayout module for
+the routed layout picture. `make model` needs Debian's `rumur`. From an
+empty folder `make signoff` takes about two hours on 8 cores, half of it in
+detailed routing and sign-off.
 
 ## Layout of the repository
 
