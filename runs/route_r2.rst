@@ -176,6 +176,25 @@ failed on the insertion limit, which the estimates of the tree had met:
    * - write-notify latency
      - 3 cycles on every one of 76,029 answers
 
+Clean rebuild
+-------------
+
+``make signoff`` then ran in a clean clone of commit 73f8e9e, whose flow
+files are those that built r2, with an empty HOME and 8 cores. It reached
+GDS in 83 minutes with the same ECO log, and sign-off gave:
+
+::
+
+    SIGNOFF OPEN scrb (not signed off): 26 passed; open: clocks, electrical;
+      not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+
+The clocks check is open rather than failed because the pending rows now
+name both of its misses, and the record check found every figure of r2
+again. The lock is not applicable there, as the clone has no locked limits
+beside it. The project's scripts gave the same results as on r2 (scan shift
+and four-state pass, targets fails on insertion at 368.7 ps).
+
 Clock misses
 ------------
 

@@ -288,3 +288,13 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - n/a
      - not read
      - ``clock_tree_r3.rst``
+   * - r2 clean rebuild
+     - frozen RTL, depth 9, commit 73f8e9e
+     - ``make signoff`` in a clean clone, OPEN (clocks, electrical)
+     - +7.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,877
+     - ``route_r2.rst``

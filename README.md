@@ -29,8 +29,13 @@ Run r2 took the frozen RTL from an empty build folder to GDS in stages:
 e3a93de, and `make final` with the ECO of efbed10, the commit named in the
 table. A full `signoff run` on it gave SIGNOFF FAIL with 26 checks passed,
 the clocks check failed and the electrical check open (`runs/route_r2.rst`). Every miss stands
-in `signoff/pending` with its figure. The figures below are from that run
-unless the row says otherwise.
+in `signoff/pending` with its figure. A `make signoff` from a clean clone of
+commit 73f8e9e, whose flow is that of r2, with an empty HOME, then rebuilt
+the same layout in 83 minutes on 8 cores: SIGNOFF OPEN with 26 checks
+passed, clocks and electrical open under their pending rows, and every
+recorded figure of r2 matched (record, 16 of 16). The targets script misses
+the insertion limit there as in r2, so `make signoff` ends with an error. The
+figures below are from r2 unless the row says otherwise.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -52,7 +57,7 @@ unless the row says otherwise.
 | size | about 50,000 cells | 55,465 at synthesis, 66,380 placed | sign-off of r2 | efbed10 |
 | utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 55.8% routed; 236.5 x 118.3 um die | targets script on r2 | efbed10 |
 | SLVT share | <= 28% of cells | 0.1% (97 cells) | targets script on r2 | efbed10 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks; electrical open | sign-off of r2 | efbed10 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: clocks and electrical open, 26 passed | `make signoff` from a clean clone | 73f8e9e |
 
 Closed: the interface specification and plan, the review table, the
 ordering protocol models, the reference model, the full RTL (frozen), the
