@@ -68,3 +68,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_stripe_cycles"
 max = 2100
+
+# Outline at RTL freeze: 52% starting utilization of the scan netlist's cell
+# area (13,503 um2), 2:1 long west to east, core 227.9 x 113.9 um with the
+# flow's core margins, die 236.5 x 118.3 um = 27,978 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 27980
