@@ -169,6 +169,11 @@ signoff-scripts:
 	@false
 endif
 
+# HAND-OFF VIEWS
+ifneq ($(wildcard flow/views.mk),)
+include flow/views.mk
+endif
+
 # MODEL
 ifneq ($(wildcard model/murphi/Makefile.inc),)
 include model/murphi/Makefile.inc
