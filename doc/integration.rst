@@ -1,19 +1,21 @@
 Integration notes
 =================
 
-The controller carries two instances of ``scrb``, one for each drive group. The
-instances have separate ingress, fetch request, egress and write-notify ports,
-and they share the register ring. Ports, registers and their timing are
-specified in the interface specification, and the pin sides and the outline are
-in the design plan, section Floorplan.
+The controller carries two instances of ``scrb``, one for each drive group.
+Each instance has its own ingress, fetch request, egress and write-notify
+ports, and the two share the register ring. Ports, registers and their cycle
+rules are in the interface specification, and the outline, pin sides and
+clocking are derived in the design plan.
 
-Instances
----------
+Figures in these notes come from run r2, the routed layout of the frozen RTL
+(commit efbed10), and they will change with the final run.
 
-The two instances are chained on the register ring. The ring leaves the
-controller, passes the first instance, then the second, and returns to the
-controller. An instance is addressed by its position alone, so there are no
-strap pins.
+Instances and the register ring
+-------------------------------
+
+The ring leaves the controller, passes the first instance, then the second,
+and returns to the controller. An instance is addressed by its position on the
+ring, so there are no strap pins, and the two instances are identical.
 
 .. list-table::
    :header-rows: 1
@@ -28,21 +30,305 @@ strap pins.
      - second
      - 1
 
-Each node decrements a nonzero hop count and forwards the request, and it
-forwards replies unchanged. Since a node keeps packets in order, the
-controller receives the replies in the order of its requests. The ID register
-(0x53435242) at each hop count confirms the chain after power-up.
+* A node takes a request whose hop count is 0. It decrements a nonzero hop
+  count and forwards the request.
+* A reply has bit 31 of its header set, and every node forwards it unchanged.
+  The replies of the first instance therefore pass the second one on their way
+  back to the controller.
+* A request with a hop count of 2 or more passes both instances and returns to
+  the controller with its hop count 2 lower.
+* Each node keeps packets in order, so replies come back in the order of the
+  requests. The ID register (0x53435242) at hop counts 0 and 1 confirms the
+  chain after power-up.
+
+A ring reset clears a packet that is half way across a link, and the next node
+would take the rest of it as a new packet. ``ring_rst_n`` of both instances
+is therefore driven from one source, so that the whole ring is reset together
+with the controller's ring interface. While a node is in reset its
+``ring_in_ready`` and ``ring_out_valid`` are low, and the ring holds.
 
 A host write is notified to the instance of its drive group. Notifying both
-instances is also safe, since a miss has no effect, but where stripe numbers
-of the two groups overlap it can requeue a stripe of the other group for
-nothing.
+instances is also safe, since a miss has no effect, but where the stripe
+numbers of the two groups overlap it can requeue a stripe of the other group
+for nothing.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - supplied as
+   * - ``core_clk``
+     - 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``core_clk`` in both modes
+   * - ``core_rst_n``
+     - synchronous to ``core_clk``, active low, held for at least 64
+       ``core_clk`` cycles
+   * - ``ring_rst_n``
+     - synchronous to ``ring_clk``, active low, held for at least 4
+       ``ring_clk`` cycles
+
+Both resets are synchronous, so each clock must run while its reset is low.
+The ring reset's length assumes a ``core_clk`` period of at most 7.5 ns. The
+resets can be applied alone or together, and at power-up both are applied.
+``core_rst_n`` must also reset the fetch engine's request state. Each port's
+handshake output falls at the first edge that samples its reset low, and the
+first transfer after a reset is taken at the second rising edge after the
+reset pin goes high.
+
+The clock insertion delay is limited to 350 ps at SS at every register and
+SRAM clock pin, so that the chip can balance the block against the fetch
+engine and the controller fabric. Run r2 misses the limit at an egress
+register. The figures of run r2 to balance against are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run r2)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` mean arrival at the registers (sign-off)
+     - 269.5 ps
+     - 201.7 ps
+     - 163.2 ps
+   * - ``core_clk`` skew (sign-off)
+     - 110.8 ps
+     -
+     -
+   * - ``core_clk`` at registers and SRAM clock pins, mean and max (targets
+       script)
+     - 284.9 ps, 368.7 ps
+     -
+     -
+   * - ``core_clk`` at the four SRAM clock pins, mean and max (targets
+       script)
+     - 245.4 ps, 269.4 ps
+     -
+     -
+   * - ``ring_clk`` mean arrival at the registers (sign-off)
+     - 121.9 ps
+     - 90.4 ps
+     - 72.5 ps
+
+On the placement estimates after the tree was built, r2's ``core_clk`` tree
+gave a mean of 295.4 ps and a maximum of 337.5 ps. The extracted maximum of
+368.7 ps lies at an egress buffer register (``u_egress.buffer_data[2][18]``).
+Run r3 moved the tree buffers that stand in the SRAM channels towards their
+loads, and each attempt failed hold in global routing, so the tree is still
+r2's.
+
+Pins
+----
+
+West and east pins are on M4, north and south pins on M5. Positions are the
+placed pins of run r2, measured from the die's south-west corner along the
+edge. The die is 236.53 x 118.27 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - position along the edge
+   * - west
+     - M4
+     - ``in0_*``
+     - 144
+     - 76.1 to 115.6 um (``in0_tdata`` 91.9 to 115.6 um)
+   * - west
+     - M4
+     - ``fr_*``
+     - 40
+     - 52.0 to 55.8 um
+   * - west
+     - M4
+     - ``in1_*``
+     - 144
+     - 38.2 to 52.0 um
+   * - east
+     - M4
+     - ``wn0_*``
+     - 37
+     - 96.8 to 100.1 um
+   * - east
+     - M4
+     - ``wn1_*``
+     - 37
+     - 76.2 to 79.6 um
+   * - east
+     - M4
+     - ``eg_*``
+     - 132
+     - 17.6 to 70.5 um
+   * - north
+     - M5
+     - ``ring_in_*``
+     - 34
+     - 25.6 to 44.1 um
+   * - north
+     - M5
+     - ``ring_rst_n``, ``ring_clk``, ``core_clk``, ``core_rst_n``
+     - 4
+     - 111.76, 115.02, 121.45 and 121.55 um
+   * - north
+     - M5
+     - ``ring_out_*``
+     - 34
+     - 124.8 to 128.0 um
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 81
+     - 19.7 to 117.2 um (west half)
+
+The pin placer orders the pins inside the region that
+``flow/floorplan.py`` gives each group from the ``PIN_*`` lists of
+``flow/config.mk``, so positions can move between runs, but the edge and
+the order of the groups cannot. The SRAM row covers the east half of the south
+edge, which has no pins.
+
+Power grid
+----------
+
+The supply pins are the block's M8 and M9 straps, which carry no signals.
+Each is 1.6 um wide, and the pitch is 10.8 um for each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M9 (vertical) strap centres
+     - M8 (horizontal) strap centres
+   * - ``VDD``
+     - x = 9.52 + 10.8k um, k = 0 to 20, from y = 2.15 to 116.16 um
+     - y = 7.36 + 10.8k um, k = 0 to 10, from x = 4.32 to 232.20 um
+   * - ``VSS``
+     - x = 6.32 + 10.8k um, k = 0 to 20, from y = 2.15 to 116.11 um
+     - y = 4.16 + 10.8k um, k = 0 to 10, from x = 4.32 to 232.20 um
+
+The chip grid connects to the M9 straps from above, or with M9 straps of its
+own on the same pitch and offsets that meet the block's at its north and south
+edges. Inside the block, M7 straps on a 10.8 um pitch feed M5 and M6 straps on
+a 5.4 um pitch, which feed the M1 and M2 rails and cross the SRAMs' M4 supply
+bars (``flow/pdn.tcl``).
+
+Halos and keep-outs
+-------------------
+
+* Signals are routed on M2 to M7 over the whole block, and the supply straps
+  on M8 and M9 cover it too, so the chip routes nothing across the block.
+* Inside the block each SRAM has a halo of 1.08 um on every side, free of
+  standard cells, and the SRAMs block M1 to M4 over their footprint.
+* The core is inset from the die edge by 4.32 um on the west and east and by
+  2.16 um on the north and south. The block assumes no halo around it in the
+  chip, and the room for pin access in front of each edge is left to the chip
+  floorplan.
+
+Port budgets
+------------
+
+The block is closed against these budgets in the ``func`` mode
+(``constraints/func.sdc``). Each delay is the part of the cycle taken outside
+the block, counted from the block's mean register clock arrival, so the chip
+side of a path is met when it fits the budget with its clock balanced to that
+arrival. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output
+drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input delay
+     - output delay
+   * - ingress and fetch request
+     - ``in0_*``, ``in1_*``, ``fr_*``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - egress
+     - ``eg_*``
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - write notify
+     - ``wn0_*``, ``wn1_*``
+     - ``core_clk``
+     - 550 ps
+     - 500 ps
+   * - register ring
+     - ``ring_*``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - core reset, scan enable, scan chains 0 to 38
+     - ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - ring reset, scan chain 39
+     - ``ring_rst_n``, ``scan_in[39]``, ``scan_out[39]``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+
+In the ``shift`` mode every port has 4 ns, 40% of the 10 ns period. Every
+minimum delay is 0. The hand-off views are built by ``make views`` into
+``build/scrb/views``, and the small ones are committed under ``views/``.
+Their Liberty models carry the block's side of these budgets for chip timing.
+
+Test
+----
+
+Every flop is a scan flop on one of 40 chains (``scan_in[39:0]`` to
+``scan_out[39:0]``), each of at most 320 flops (``SCAN_CHAIN_MAX``). Chains
+0 to 38 hold the ``core_clk`` flops, 211 or 212 each in run r2, and chain 39
+holds the 236 ``ring_clk`` flops. The chains are stitched by location after
+global placement, so their lengths and order come from the final netlist.
+
+* ``scan_en`` high selects shift, with both clocks at 100 MHz, and it must be
+  low in functional operation.
+* The clock gates open while ``scan_en`` is high, and the SRAMs are disabled
+  then. The SRAMs are not tested by scan.
+
+Power and IR drop
+-----------------
+
+Run r2 gives 44.4 mW on the sustained workload, of which the four SRAMs take
+27.3 mW. Its static IR drop is 1.05% (7.3 mV), against a limit of 2.5% for
+each rail. The IR analysis counts each SRAM at 4 mW, as the specification
+assumes, while the SRAM's typical view gives about 6.8 mW for each on the
+workload. The drop at the higher SRAM power has not been computed. Because
+the drops of the block and the chip grid add, the chip must hold its own
+drop at the block's M8 and M9 pins within its share of the rail.
+
+SRAM timing view
+----------------
+
+The SRAM (``fakeram_256x128``) has a typical view only, which the block is
+timed with at every corner, with a 10% derate (clock to output 218 ps, setup
+and hold 50 ps). These figures therefore rest on it and are estimates:
+
+* setup and hold of the paths into and out of the four SRAMs, including the
+  hold buffers in the SRAM channels,
+* the timing of the Liberty models where it passes through those paths,
+* the SRAMs' 27.3 mW of the workload power.
+
+The static IR figure rests on the 4 mW assumption above rather than on the
+view.
 
 Fetch engine
 ------------
 
 The fetch engine must keep the rules of the interface specification, section
-Fetch request and ingress:
+Fetch request and ingress.
 
 * Every beat of a requested stripe (N members times 256 beat offsets) is sent
   exactly once, on either ingress port, with the tag of its request in TUSER.
@@ -59,43 +345,38 @@ Fetch request and ingress:
 
 A beat that breaks a rule is dropped, with ``tready`` kept high, and its
 stripe ends with a protocol-error record. A beat whose tag has no lock entry
-is counted in FOREIGN_BEATS instead. Egress backpressure slows the block
-but does not make a good stripe time out.
+is counted in FOREIGN_BEATS instead. Egress backpressure slows the block but
+does not make a good stripe time out.
 
 Host write path
 ---------------
 
-* The host sends a notify on ``wn0`` or ``wn1`` before the first member write
-  of a stripe.
-* It waits for the answer (``wnK_ack`` with ``wnK_hit``, three cycles after
-  the notify) before it starts the write.
-
-A port takes a notify every cycle outside reset. A hit needs no action from
-the host, because the block requeues the stripe by itself.
+The host sends a notify on ``wn0`` or ``wn1`` before the first member write
+of a stripe, and it waits for the answer (``wnK_ack`` with ``wnK_hit``,
+three cycles after the notify) before it starts the write. A port takes a
+notify every cycle outside reset. A hit needs no action from the host,
+because the block requeues the stripe by itself.
 
 Firmware
 --------
 
-Programming. After both resets, firmware reads ID at each hop count and
-writes ENTRY_TIMEOUT, STRIPE_TIMEOUT and RETRY_LIMIT where the reset values do
-not suit the system, before the first push. CONTROL.ENABLE is 1 from reset,
-so fetch requests start with the first push, and firmware clears it to hold
-the queue.
+After both resets, firmware reads ID at each hop count and writes
+ENTRY_TIMEOUT, STRIPE_TIMEOUT and RETRY_LIMIT where the reset values do not
+suit the system, before the first push. CONTROL.ENABLE is 1 from reset, so
+fetch requests start with the first push, and firmware clears it to hold the
+queue.
 
-Pushing descriptors. For each stripe, firmware writes DESC_STRIPE and then
-DESC_PUSH with N-1. A reply with the error bit means that the push was
-refused (queue full or N-1 below 3) and must be repeated later. STATUS gives
-the queue levels.
+For each stripe, firmware writes DESC_STRIPE and then DESC_PUSH with N-1. A
+reply with the error bit means that the push was refused (queue full or N-1
+below 3) and must be repeated later. Each stripe returns one status record on
+egress, in request order, followed by its correction strip where the verdict
+gives one. A stripe that is hit again after RETRY_LIMIT requeues ends with
+verdict 6 and is dropped, and firmware pushes it again later. The counters
+are 32 bits and wrap, so firmware works with the difference between two
+reads.
 
-Results. Each stripe returns one status record on egress, in request order,
-followed by its correction strip where the verdict gives one. A stripe that
-is hit again after RETRY_LIMIT requeues ends with verdict 6 and is dropped,
-and firmware pushes it again later. The counters are 32 bits and wrap, so
-firmware works with the difference between two reads.
-
-Corrections. A correction describes the stripe as it was read, and a host
-write after the commit point is not seen by it. Before applying one, firmware
-must:
+A correction describes the stripe as it was read, and a host write after the
+commit point is not seen by it. Before applying one, firmware must:
 
 #. Stop host writes to the stripe and let the outstanding ones finish.
 #. Scrub the stripe again.
@@ -103,51 +384,15 @@ must:
    its verdict names.
 #. Let host writes resume.
 
-After a core reset. Stripes in flight are lost without a record. RING_STATUS
+After a core reset, stripes in flight are lost without a record. RING_STATUS
 bit 0 shows the core reset, and accesses to core registers return the error
-bit until it ends. The ring resends the configuration by itself. Firmware
-then reads STATUS and STRIPES, which start again from zero, and pushes the
-stripes that have no record again.
+bit until it ends. The ring resends the configuration by itself. Firmware then
+reads STATUS and STRIPES, which start again from zero, and pushes the stripes
+that have no record again.
 
-After a ring reset. The configuration registers return to their reset values,
+After a ring reset, the configuration registers return to their reset values,
 and the core takes these with the resend, so firmware programs them again
 before it relies on them. The core keeps working meanwhile.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - supplied as
-   * - ``core_clk``
-     - 1.0 GHz in functional mode, 100 MHz in scan shift
-   * - ``ring_clk``
-     - 100 MHz, asynchronous to ``core_clk``
-   * - ``core_rst_n``
-     - synchronous to ``core_clk``, active low, at least 64 ``core_clk``
-       cycles
-   * - ``ring_rst_n``
-     - synchronous to ``ring_clk``, active low, at least 4 ``ring_clk``
-       cycles
-
-Both resets are synchronous, so each clock must run while its reset is low.
-The resets can be applied alone or together, and at power-up both are
-applied. ``core_rst_n`` must also reset the fetch engine. The block's clock
-insertion delay is at most 350 ps, to match the fetch engine and the
-controller fabric.
-
-Scan
-----
-
-All flops of the block are on 40 scan chains (``scan_in[39:0]`` to
-``scan_out[39:0]``, on the south edge), each of at most 320 flops. ``scan_en``
-high selects shift, with both clocks at 100 MHz, and ``scan_en`` must be low
-in functional operation. The ``ring_clk`` flops have separate chains. The
-clock gates open while ``scan_en`` is high, and the SRAMs are disabled then.
-The SRAMs are not tested by scan. The chain lengths are known once the chains
-are stitched in the layout.
 
 Hand-off views
 --------------
@@ -162,7 +407,7 @@ Hand-off views
    * - LEF
      - abstract with pins and obstructions for placement and routing
    * - Liberty
-     - timing model of the block
+     - timing model of the block at its ports
    * - netlist
      - Verilog netlist of the final layout
    * - SPEF
@@ -170,6 +415,6 @@ Hand-off views
    * - SDC
      - constraints for the ``func`` and ``shift`` modes
 
-All of them are built by make from the final database. The SRAMs have only a
-typical timing view, so timing in the Liberty view that rests on them is an
-estimate.
+All of them are built by ``make views`` from the final database into
+``build/scrb/views``. The design is not signed off (README, section Status),
+so the views of run r2 carry its open clock misses.
