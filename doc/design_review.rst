@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice, each time by reviewers who had only the
-requirements and the plan and who worked concrete cases through it step by
-step. Each finding below was shown with a failing case, and the plan was fixed
-after each review (R for the first review of the plan, S for the second).
+The plan was read twice against the requirements, case by case. Each pass
+worked concrete cases through the plan step by step: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Only faults that could be
+shown with a failing case are listed, and the plan was fixed after each pass
+(R for the first pass, S for the second).
 
 .. list-table::
    :header-rows: 1
