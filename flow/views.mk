@@ -1,0 +1,192 @@
+# HAND-OFF VIEWS
+# Built from the variant's final database into VIEWS_OUT. The small text
+# views are committed under views/ and compared with these by sign-off's
+# rebuilt check. VIEWS_RUN names the run of the final layout in their headers.
+VIEWS_OUT ?= $(BUILD)/views
+VIEWS_RUN ?= r2
+VIEWS_THREADS ?= 2
+VIEWS_FINAL ?= $(BUILD)/final
+VIEWS_ODB := $(VIEWS_FINAL)/6_final.odb
+VIEWS_WORK := $(VIEWS_OUT)/work
+VIEWS_REPORTS := $(VIEWS_OUT)/reports
+VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+VIEWS_CORNERS := SS FF
+VIEWS_MODES := func shift
+
+# Liberty of a corner (SS or FF): every flavour, the SEQ files from the
+# run-time copies below, and the SRAM's only view
+VIEWS_LIB_DIR := $(VIEWS_PLATFORM)/lib/NLDM
+views_libs = $(foreach vt,RVT LVT SLVT,\
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_WORK)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(VIEWS_LIB_DIR)/fakeram_256x128.lib
+views_seq = $(foreach vt,RVT LVT SLVT,$(VIEWS_WORK)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+VIEWS_SESSION = VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(VIEWS_ODB) VIEWS_RUN=$(VIEWS_RUN) \
+  $(OPENROAD) -no_splash -exit
+
+VIEWS_TEXT := $(VIEWS_OUT)/scrb.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/scrb_$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/scrb_$(mode).sdc)
+VIEWS_LARGE := $(VIEWS_OUT)/scrb.gds $(VIEWS_OUT)/scrb.v $(VIEWS_OUT)/scrb_physical.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/spef/scrb_$(corner).spef)
+VIEWS_TIMING := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(VIEWS_REPORTS)/timing_$(mode)_$(corner).rpt))
+
+.PHONY: views views-commit test-views
+
+views: $(VIEWS_TEXT) $(VIEWS_LARGE) $(VIEWS_TIMING) $(VIEWS_REPORTS)/clock.rpt $(VIEWS_REPORTS)/ir.rpt
+
+# Copies the small text views to views/ for a commit
+views-commit: $(VIEWS_TEXT)
+	cp $(VIEWS_TEXT) views/
+
+# RUN-TIME LIBERTY
+# OpenSTA passes no edge through a clock gate whose ENA or SE is held at 1,
+# which leaves its registers untimed in shift mode. The copies drop the
+# condition of the gates' clock arcs, as sign-off's own copies do.
+$(VIEWS_WORK)/liberty/%.lib: $(VIEWS_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_\(rise\|fall\);/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/}' $< > $@
+
+# GDS, NETLISTS AND ABSTRACT
+$(VIEWS_OUT)/scrb.gds: $(VIEWS_FINAL)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_WORK)/scrb_abstract.lef $(VIEWS_OUT)/scrb.v $(VIEWS_OUT)/scrb_physical.v &: $(VIEWS_ODB) flow/views/abstract.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ABSTRACT=$(VIEWS_WORK)/scrb_abstract.lef VIEWS_NETLIST=$(VIEWS_OUT)/scrb.v \
+	  VIEWS_PHYSICAL=$(VIEWS_OUT)/scrb_physical.v \
+	  $(VIEWS_SESSION) flow/views/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1
+
+$(VIEWS_OUT)/scrb.lef: $(VIEWS_WORK)/scrb_abstract.lef flow/views/abstract_lef.py
+	$(PYTHON) flow/views/abstract_lef.py --run $(VIEWS_RUN) $< $@
+
+# PARASITICS
+$(VIEWS_OUT)/spef/scrb_SS.spef: $(VIEWS_ODB) flow/views/extract.tcl
+	mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_SPEF=$@ RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
+	  $(VIEWS_SESSION) flow/views/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1
+
+# ASAP7 has one set of extraction rules, so min RC equals max RC.
+$(VIEWS_OUT)/spef/scrb_FF.spef: $(VIEWS_OUT)/spef/scrb_SS.spef
+	cp $< $@
+
+# FLAT TIMING
+# One session for each mode and corner, with the mode's own constraints. Each
+# also gives the slack at every port and the mean clock arrival.
+define views_timing
+$(VIEWS_REPORTS)/timing_$(1)_$(2).rpt $(VIEWS_REPORTS)/ports_$(1)_$(2).tsv \
+$(VIEWS_REPORTS)/insertion_$(1)_$(2).tsv &: $(call views_seq,$(2)) $(VIEWS_OUT)/spef/scrb_$(2).spef \
+    constraints/$(1).sdc flow/views/timing.tcl
+	mkdir -p $(VIEWS_REPORTS)
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" \
+	  VIEWS_SPEF=$(VIEWS_OUT)/spef/scrb_$(2).spef VIEWS_SDC=constraints/$(1).sdc \
+	  VIEWS_REPORTS=$(VIEWS_REPORTS) \
+	  $(VIEWS_SESSION) flow/views/timing.tcl > $(VIEWS_WORK)/timing_$(1)_$(2).log 2>&1
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call views_timing,$(mode),$(corner)))))
+
+# TIMING MODELS
+# write_timing_model counts the clock port's driving cell into every arc
+# (25 ps), and the top drives that port with its own. The models are
+# therefore written from a run-time copy of the functional constraints
+# without set_driving_cell.
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+# One session for each corner, since with several corners loaded the fast
+# model gets the slow clock to output.
+define views_model
+$(VIEWS_OUT)/scrb_$(1).lib: $(VIEWS_WORK)/func_model.sdc $(VIEWS_OUT)/spef/scrb_$(1).spef \
+    $(call views_seq,$(1)) flow/views/model.tcl
+	VIEWS_CORNER=$(1) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_LIB=$$@ \
+	  VIEWS_SPEF=$(VIEWS_OUT)/spef/scrb_$(1).spef VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc \
+	  $(VIEWS_SESSION) flow/views/model.tcl > $(VIEWS_WORK)/model_$(1).log 2>&1
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
+
+# CONSTRAINTS BY MODE
+# Each mode's constraints as the top reads them, with the port budgets
+# counting from port clocks that carry the block's mean clock arrival
+define views_sdc
+$(VIEWS_OUT)/scrb_$(1).sdc: constraints/$(1).sdc flow/views/handoff_sdc.py \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/insertion_$(1)_$(corner).tsv)
+	$(PYTHON) flow/views/handoff_sdc.py --run $(VIEWS_RUN) $$< $$@ \
+	  --insertion $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/insertion_$(1)_$(corner).tsv)
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode))))
+
+# CLOCK REPORT
+# flow/report_clock.tcl on the final layout with its extracted parasitics
+$(VIEWS_REPORTS)/clock.rpt: $(VIEWS_OUT)/spef/scrb_SS.spef $(VIEWS_OUT)/spef/scrb_FF.spef \
+    $(call views_seq,SS) $(call views_seq,FF) flow/views/clock.tcl flow/report_clock.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	VIEWS_SLOW_LIBS="$(call views_libs,SS)" VIEWS_FAST_LIBS="$(call views_libs,FF)" \
+	  VIEWS_SLOW_SPEF=$(VIEWS_OUT)/spef/scrb_SS.spef VIEWS_FAST_SPEF=$(VIEWS_OUT)/spef/scrb_FF.spef \
+	  VIEWS_SDC=constraints/func.sdc VIEWS_CLOCK_REPORT=flow/report_clock.tcl \
+	  $(VIEWS_SESSION) flow/views/clock.tcl > $(VIEWS_WORK)/clock.log 2>&1
+	grep -v -e '^\[WARNING STA-' -e '^\[INFO ORD' $(VIEWS_WORK)/clock.log > $@
+	grep -q '^clock arrival at' $@
+
+# INTEGRATION TEST
+# The controller's two instances on one register ring, placed from the
+# abstract and timed through the Liberty views with the block's own port
+# budgets. Worst slack by port group must lie within VIEWS_TOLERANCE of the
+# block's flat timing on the extracted layout, every flat port must have a
+# path at the top, and the ring link between the instances must be met.
+VIEWS_TEST := $(VIEWS_OUT)/test
+VIEWS_TOLERANCE ?= 60
+
+# corner, LEF, Liberty, output stem; the pair's session then the comparison
+views_pair = mkdir -p $(VIEWS_TEST) && \
+  PAIR_CORNER=$(1) PAIR_LEFS="$(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(2)" \
+  PAIR_LIBS="$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz $(3)" \
+  PAIR_TRACKS=$(VIEWS_PLATFORM)/openRoad/make_tracks.tcl PAIR_NETLIST=tests/integration/scrb_pair.v \
+  PAIR_SDC=$(VIEWS_OUT)/scrb_func.sdc PAIR_OUT=$(4).tsv \
+  $(OPENROAD) -no_splash -exit tests/integration/pair.tcl > $(4).log 2>&1 && \
+  $(PYTHON) tests/integration/compare.py --corner $(1) --tolerance $(VIEWS_TOLERANCE) \
+  --flat $(VIEWS_REPORTS)/ports_func_$(1).tsv --top $(4).tsv
+
+test-views: $(VIEWS_TEXT) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/ports_func_$(corner).tsv)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call views_pair,$${corner},$(VIEWS_OUT)/scrb.lef,$(VIEWS_OUT)/scrb_$${corner}.lib,$(VIEWS_TEST)/pair_$${corner}) \
+	    || { echo "pair at $$corner failed (see $(VIEWS_TEST)/pair_$$corner.log)"; status=1; }; \
+	done; \
+	exit $$status
+	@case=tests/cases/views_dropped_arc.py; stem=$(VIEWS_TEST)/dropped_arc; \
+	$(PYTHON) $$case $(VIEWS_OUT)/scrb_SS.lib $$stem.lib || exit 1; \
+	if ( $(call views_pair,SS,$(VIEWS_OUT)/scrb.lef,$$stem.lib,$$stem) ) > $$stem.out 2>&1; then \
+	  echo "$$case: the test passed a damaged view" >&2; exit 1; \
+	fi; \
+	sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	  grep -qF "$$expected" $$stem.out || { echo "$$case: no line '$$expected' in $$stem.out" >&2; exit 1; }; \
+	done || exit 1; \
+	echo "$$case: failed as expected"
+
+# STATIC IR DROP
+# Sign-off's drop on this same layout where its run exists, else the flow's
+# own analysis at 0.7 V
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/full
+$(VIEWS_REPORTS)/ir.rpt: $(VIEWS_ODB) $(VIEWS_OUT)/spef/scrb_SS.spef $(call views_seq,SS) flow/views/ir.tcl
+	mkdir -p $(@D)
+	if cmp -s $(VIEWS_SIGNOFF)/layout/final.odb $(VIEWS_ODB) && \
+	    test -f $(VIEWS_SIGNOFF)/ir/VDD.log -a -f $(VIEWS_SIGNOFF)/ir/VSS.log; then \
+	  echo "Static IR drop of this layout from sign-off ($(VIEWS_SIGNOFF)/ir), on its workload's power" > $@; \
+	  sed -n '/IR report/,/^#####*$$/p' $(VIEWS_SIGNOFF)/ir/VDD.log $(VIEWS_SIGNOFF)/ir/VSS.log >> $@; \
+	else \
+	  VIEWS_LIBS="$(call views_libs,SS)" VIEWS_SPEF=$(VIEWS_OUT)/spef/scrb_SS.spef VIEWS_SDC=constraints/func.sdc \
+	    VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FINAL_LAYERS=flow/final_layers.tcl VIEWS_VOLTAGE=0.7 \
+	    $(VIEWS_SESSION) flow/views/ir.tcl > $(VIEWS_WORK)/ir.log 2>&1 && \
+	  echo "Static IR drop of this layout from analyze_power_grid at the timer's default activity" > $@ && \
+	  sed -n '/^Group \|^Total\|IR report/,/^#####*$$/p' $(VIEWS_WORK)/ir.log >> $@; \
+	fi
+	test $$(grep -c 'Worstcase IR drop' $@) -eq 2
