@@ -55,3 +55,18 @@ scheme = "reset"
 from = ["u_lock.notify_ready[0]"]
 modes = ["func"]
 reason = "registered core reset into the ring node's two-stage synchroniser u_ring.u_core_sync"
+
+# HAND-OFF VIEWS
+# The committed text views against those that make views builds from the
+# variant's final database
+[[rebuilt]]
+committed = "views/scrb.lef"
+built = "$build/views/scrb.lef"
+
+[[rebuilt]]
+committed = "views/scrb_*.lib"
+built = "$build/views/scrb_*.lib"
+
+[[rebuilt]]
+committed = "views/scrb_*.sdc"
+built = "$build/views/scrb_*.sdc"
