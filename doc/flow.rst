@@ -336,3 +336,157 @@ Checks
 
 Each bad input names the failure lines that it must produce. The results of
 the runs are in ``runs/``.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the final layout into ``build/scrb/views``
+(``VIEWS_OUT`` moves them) and never rebuilds the layout, so it follows
+``make final``. Every OpenROAD session uses 2 threads, and the whole target
+took 5.5 minutes on run r2. ``make views-commit`` copies the text views to
+``views/``, where each one names its generator and the run of its layout in
+its first lines. Sign-off's rebuilt check compares them with the built ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - built by
+     - committed
+   * - ``scrb.gds``
+     - copy of the final GDS
+     - no
+   * - ``scrb.lef``
+     - ``write_abstract_lef``, then ``flow/views/abstract_lef.py``, which
+       checks that every signal pin reaches the outline on M7 or below and
+       that VDD and VSS are the M8 and M9 straps, and obstructs M1 to M7 over
+       the whole outline
+     - yes
+   * - ``scrb_SS.lib``, ``scrb_FF.lib``
+     - ``write_timing_model`` in functional mode, one session a corner
+       (``flow/views/model.tcl``)
+     - yes
+   * - ``scrb_func.sdc``, ``scrb_shift.sdc``
+     - ``flow/views/handoff_sdc.py`` from each mode's constraints
+     - yes
+   * - ``scrb.v``, ``scrb_physical.v``
+     - ``write_verilog`` without the fill, decap and tap cells, and with them
+       and the supply connections
+     - no
+   * - ``spef/scrb_SS.spef``, ``spef/scrb_FF.spef``
+     - ``extract_parasitics`` with the platform's rules and via resistances
+       (``flow/views/extract.tcl``)
+     - no
+   * - ``reports/``
+     - setup and hold in both modes at SS and FF, the port groups and
+       ``accum_loop`` among them, slack at every port, the clock report of
+       ``flow/report_clock.tcl`` and the static IR drop
+     - no
+
+The extraction is sign-off's own. Its SPEF of run r2 is equal to sign-off's
+except for the date, and the flat timing of the views build gives sign-off's
+worst slacks in every mode and corner. ASAP7 has one set of extraction rules,
+so the FF file (minimum RC) is a copy of the SS file. The IR report takes
+sign-off's drop where sign-off's run holds this same database, and otherwise
+runs ``analyze_power_grid`` at the default activity with the M8 and M9
+resistances of ``flow/final_layers.tcl``.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models hold the clock insertion, the clock to output of every output and
+setup and hold at every input. Three tool traps shape them:
+
+* A session with several corners gives the fast model the slow clock to
+  output, which hides hold misses at the top. Each corner has a session.
+* The model counts the clock port's driving cell into every arc (25 ps), and
+  the top drives the port again. The models are written from a run-time copy
+  of ``constraints/func.sdc`` without ``set_driving_cell``.
+* ``write_timing_model`` leaves the derates out, so the models are nominal.
+  The hand-off SDC keeps the 5% derates, which the top applies to the models'
+  delays as to its own cells.
+
+The SRAM has a typical view only, so every figure that rests on it is an
+estimate. No port path passes an SRAM. The run-time copies of the SEQ
+Liberty files drop the condition of the clock gates' clock arcs, as
+sign-off's copies do, since OpenSTA otherwise leaves the gated registers
+untimed in shift mode.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The block's budgets count from the mean clock arrival at its registers. A top
+has no registers of the block to measure, so the hand-off SDC gives each
+clock a port clock (``core_clk_ports``, ``ring_clk_ports``) whose latency is
+that mean at the corner in the Tcl variable ``scrb_corner`` (SS unless set).
+Every budget counts from the port clock, and the crossing bounds cover both.
+The SRAM's own derate and the ``accum_loop`` group name cells inside the
+block and are left out.
+
+Integration test
+~~~~~~~~~~~~~~~~
+
+``make test-views`` builds the controller's pair (``tests/integration``):
+drive group 0 west of group 1 in a 505.5 x 139.9 um die, with group 0's
+``ring_out_*`` feeding group 1's ``ring_in_*``. It reads the abstract, links
+the models, places both macros, and reads ``scrb_func.sdc`` once for both
+groups. The pair is not routed, so its nets carry no parasitics. The test
+fails when a view does not load, when a port with a flat slack has no path
+at the top, when the ring link misses setup or hold, or when the worst slack
+of a port group differs from the flat one by more than 60 ps. The flat
+figures are the views build's own timing of the extracted layout.
+
+The tolerance covers three known differences, measured on run r2 at SS:
+
+* The flat budgets count from one reference register's late arrival for
+  setup and early arrival for hold, 18 ps either side of the mean that the
+  port clocks carry.
+* The models' setup and hold at the inputs are nominal, while the flat
+  timing derates the data path late and the capture clock early, about 5% of
+  both (17 ps).
+* The top's driver sees the model's lumped clock pin capacitance and is
+  10 ps slower than the same driver on the routed clock net.
+
+They make the top read inputs up to 53 ps better than the flat timing at SS
+and outputs up to 39 ps worse. The top must therefore keep that margin on
+the inputs of ``scrb``.
+
+.. list-table:: Worst slack by port group, run r2, top against flat (ps)
+   :header-rows: 1
+
+   * - group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ingress
+     - 100.0 / 47.0
+     - 49.0 / 31.0
+     - 302.1 / 271.2
+     - 26.0 / 14.8
+   * - write notify
+     - 244.0 / 194.0
+     - 58.8 / 36.8
+     - 310.9 / 279.8
+     - 33.5 / 21.8
+   * - hit
+     - 126.6 / 165.8
+     - 180.9 / 165.7
+     - 278.5 / 302.6
+     - 98.4 / 89.4
+   * - egress
+     - 71.5 / 21.5
+     - 115.8 / 97.4
+     - 264.7 / 226.3
+     - 44.4 / 26.6
+   * - ring
+     - 5648.5 / 5612.6
+     - 42.9 / 26.8
+     - 5786.4 / 5766.0
+     - 24.4 / 13.3
+
+The ring link between the instances has +9487.1 ps of setup and +155.6 ps
+of hold at SS, and +9696.9 ps and +82.7 ps at FF. The bad input
+``tests/cases/views_dropped_arc.py`` removes the setup arc of
+``wn0_stripe[3]`` from the SS model, and the test must then fail with the
+lines that it names.
