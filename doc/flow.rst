@@ -383,7 +383,7 @@ its first lines. Sign-off's rebuilt check compares them with the built ones.
        ``flow/report_clock.tcl`` and the static IR drop
      - no
 
-The extraction is sign-off's own. Its SPEF of run r2 is equal to sign-off's
+The extraction follows sign-off's. Its SPEF of run r2 is equal to sign-off's
 except for the date, and the flat timing of the views build gives sign-off's
 worst slacks in every mode and corner. ASAP7 has one set of extraction rules,
 so the FF file (minimum RC) is a copy of the SS file. The IR report takes
