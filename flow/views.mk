@@ -150,6 +150,7 @@ views_pair = mkdir -p $(VIEWS_TEST) && \
   $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(2)" \
   PAIR_LIBS="$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz $(3)" \
   PAIR_TRACKS=$(VIEWS_PLATFORM)/openRoad/make_tracks.tcl PAIR_NETLIST=tests/integration/scrb_pair.v \
+  PAIR_THREADS=$(VIEWS_THREADS) \
   PAIR_SDC=$(VIEWS_OUT)/scrb_func.sdc PAIR_OUT=$(4).tsv \
   $(OPENROAD) -no_splash -exit tests/integration/pair.tcl > $(4).log 2>&1 && \
   $(PYTHON) tests/integration/compare.py --corner $(1) --tolerance $(VIEWS_TOLERANCE) \

@@ -1,3 +1,4 @@
+set_thread_count $::env(PAIR_THREADS)
 set corner $::env(PAIR_CORNER)
 
 # VIEWS
