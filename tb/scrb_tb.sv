@@ -4,7 +4,7 @@ module scrb_tb;
   // SIZES AND CODES
   localparam int SLOTS = 8;                   // requests whose beats the bench keeps
   localparam int SPECS = 192;
-  localparam int LOG = 8;                     // records kept per stripe description
+  localparam int LOG = 16;                    // records kept per stripe description
   localparam int OPS = 1024;
   localparam int QUEUE = 64;
   localparam int MANUAL = 2048;
@@ -366,6 +366,7 @@ module scrb_tb;
   int          term_count [SPECS][3];
   int          term_stride [SPECS][3];
   logic [4:0]  spec_flags [SPECS];
+  bit          spec_flags_free [SPECS];       // the record may show the entry timeout race
   bit          spec_check_bad [SPECS];
   int          spec_skip_member [SPECS];
   int          spec_skip_first [SPECS];
@@ -377,6 +378,7 @@ module scrb_tb;
   int          spec_verdict_log [SPECS][LOG];
   int          spec_retry_log [SPECS][LOG];
   int          spec_commit_log [SPECS][LOG];
+  logic [4:0]  spec_flag_log [SPECS][LOG];
 
   function automatic logic [31:0] mix32(logic [31:0] value);
     value = value ^ (value >> 16);
@@ -421,6 +423,7 @@ module scrb_tb;
     spec_order[s] = order;
     spec_terms[s] = 0;
     spec_flags[s] = 5'b0;
+    spec_flags_free[s] = 1'b0;
     spec_check_bad[s] = 1'b1;
     spec_skip_member[s] = -1;
     spec_skip_first[s] = 0;
@@ -922,6 +925,7 @@ module scrb_tb;
     int z;
     bit follows;
     int tag;
+    logic [4:0] flags;
     if (record_head >= request_count) begin
       fail($sformatf("status record %h with no fetch request outstanding", record));
       return;
@@ -930,9 +934,17 @@ module scrb_tb;
     slot = r % SLOTS;
     s = request_spec[slot];
     tag = request_tag[slot];
+    flags = spec_flags[s];
+    if (spec_flags_free[s]) begin
+      flags = record[60:56];
+      if (flags != 5'b0 && flags != FLAG_TIMEOUT && flags != (FLAG_TIMEOUT | FLAG_LATE)) begin
+        fail($sformatf("record of stripe %h has flags %b where only the entry timeout may meet its beat",
+                       request_stripe[slot], flags));
+      end
+    end
     if (request_stale[slot]) begin
       verdict = (request_retry[slot] >= core_retry_limit) ? VERDICT_DROPPED : VERDICT_STALE;
-    end else if (spec_flags[s] != 5'b0) begin
+    end else if (flags != 5'b0) begin
       verdict = VERDICT_PROTOCOL;
     end else begin
       verdict = request_verdict[slot];
@@ -948,8 +960,8 @@ module scrb_tb;
     expect_field("retry count", r, 64'(record[47:44]), 64'(request_retry[slot]));
     expect_field("tag", r, 64'(record[49:48]), 64'(tag));
     expect_field("strip-follows bit", r, 64'(record[50]), 64'(follows));
-    expect_field("flags", r, 64'(record[60:56]), 64'(spec_flags[s]));
-    if (spec_check_bad[s]) begin
+    expect_field("flags", r, 64'(record[60:56]), 64'(flags));
+    if (spec_check_bad[s] || (spec_flags_free[s] && flags == 5'b0)) begin
       expect_field("bad-byte count", r, 64'(record[76:64]), 64'(request_bad[slot]));
     end
     expect_field("reserved bits 55:51", r, 64'(record[55:51]), 64'h0);
@@ -972,6 +984,7 @@ module scrb_tb;
       spec_verdict_log[s][spec_records[s]] = verdict;
       spec_retry_log[s][spec_records[s]] = request_retry[slot];
       spec_commit_log[s][spec_records[s]] = commit_edge;
+      spec_flag_log[s][spec_records[s]] = flags;
     end
     spec_records[s]++;
 
@@ -1171,7 +1184,9 @@ module scrb_tb;
         fail($sformatf("fetch request for stripe %h that is not next in either queue", s_fr_stripe));
         return;
       end
-      if (requeue_count > 0 && fr_rise_edge > requeue_edge[0] + 8) begin
+      // A requeue that commits at edge c goes ahead of every request raised
+      // from edge c+1 on, which the bench first sees at edge c+2.
+      if (requeue_count > 0 && fr_rise_edge > requeue_edge[0] + 1) begin
         fail($sformatf("firmware stripe %h requested while requeued stripe %h waited since edge %0d", s_fr_stripe,
                        requeue_stripe[0], requeue_edge[0]));
       end
@@ -2929,6 +2944,28 @@ module scrb_tb;
       expect_record(s, n, VERDICT_STALE, n);
     end
     expect_record(s, 3, VERDICT_DROPPED, 3);
+
+    // retry count at its largest value
+    // With RETRY_LIMIT 15 the count reaches 15 and the stripe is dropped
+    // there, so the 4-bit field never wraps.
+    configure(REG_RETRY_LIMIT, 32'hf);
+    s = new_spec(4, ORDER_WORST);
+    push(s);
+    for (int n = 1; n <= 16; n++) begin
+      wait_requests(s, n, 6000);
+      wait_first_beat(s, 5000);
+      cycles(30);
+      notify_expect(n % 2, spec_stripe[s], 1'b1);
+    end
+    wait_idle(8000);
+    for (int n = 0; n < 15; n++) begin
+      expect_record(s, n, VERDICT_STALE, n);
+    end
+    expect_record(s, 15, VERDICT_DROPPED, 15);
+    if (spec_requests[s] != 16) begin
+      fail("a stripe dropped at retry count 15 was requested again");
+    end
+    configure(REG_RETRY_LIMIT, 32'h3);
   endtask
 
   // PROTOCOL ERRORS
@@ -2940,12 +2977,26 @@ module scrb_tb;
     int          port;
     bit          blocked [2];
     logic [127:0] data;
+    int          first [2];
+    int          last;
+    int          boundary;
+    logic [4:0]  race [9];
     start_run(100, 6);
 
     // foreign tags
     send_beat(0, 1, 0, 0, {4{$urandom}}, 1'b0);
     foreign_sent++;
     wait_manual(200);
+
+    // foreign beats on both ports in one cycle count twice
+    send_beat(0, 2, 0, 5, {4{$urandom}}, 1'b1);
+    send_beat(1, 3, 1, 5, {4{$urandom}}, 1'b1);
+    foreign_sent += 2;
+    wait_manual(200);
+    if (last_manual_edge(0) != last_manual_edge(1)) begin
+      fail("the paired foreign beats were not taken in one cycle");
+    end
+    check_read(DUT_HOP, REG_FOREIGN_BEATS, 32'h3);
     s = new_spec(6, ORDER_WORST);
     push(s);
     wait_first_beat(s, 5000);
@@ -3023,6 +3074,83 @@ module scrb_tb;
     end
     wait_records(s, 1, 5000);
     wait_idle(5000);
+
+    // first beats of two stripes in one cycle
+    // Each port carries a stripe of its own, so both buffer pairs are claimed
+    // in one cycle.
+    fetch_enabled = 1'b0;
+    hold[0] = new_spec(4, ORDER_WORST);
+    hold[1] = new_spec(4, ORDER_WORST);
+    add_error(hold[1], ERROR_STRIP, 1, 40, 20, 33);
+    push(hold[0]);
+    push(hold[1]);
+    wait_requests(hold[1], 1, 5000);
+    for (int i = 0; i < 2; i++) begin
+      first[i] = manual_tail[i];
+    end
+    for (int b = 0; b < 256; b++) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int i = 0; i < 2; i++) begin
+          send_beat(i, latest_tag(hold[i]), member_code(4, m), b, stored_beat(hold[i], member_code(4, m), b),
+                    b == 0 && m == 0);
+        end
+      end
+    end
+    wait_manual(3000);
+    if (manual_edge[0][first[0] % MANUAL] != manual_edge[1][first[1] % MANUAL]) begin
+      fail("the first beats of the two stripes were not taken in one cycle");
+    end
+    wait_records(hold[1], 1, 5000);
+    wait_idle(5000);
+
+    // a beat in the cycle its entry times out
+    // The last member of offset 255 comes later and later after the others.
+    // Up to ENTRY_TIMEOUT cycles the entry completes. One cycle later the beat
+    // meets the timeout, is taken without a flag and the stripe has the
+    // timeout flag. After that the beat is late.
+    configure(REG_ENTRY_TIMEOUT, 32'd40);
+    configure(REG_STRIPE_TIMEOUT, 32'd0);
+    for (int gap = 37; gap <= 45; gap++) begin
+      s = new_spec(4, ORDER_WORST);
+      spec_flags_free[s] = 1'b1;
+      spec_check_bad[s] = 1'b0;
+      push(s);
+      wait_requests(s, 1, 5000);
+      for (int b = 0; b < 256; b++) begin
+        for (int m = 0; m < 4; m++) begin
+          if (b < 255 || m < 3) begin
+            send_beat(b % 2, latest_tag(s), member_code(4, m), b, stored_beat(s, member_code(4, m), b), 1'b0);
+          end
+        end
+      end
+      wait_manual(3000);
+      last = last_manual_edge(1);
+      wait_edge(last + gap - 1);
+      send_beat(1, latest_tag(s), MEMBER_Q, 255, stored_beat(s, MEMBER_Q, 255), 1'b0);
+      wait_manual(100);
+      if (last_manual_edge(1) != last + gap) begin
+        fail($sformatf("the beat for a gap of %0d cycles was taken %0d cycles after the others", gap,
+                       last_manual_edge(1) - last));
+      end
+      wait_records(s, 1, 5000);
+      race[gap - 37] = spec_flag_log[s][0];
+    end
+    boundary = -1;
+    for (int i = 0; i < 9; i++) begin
+      if (race[i] == FLAG_TIMEOUT) begin
+        boundary = (boundary < 0) ? 37 + i : 1000;
+      end
+    end
+    if (boundary != 41) begin
+      fail($sformatf("the beat met the timeout at gap %0d, expected exactly at 41", boundary));
+    end
+    for (int i = 0; i < 9; i++) begin
+      if ((37 + i < boundary && race[i] != 5'b0) || (37 + i > boundary && race[i] != (FLAG_TIMEOUT | FLAG_LATE))) begin
+        fail($sformatf("a beat %0d cycles after the others gave flags %b", 37 + i, race[i]));
+      end
+    end
+    wait_idle(5000);
+    fetch_enabled = 1'b1;
 
     // missing offset, stripe timeout
     configure(REG_ENTRY_TIMEOUT, 32'd0);
@@ -3585,9 +3713,37 @@ module scrb_tb;
   endtask
 
   // NOTIFY STRESS
+  // A counter read in traffic returns its count at one core edge between the
+  // request and the reply, so it lies between the bench's counts at those two
+  // times.
+  task automatic check_counter_reads();
+    int          id [2];
+    int          low [2];
+    int          high [2];
+    logic [31:0] value;
+    low[0] = records_seen;
+    low[1] = hits_seen;
+    id[0] = post(ring_header(1'b0, DUT_HOP, REG_STRIPES), 32'h0);
+    id[1] = post(ring_header(1'b0, DUT_HOP, REG_NOTIFY_HITS), 32'h0);
+    ring_wait(id[0], 5000);
+    high[0] = records_seen;
+    ring_wait(id[1], 5000);
+    high[1] = hits_seen;
+    for (int i = 0; i < 2; i++) begin
+      value = ticket_data[id[i] % OPS];
+      if (ticket_lost[id[i] % OPS] || ticket_header[id[i] % OPS][29]) begin
+        fail("a counter read in traffic failed");
+      end else if (value < 32'(low[i]) || value > 32'(high[i])) begin
+        fail($sformatf("%s read %0d in traffic, between %0d and %0d were counted", (i == 0) ? "STRIPES" : "NOTIFY_HITS",
+                       value, low[i], high[i]));
+      end
+    end
+  endtask
+
   task automatic test_notify();
     int start;
     int t;
+    int reads;
     start_run(100, 6);
     configure(REG_RETRY_LIMIT, 32'h2);
     notify_random_percent = 100;
@@ -3596,10 +3752,20 @@ module scrb_tb;
       push(random_error_spec(int'($urandom_range(4, 16)), int'($urandom_range(0, 4)), 1'b0));
     end
     start = edge_count;
+    reads = 0;
     while (!bench_idle()) begin
       // every cycle at first, then gaps
       notify_random_percent = (records_total < 8) ? 100 : 80;
       cycles(int'($urandom_range(300, 900)));
+
+      // counters read and written while they count
+      check_counter_reads();
+      reads++;
+      if (reads == 2) begin
+        check_refused(DUT_HOP, 1'b1, REG_NOTIFY_HITS, 32'h0);
+        check_refused(DUT_HOP, 1'b1, REG_STRIPES, 32'hffff_ffff);
+      end
+
       t = int'($urandom_range(0, 3));
       if (lock_valid[t] && notify_head[0] == notify_tail[0]) begin
         notify_now(int'($urandom_range(0, 1)), lock_stripe[t]);
@@ -3628,6 +3794,16 @@ module scrb_tb;
     for (int i = 0; i < 10; i++) begin
       push(random_error_spec(int'($urandom_range(4, 16)), (i % 2) ? ORDER_RANDOM : ORDER_WORST, 1'b1));
     end
+
+    // CONTROL.ENABLE cleared in traffic
+    // A request raised before the core takes the write may stand, but none
+    // is raised once the write's reply has come back.
+    wait_total_records(3, 60000);
+    check_write(DUT_HOP, REG_CONTROL, 32'h0);
+    expect_no_fetch = 1'b1;
+    cycles(400);
+    expect_no_fetch = 1'b0;
+    check_write(DUT_HOP, REG_CONTROL, 32'h1);
     wait_total_records(10, 60000);
   endtask
 
