@@ -101,5 +101,7 @@ if {![llength $accum_entries]} {
   error "no accumulator entry registers found under u_accum"
 }
 
-# The accumulate loop is reported on its own because its slack is a delivery target
-group_path -name accum_loop -from $accum_entries -to $accum_entries
+# Every path into an entry register is the accumulate path: the lane products
+# of both ports, the collision combine, the write select and the drain's
+# clear. It is reported on its own because its slack is a delivery target.
+group_path -name accum_loop -to $accum_entries
