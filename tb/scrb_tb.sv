@@ -3103,50 +3103,56 @@ module scrb_tb;
     wait_records(hold[1], 1, 5000);
     wait_idle(5000);
 
-    // a beat in the cycle its entry times out
-    // The last member of offset 255 comes later and later after the others.
-    // Up to ENTRY_TIMEOUT cycles the entry completes. One cycle later the beat
-    // meets the timeout, is taken without a flag and the stripe has the
-    // timeout flag. After that the beat is late.
-    configure(REG_ENTRY_TIMEOUT, 32'd40);
-    configure(REG_STRIPE_TIMEOUT, 32'd0);
-    for (int gap = 37; gap <= 45; gap++) begin
-      s = new_spec(4, ORDER_WORST);
-      spec_flags_free[s] = 1'b1;
-      spec_check_bad[s] = 1'b0;
-      push(s);
-      wait_requests(s, 1, 5000);
-      for (int b = 0; b < 256; b++) begin
-        for (int m = 0; m < 4; m++) begin
-          if (b < 255 || m < 3) begin
-            send_beat(b % 2, latest_tag(s), member_code(4, m), b, stored_beat(s, member_code(4, m), b), 1'b0);
+    // a beat in the cycle its entry or stripe times out
+    // The last member of offset 255 comes later and later after the entry's
+    // (or the stripe's) other beats. Up to 40 cycles it is in time. One cycle
+    // later it meets the timeout and is taken without a flag, and the stripe
+    // has the timeout flag. After that the beat is late.
+    for (int kind = 0; kind < 2; kind++) begin
+      configure(REG_ENTRY_TIMEOUT, (kind == 0) ? 32'd40 : 32'd0);
+      configure(REG_STRIPE_TIMEOUT, (kind == 0) ? 32'd0 : 32'd40);
+      for (int gap = 37; gap <= 45; gap++) begin
+        s = new_spec(4, ORDER_WORST);
+        spec_flags_free[s] = 1'b1;
+        spec_check_bad[s] = 1'b0;
+        push(s);
+        wait_requests(s, 1, 5000);
+        for (int b = 0; b < 256; b++) begin
+          for (int m = 0; m < 4; m++) begin
+            if (b < 255 || m < 3) begin
+              send_beat(b % 2, latest_tag(s), member_code(4, m), b, stored_beat(s, member_code(4, m), b), 1'b0);
+            end
           end
         end
+        wait_manual(3000);
+        last = last_manual_edge(1);
+        if (kind == 1 && last_manual_edge(0) > last) begin
+          last = last_manual_edge(0);
+        end
+        wait_edge(last + gap - 1);
+        send_beat(1, latest_tag(s), MEMBER_Q, 255, stored_beat(s, MEMBER_Q, 255), 1'b0);
+        wait_manual(100);
+        if (last_manual_edge(1) != last + gap) begin
+          fail($sformatf("the beat for a gap of %0d cycles was taken %0d cycles after the others", gap,
+                         last_manual_edge(1) - last));
+        end
+        wait_records(s, 1, 5000);
+        race[gap - 37] = spec_flag_log[s][0];
       end
-      wait_manual(3000);
-      last = last_manual_edge(1);
-      wait_edge(last + gap - 1);
-      send_beat(1, latest_tag(s), MEMBER_Q, 255, stored_beat(s, MEMBER_Q, 255), 1'b0);
-      wait_manual(100);
-      if (last_manual_edge(1) != last + gap) begin
-        fail($sformatf("the beat for a gap of %0d cycles was taken %0d cycles after the others", gap,
-                       last_manual_edge(1) - last));
+      boundary = -1;
+      for (int i = 0; i < 9; i++) begin
+        if (race[i] == FLAG_TIMEOUT) begin
+          boundary = (boundary < 0) ? 37 + i : 1000;
+        end
       end
-      wait_records(s, 1, 5000);
-      race[gap - 37] = spec_flag_log[s][0];
-    end
-    boundary = -1;
-    for (int i = 0; i < 9; i++) begin
-      if (race[i] == FLAG_TIMEOUT) begin
-        boundary = (boundary < 0) ? 37 + i : 1000;
+      if (boundary != 41) begin
+        fail($sformatf("the beat met the %s timeout at gap %0d, expected exactly at 41", (kind == 0) ? "entry" : "stripe",
+                       boundary));
       end
-    end
-    if (boundary != 41) begin
-      fail($sformatf("the beat met the timeout at gap %0d, expected exactly at 41", boundary));
-    end
-    for (int i = 0; i < 9; i++) begin
-      if ((37 + i < boundary && race[i] != 5'b0) || (37 + i > boundary && race[i] != (FLAG_TIMEOUT | FLAG_LATE))) begin
-        fail($sformatf("a beat %0d cycles after the others gave flags %b", 37 + i, race[i]));
+      for (int i = 0; i < 9; i++) begin
+        if ((37 + i < boundary && race[i] != 5'b0) || (37 + i > boundary && race[i] != (FLAG_TIMEOUT | FLAG_LATE))) begin
+          fail($sformatf("a beat %0d cycles after the others gave flags %b", 37 + i, race[i]));
+        end
       end
     end
     wait_idle(5000);
