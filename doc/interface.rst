@@ -289,7 +289,10 @@ completed is flagged late or duplicate, depending on whether the offset has
 drained yet; either flag gives verdict 7.
 
 Two beats of one beat offset on the two ports in one cycle, from different
-members, are both accepted and combine. A beat that arrives for a stripe whose
+members, are both accepted and combine. When the two ports bring the first
+beats of two stripes in one cycle, or both need a new window entry while only
+one is free, the block places the two beats in either order, and the other
+one waits in its port. A beat that arrives for a stripe whose
 syndrome buffer is still held by the stripe two before it (filling, localizing
 or sending) waits in its port. The last beats of that stripe can still be on
 their way through the other port or the window when a legal fetch engine sends
@@ -309,9 +312,22 @@ kinds of timer hold their value while a beat waits in a port for a syndrome
 buffer that is localizing or sending, and the stripe timer also holds while
 the stripe's own buffer is still held by the stripe two before it. A wait for
 a buffer that is still filling holds no timer, so that a fetch order that
-stalls the older stripe ends in its timeout. A value of 0 turns a timeout off. A stripe
-with the timeout flag still ends with its record and frees its lock entry and
-buffer.
+stalls the older stripe ends in its timeout. A value of 0 turns a timeout off.
+A timer stops at its largest value, so the largest setting still times out. A
+stripe with the timeout flag still ends with its record and frees its lock
+entry and buffer.
+
+Counted at the port, for beats that the port takes without a wait, an entry
+whose previous beat was taken at edge e times out as follows:
+
+* A beat of the entry taken at edge e + ENTRY_TIMEOUT or earlier is in time.
+* A beat taken at edge e + ENTRY_TIMEOUT + 1 meets the timeout. It is taken
+  without a flag of its own, the entry still closes, and the stripe has the
+  timeout flag.
+* A beat taken later is dropped with the late flag.
+
+The stripe timer does the same with STRIPE_TIMEOUT, counted from the last beat
+of the stripe on either port.
 
 Egress
 ------
@@ -406,8 +422,12 @@ stale, and the record it commits is stale (verdict 5 or 6).
 
 A stale record requeues the stripe with its retry count plus one, unless the
 count has reached RETRY_LIMIT, in which case the record has verdict 6 and the
-stripe is dropped. The requeue queue has one place for each tag, so a requeue
-never waits.
+stripe is dropped. The record and the requeue decision use the same
+RETRY_LIMIT, so a record with verdict 5 is always requeued and one with
+verdict 6 never is. RETRY_LIMIT is at most 15, so the 4-bit retry count never
+wraps. The requeue queue has one place for each tag, so a requeue never
+waits. NOTIFY_HITS counts every answer with a hit, so it grows by two when
+both ports answer a hit in one cycle.
 
 A correction strip describes the stripe at the time it was read. A host write
 that is notified after the commit point gets a miss while the correction is
@@ -586,10 +606,25 @@ effect, and a read with the error bit returns data 0.
      - 0
      - beats dropped for a tag with no lock entry
 
-Counters are 32 bits and wrap. A push is refused when the descriptor queue is
-full or N-1 is below 3. The configuration registers live in the ring domain,
-and the core works from a copy of each. A write to one updates the ring's
-register and is then passed to the core. The ring sends every configuration
+Counters are 32 bits and wrap. Each counts every event, so FOREIGN_BEATS
+grows by two when both ports drop a foreign beat in one cycle. A read of a
+counter or of STATUS returns its value at one core edge between the request's
+arrival at the node and the reply, so it counts every event before the
+request and none after the reply. A write to a counter or to STATUS has the
+error bit and changes nothing, and an event in that cycle still counts.
+
+A push is refused when the descriptor queue is full or N-1 is below 3. The
+queue level is taken before a stripe leaves the queue at the same core edge,
+so a push that the core takes in the cycle that a stripe leaves a full queue
+is refused and must be repeated.
+
+The configuration registers live in the ring domain, and the core works from
+a copy of each. The core never writes a ring register. A write to one updates
+the ring's register and is then passed to the core, which takes it at one
+core edge between the request and the reply. From the reply on, every fetch
+request, timer and commit uses the new value. A request that was raised
+before a write that clears CONTROL.ENABLE stays until it is taken, but no
+request is raised after the write's reply. The ring sends every configuration
 register to the core again after either domain leaves reset, before it serves
 the next access, and the core uses reset values until then. A write to a
 configuration register during a core reset has no error, since it reaches the
@@ -676,3 +711,114 @@ localizing and sending time, plus a few cycles at each stripe boundary:
      - 128N
 
 The 16-member sustained figure must be at most 2,100 cycles a stripe.
+
+Collisions
+----------
+
+Where two requests can meet on one address or resource, the outcome is given
+above, or the order is stated as free. This table collects the cases and the
+testbench run (``+test=NAME``) and step that shows each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - meeting
+     - outcome
+     - shown by
+   * - both ingress ports, one beat offset, different members, one cycle
+     - both beats are taken and combine in one entry, new or open
+     - protocol, two members of one offset at once
+   * - both ingress ports, the same (tag, member, offset), one cycle
+     - port 1's beat is dropped with the duplicate flag
+     - protocol, one beat on both ports
+   * - a member sent again after its offset has completed
+     - dropped as duplicate before the drain and as late after it, order
+       free, verdict 7 either way
+     - protocol, duplicate member and late beats
+   * - first beats of two stripes on the two ports in one cycle
+     - both are taken, in either order, and both stripes end as if apart
+     - protocol, first beats of two stripes in one cycle
+   * - both ports need a new entry while one is free
+     - one beat waits in its port, order free
+     - orders, with two granules opened in pairs and in turn, which fill the
+       window (which port waits is not checked)
+   * - a beat and its entry's timeout
+     - in time up to ENTRY_TIMEOUT cycles after the entry's previous beat, at
+       one cycle more taken without a flag with the stripe's timeout flag,
+       later late
+     - protocol, a beat in the cycle its entry or stripe times out (gaps of
+       37 to 45 cycles at ENTRY_TIMEOUT 40)
+   * - a beat and its stripe's timeout
+     - as for the entry, with STRIPE_TIMEOUT and the stripe's last beat
+     - protocol, as above at STRIPE_TIMEOUT 40
+   * - a beat for a buffer pair still held by the stripe two before
+     - waits in its port, and the timers hold while the pair is localizing or
+       sending
+     - protocol, timers held behind a waiting beat, and egress held past both
+       timeouts
+   * - foreign beats on both ports in one cycle
+     - both dropped, FOREIGN_BEATS grows by two
+     - protocol, foreign beats on both ports
+   * - an entry freed by its drain and taken by a new offset
+     - the new offset starts from zero, and a product can land on an entry in
+       the cycle that it is cleared
+     - every run (each record and correction beat is checked), workload and
+       orders at full rate
+   * - both notify ports on one lock entry, one cycle
+     - both hit, the entry is stale, NOTIFY_HITS grows by two
+     - stale, both ports on one entry, and the counter check at the end of
+       the run
+   * - one notify, two entries with the same stripe
+     - hit, both entries are stale
+     - stale, two entries hold one stripe
+   * - a notify at edge t, allocation at edge t or t+1
+     - hit at t, miss at t+1
+     - stale, notifies around the allocation edge
+   * - a notify at edge t, commit point (release of the entry) at t-1, t or
+       t+1
+     - miss at t-1 and t, hit at t+1 with a stale record
+     - stale, notifies around the commit edge
+   * - a notify at the first edge of a core reset
+     - answered at t+3 from the table as it stood
+     - core_reset, reset of minimum length in traffic
+   * - a requeue at commit edge c and a firmware descriptor
+     - no request raised at c+1 or later carries a descriptor ahead of the
+       requeue
+     - every run, in the bench's fetch request monitor, to the edge
+   * - a push in the cycle that a stripe leaves a full descriptor queue
+     - the push is refused
+     - not shown by a bench run, because the core edge that takes a push is
+       not visible at the ports
+   * - a counter read while the counter counts
+     - its value at one core edge between the request and the reply
+     - notify, counter reads in traffic
+   * - a ring write to a counter while it counts
+     - error bit, no change, the event still counts
+     - notify, refused writes in traffic and the counter check at the end
+   * - a write that clears CONTROL.ENABLE and a fetch request being raised
+     - no request is raised after the write's reply
+     - backpressure, CONTROL.ENABLE cleared in traffic
+   * - a RETRY_LIMIT write and a stale commit
+     - the record and the requeue decision use one value
+     - every stale run matches each record's verdict with the requeue, but
+       no run places the write in the commit cycle
+   * - a configuration write and the resend after a reset
+     - the resend goes first, then the write, so the core ends with the
+       written value
+     - core_reset, programmed retry limit after a reset (the resend), and a
+       write during a long core reset read back from the ring's register
+       (its use by the core is not checked)
+   * - a ring access to a core register during a core reset
+     - error bit and no effect, except a configuration write, which is resent
+     - core_reset, ring accesses during a long core reset
+   * - retry count at RETRY_LIMIT 15
+     - dropped with retry count 15, the count never wraps
+     - stale, retry count at its largest value
+   * - a 32-bit counter at its largest value
+     - wraps to 0
+     - not shown by a bench run, because it needs 2^32 events
+   * - a timer at its largest setting
+     - the timer stops at its largest value and still times out
+     - not shown by a bench run, because it needs 65,535 or 16,777,215
+       cycles
