@@ -416,5 +416,5 @@ Hand-off views
      - constraints for the ``func`` and ``shift`` modes
 
 All of them are built by ``make views`` from the final database into
-``build/scrb/views``. The design is not signed off (README, section Status),
-so the views of run r2 carry its open clock misses.
+``build/scrb/views``. The design is not signed off, and the views of run r2
+carry its open clock misses.
