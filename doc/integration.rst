@@ -222,7 +222,8 @@ Halos and keep-outs
 -------------------
 
 * Signals are routed on M2 to M7 over the whole block, and the supply straps
-  on M8 and M9 cover it too, so the chip routes nothing across the block.
+  on M8 and M9 cover it too, so the chip routes nothing across the block. The
+  LEF obstructs M1 to M7 over the whole outline.
 * Inside the block each SRAM has a halo of 1.08 um on every side, free of
   standard cells, and the SRAMs block M1 to M4 over their footprint.
 * The core is inset from the die edge by 4.32 um on the west and east and by
@@ -281,8 +282,10 @@ drives 4 fF.
 
 In the ``shift`` mode every port has 4 ns, 40% of the 10 ns period. Every
 minimum delay is 0. The hand-off views are built by ``make views`` into
-``build/scrb/views``, and the small ones are committed under ``views/``.
-Their Liberty models carry the block's side of these budgets for chip timing.
+``build/scrb/views``, and the small ones are committed under ``views/``. Their
+Liberty models (``scrb_SS.lib``, ``scrb_FF.lib``) carry the block's side of
+these budgets for chip timing: the clock insertion, clock to output at every
+output, and setup and hold at every input.
 
 Test
 ----
@@ -404,17 +407,17 @@ Hand-off views
      - use
    * - GDS
      - layout for chip assembly
-   * - LEF
+   * - LEF (``scrb.lef``, committed)
      - abstract with pins and obstructions for placement and routing
-   * - Liberty
+   * - Liberty (``scrb_SS.lib``, ``scrb_FF.lib``, committed)
      - timing model of the block at its ports
    * - netlist
      - Verilog netlist of the final layout
    * - SPEF
-     - extracted parasitics
-   * - SDC
+     - extracted parasitics at SS and FF
+   * - SDC (``scrb_func.sdc``, ``scrb_shift.sdc``, committed)
      - constraints for the ``func`` and ``shift`` modes
 
 All of them are built by ``make views`` from the final database into
-``build/scrb/views``. The design is not signed off, and the views of run r2
+``build/scrb/views``, and the committed ones are copied to ``views/``. The design is not signed off, and the views of run r2
 carry its open clock misses.
