@@ -97,7 +97,7 @@ final: eco
 final-views:
 	mkdir -p $(BUILD)/final
 	cp $(foreach view,odb gds def v sdc spef,$(RESULTS)/6_final.$(view)) $(BUILD)/final/
-	$(PYTHON_DB) flow/layout_image.py $(BUILD)/final/6_final.odb $(BUILD)/final/layout.png
+	$(PYTHON_DB) flow/layout_image.py $(BUILD)/final/6_final.odb $(BUILD)/final/layout.png $(BUILD)/final/clock.png
 	$(KLAYOUT_PYTHON) flow/layout_routed.py $(BUILD)/final/6_final.gds \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/final/routed.png
 
@@ -145,18 +145,25 @@ test-floorplan-check:
 	  echo "$$case: failed as expected"; \
 	done
 
-ci: test-model global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
+ci: test-model test-triage global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
 
 # The reference model's own tests
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # Every check of the command on this variant's final layout, then the
-# project's own scripts. Both run, and either failing fails the target.
+# project's own scripts, the views' pair test and the accumulate paths. The
+# views are built first, because sign-off compares the committed ones with
+# them, and their IR report again afterwards from sign-off's own analysis.
+# Everything runs, and any failure fails the target.
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) -D build=$(BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
+	rm -f $(BUILD)/views/reports/ir.rpt; \
+	$(MAKE) --no-print-directory views test-views || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory accum-paths || status=1; \
 	exit $$status
 
 # The project's own sign-off scripts (target signoff-scripts) live in
@@ -172,6 +179,11 @@ endif
 # HAND-OFF VIEWS
 ifneq ($(wildcard flow/views.mk),)
 include flow/views.mk
+endif
+
+# ACCUMULATE LOOP PATHS
+ifneq ($(wildcard flow/accum_paths.mk),)
+include flow/accum_paths.mk
 endif
 
 # MODEL
