@@ -114,143 +114,6 @@ foreach net [$block getNets] {
 }
 puts "leaf buffers moved to their registers: $moved"
 
-# LEAVES ACROSS THE SRAM ROW
-# The tree builder clusters registers by distance alone, so some leaf nets
-# hold registers on both sides of an SRAM (r4: 41 registers from x = 138 to
-# 212 um on one net, 132 ps of wire and 398 ps of slew in global routing).
-# The SRAM row and its channels split the core into regions: the west half,
-# the strip above the row, the column east of it and each channel. A leaf
-# net keeps the registers of its largest region, and the registers of every
-# other region get a copy of its buffer at their centre, fed from the same
-# net, so that each leaf stays on its own side.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    set box [$inst getBBox]
-    lappend macros [list [$box xMin] [$box xMax] [$box yMax]]
-  }
-}
-set macros [lsort -integer -index 0 $macros]
-set row_left [lindex $macros 0 0]
-set row_right [lindex $macros end 1]
-set row_top [tcl::mathfunc::max {*}[lmap macro $macros {lindex $macro 2}]]
-set channels {}
-foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
-  if {[lindex $east 0] > [lindex $west 1]} {
-    lappend channels [list [lindex $west 1] [lindex $east 0]]
-  }
-}
-
-proc clock_region {x y row_left row_right row_top channels} {
-  if {$x < $row_left} {
-    return west
-  }
-  if {$y >= $row_top} {
-    return north
-  }
-  if {$x >= $row_right} {
-    return east
-  }
-  set index 0
-  foreach channel $channels {
-    if {$x < [lindex $channel 1]} {
-      return channel_$index
-    }
-    incr index
-  }
-  return east
-}
-
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [clock_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set regions {}
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match SDFH* [[$load getMaster] getName]]} {
-      continue
-    }
-    set box [$load getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend regions [clock_region $x $y $row_left $row_right $row_top $channels] [list $iterm $x $y]
-  }
-  if {[dict size $regions] < 2} {
-    continue
-  }
-  set largest [lindex [lsort -integer -decreasing -index 1 \
-    [lmap {region sinks} $regions {list $region [llength $sinks]}]] 0 0]
-  set feed [[$driver findITerm A] getNet]
-  dict for {region sinks} $regions {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
-    if {$region eq $largest} {
-      $driver setLocation $x $y
-      continue
-    }
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_$region]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block [$net getName]_$region]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $feed
-    [$copy findITerm Y] connect $copy_net
-    foreach sink $sinks {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    incr split
-  }
-}
-puts "leaf buffers added for registers across the SRAM row: $split"
-
-# TREE BUFFERS OUT OF THE CHANNELS
-# A buffer in a channel whose net leaves the channel must reach across an
-# SRAM, and global routing took one such net (r5, channel P0|Q0 to the
-# eastern channel and the east column) round the whole row on M4 and M5,
-# 213 ps of wire. Such buffers stand instead in the strip just above the
-# row, from where every region is reached without crossing an SRAM, and
-# only leaves that stay in their channel remain in it.
-set lifted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [clock_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  lassign [$driver getLocation] x y
-  set home [clock_region $x $y $row_left $row_right $row_top $channels]
-  if {![string match channel_* $home]} {
-    continue
-  }
-  set leaves 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set box [[$iterm getInst] getBBox]
-    set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[clock_region $load_x $load_y $row_left $row_right $row_top $channels] ne $home} {
-      incr leaves
-    }
-  }
-  if {$leaves == 0} {
-    continue
-  }
-  $driver setLocation $x [expr {$row_top + 2000}]
-  incr lifted
-}
-puts "tree buffers lifted out of the channels: $lifted"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -259,11 +122,9 @@ estimate_parasitics -placement
 # The tree builder balances the gated branches against the register tree with
 # delay buffers, and overshoots: in r2, 157 registers behind clock gates
 # arrived up to 360 ps at SS, three delay buffers (113 ps) after the port.
-# While a register arrives later than 305 ps, the delay buffer nearest to it
-# on its clock path is taken out. The limit leaves room for r2's growth from
-# these estimates to sign-off (337.5 to 343.6 ps at the latest register) and
-# for the 5% late derate under the 350 ps insertion target.
-set late_limit 305.0
+# While a register arrives later than 340 ps, which leaves 10 ps for the
+# routed wires, the delay buffer nearest to it on its clock path is taken out.
+set late_limit 340.0
 for {set round 0} {$round < 4} {incr round} {
   set late 0
   set buffers {}
@@ -384,8 +245,9 @@ foreach inst [$block getInsts] {
 # them needed hold buffers (9,365 in r2). Inside each chain the registers are
 # now grouped by the net that clocks them, groups in order of their mean
 # height, climbing and descending in turn, so that a shift path crosses
-# leaves only between groups. Each chain keeps its registers, its first
-# register and its last one, which is never a synchronizer's first stage.
+# leaves only between groups. Each
+# chain keeps its registers, its first register and its last one, which is
+# never a synchronizer's first stage.
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -481,7 +343,7 @@ puts "scan chains regrouped by clock leaf: $reordered"
 # clock nets and long data wires. A shift path between neighbours on one leaf
 # net is repaired to 5 ps, and every other path to HOLD_SLACK_MARGIN. With
 # 20 ps everywhere, 2,495 such shift paths needed buffers on estimates of
-# r4's tree, for slack they mostly had already.
+# r4's tree, for slack that they mostly had already.
 source $::env(SCRB_FLOW)/shift_pairs.tcl
 estimate_parasitics -placement
 repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose

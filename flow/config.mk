@@ -98,17 +98,17 @@ export SCAN_CHAIN_MAX = 320
 export SCAN_RING_CHAINS = 1
 
 # CLOCK TREE
-# LVT BUFx16f and BUFx12, in leaf clusters of 40 registers within 60 um.
-# Against r2's BUFx12 and BUFx8 in clusters of 25 this takes about one level
-# off the register tree, 20 ps off the mean arrival and 14 ps off the latest
-# on placement estimates. Clock gates are clustered four at most within
-# 40 um, because a leaf that fed ten gates across 100 um put up to 88 ps of
-# wire ahead of the egress gates. The tree gets no rule of its own, because
-# that stops repair_timing (ODB-0445). clock_post.tcl gives its root nets one.
+# LVT BUFx12 and BUFx8 only. Leaf clusters of 25 registers within 50 um, and
+# clusters of up to 10 clock gates within 100 um, keep every register within
+# 350 ps of the port at SS on placement estimates. Stronger buffers, larger
+# leaves and smaller gate clusters took 36 ps off the latest register there,
+# but their trees failed hold in global routing (runs r4, r5, r7). The tree
+# gets no rule of its own, because that stops repair_timing (ODB-0445).
+# clock_post.tcl gives its root nets one.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 40
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_size 25 -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 100
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(SCRB_FLOW)/clock_pre.tcl
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
