@@ -490,3 +490,104 @@ of hold at SS, and +9696.9 ps and +82.7 ps at FF. The bad input
 ``tests/cases/views_dropped_arc.py`` removes the setup arc of
 ``wn0_stripe[3]`` from the SS model, and the test must then fail with the
 lines that it names.
+
+Project faults
+--------------
+
+The sign-off command's faults check plants each ``[[fault]]`` of
+``signoff/scrb.toml`` in a copy of the project and its build. A fault is
+caught when a check or a project test that passes on the clean copy fails on
+the faulted one. The command tries the general faults itself, so these are
+the ones particular to this design. They are kept in ``tests/faults/``:
+
+* A patch starts with the words "deliberate test bug" and changes a few
+  lines of the RTL or of the functional constraints.
+* A build script changes one built file of the copy. It writes the new file
+  beside the old one and renames it over it, and it stops when the file lies
+  outside the working tree. In a checkout ``build`` is a link to the shared
+  build folder, which these scripts must never change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - planted
+     - caught by
+     - time
+   * - ``gf_polynomial``
+     - the GF(2^8) multiply reduces by 0x12D
+     - bench, all 12 runs
+     - 1.5 min
+   * - ``gf_member_coefficient``
+     - data member 13 is scaled by 2^14 into Q
+     - bench, 8 runs
+     - 1.5 min
+   * - ``accum_collision``
+     - two products on one entry in one cycle keep only port 0's
+     - bench, 7 runs
+     - 1.5 min
+   * - ``notify_answer_late``
+     - the write-notify answer comes at t+4
+     - bench, 5 runs, by the notify monitor
+     - 1.5 min
+   * - ``notify_commit_race``
+     - a hit in the compare stage at the commit edge is left out of the
+       record's stale bit
+     - bench, the ``stale`` run only
+     - 1.5 min
+   * - ``localizer_modulo``
+     - z is taken modulo 256 instead of 255
+     - bench, 6 runs
+     - 1.5 min
+   * - ``egress_pointer_unreset``
+     - the egress return buffer's read pointer is left out of the reset
+     - ``make signoff-xcheck`` (``eg_tvalid`` unknown)
+     - seconds
+   * - ``sram_scan_write``
+     - the SRAM wrapper no longer disables the macro while ``scan_en`` is
+       high
+     - the wrapper's unit bench ``tb/unit/sram_tb.sv``
+     - 10 s
+   * - ``scan_chain_cut``
+     - ``cut_scan_chain.py`` takes the 100th flop of chain 5 off its scan
+       input in the final database
+     - ``make signoff-scan-shift``
+     - 40 s
+   * - ``sram_off_row``
+     - ``move_sram.py`` moves ``u_buf1_q`` 5.4 um north in the placed
+       database
+     - ``make check-floorplan``
+     - seconds
+   * - ``notify_output_budget``
+     - the write-notify outputs lose their 500 ps output budget
+     - sdc
+     - 16 min
+   * - ``crossing_false_path``
+     - the ring to core bound becomes a false path
+     - constrained
+     - 16 min
+   * - ``ack_sync_removed``
+     - the ring takes ``x_ack`` without its synchronizer, and
+       ``synthesize.sh`` puts the floorplan database of the faulted RTL in
+       place of the final one
+     - crossings
+     - 5 min
+
+The times are those of ``signoff run --only faults -j 2`` on the final
+layout of run r2, for the faulted copy. Each check or command also runs once
+on a clean copy, which takes about as long again. The last three faults time
+the layout or synthesize the design, so they run only with ``--release``.
+
+The top-level bench holds ``scan_en`` low, so ``sram_scan_write`` is caught
+only by the wrapper's unit bench, which the fault builds and runs itself. The
+floorplan database stands in for the final one in ``ack_sync_removed``
+because it has scan flops. The crossings check searches the shift mode of a
+netlist without them and finds the reset crossing unlisted there, which
+would catch the fault for the wrong reason.
+
+Two faults were tried and left out. Deleting the ring to core bound is not
+caught, and rightly, because the crossing is then timed as a synchronous
+path of one core period, which is no easier. A late notify answer also fails
+the targets script, which reads the bench's notify run, but that script
+fails on r2's clock insertion as well, so its command cannot pass on a clean
+copy.

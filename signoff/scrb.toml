@@ -70,3 +70,72 @@ built = "$build/views/scrb_*.lib"
 [[rebuilt]]
 committed = "views/scrb_*.sdc"
 built = "$build/views/scrb_*.sdc"
+
+# PROJECT FAULTS
+# The patches and build scripts are in tests/faults. A build script changes
+# only a copy of its file, and stops in a checkout whose build is a link.
+[[fault]]
+patch = "tests/faults/gf_polynomial.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gf_member_coefficient.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/accum_collision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/notify_answer_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/notify_commit_race.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/localizer_modulo.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/egress_pointer_unreset.patch"
+command = "make signoff-xcheck"
+says = "eg_tvalid is x in cycle 1 after the resets"
+
+# The top-level bench holds scan_en low, so only the wrapper's unit bench
+# shifts with the SRAM enabled.
+[[fault]]
+patch = "tests/faults/sram_scan_write.patch"
+command = "mkdir -p build/faults/sram_tb && verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 1 --top-module sram_tb -Mdir build/faults/sram_tb -o sram_tb tb/unit/sram_tb.sv rtl/scrb_sram.sv tb/models/fakeram_256x128.sv > build/faults/sram_tb/build.log && build/faults/sram_tb/sram_tb"
+says = "write during scan shift reached the array"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "openroad -no_splash -exit -python tests/faults/cut_scan_chain.py"
+command = "make signoff-scan-shift"
+says = "chain 5: scan_out[5] never repeats the pattern on scan_in[5]"
+
+[[fault]]
+name = "sram_off_row"
+build = "openroad -no_splash -exit -python tests/faults/move_sram.py"
+needs = ["build/scrb/orfs/results/asap7/scrb/base/2_1_floorplan.odb", "build/scrb/orfs/results/asap7/scrb/base/3_place.odb"]
+command = "make check-floorplan"
+says = "FAIL  u_syndrome.u_buf1_q stands on the core's south edge"
+
+# TIMED AND SYNTHESIZED FAULTS
+[[fault]]
+patch = "tests/faults/notify_output_budget.patch"
+fails = "sdc"
+release = true
+
+[[fault]]
+patch = "tests/faults/crossing_false_path.patch"
+fails = "constrained"
+release = true
+
+[[fault]]
+patch = "tests/faults/ack_sync_removed.patch"
+build = "bash tests/faults/synthesize.sh"
+fails = "crossings"
+release = true
