@@ -1,0 +1,114 @@
+Runs r5 and r7: leaves kept on their side of the SRAM row
+=========================================================
+
+Runs r5 and r7 start from r2's placement, like r4
+(``runs/clock_tree_r4.rst``), with r4's tree settings. Both were stopped
+before detailed routing. Arrivals are at SS on placement estimates.
+
+Run r5
+------
+
+r5 adds three steps to r4's clock hook:
+
+- Leaf nets whose registers lie in more than one region (the west half, the
+  strip above the SRAM row, the column east of it, each channel) keep the
+  registers of their largest region, and each other region gets a copy of
+  the leaf buffer at its registers' centre. 55 leaves were split.
+- Hold is repaired in two passes: 5 ps on every path, then 20 ps on every
+  path but the 6,243 shift paths within one leaf net, which have the second
+  pass's exception for the time of the repair only. Global routing does the
+  same (``route_layers.tcl``, ``route_hold.tcl``).
+- Each chain's groups climb and descend in turn.
+
+The tree stage inserted 1,741 and 3,074 hold buffers in its two passes
+(4,815, against r4's 6,913 and r2's 9,365), with a mean arrival of
+268.7 ps, the latest register at 317.6 ps and the port registers within
+29.0 ps of their mean. Global routing then failed hold:
+
+::
+
+    [INFO RSZ-0046] Found 2665 endpoints with hold violations.
+            0 | ... | -237.459 | -134927.641 | u_egress.buffer_data[3][23]$_DFFE_PP_/SI
+         2830 | ... | -164.136 |  -67762.070 | u_syndrome.u_buf0_q.rd_data[6]$_DFFE_PP_/D
+
+A global route in a session of our own put the miss on one wire of the tree
+that feeds the clock gates:
+
+::
+
+     4   79.1   15.8   56.4  100.3 ^ clkbuf_1_1_0_core_clk/Y (BUFx16f_ASAP7_75t_L)
+     4   10.8   24.0  213.7  313.9 ^ clkbuf_leaf_5_core_clk/Y (BUFx16f_ASAP7_75t_L)
+                                     -207.7   slack (VIOLATED)   (FF)
+
+The driver of ``clknet_1_1_0_core_clk`` stands in the western channel
+(143.2, 57.2), and its loads in the eastern channel (180.3, 30.2) and east
+of the row (206.6, 61.6). Its global route runs 272 um on M4 and 240 um on
+M5, from y = 0 to 113 um, round the whole row instead of across it on M6. It
+was the only clock net with more than 100 um of M4. The run was stopped in
+the stage's hold repair.
+
+Run r7
+------
+
+r7 adds to r5 one rule: a tree buffer in a channel whose net leaves the
+channel moves to the strip just above the row, 2 um over the SRAMs' top
+edge, from where every region is reached without crossing an SRAM. 22
+buffers moved. The tree stage's estimate after repair:
+
+::
+
+    clock arrival at 8489 sinks (slow): mean 274.3 ps, min 128.3 ps, max 395.4 ps, spread 267.1 ps, 128 over 350 ps
+
+A trace of the latest register puts the cause in the rule itself. The root
+of the clock gate ``_98054_``'s subtree had a load outside the channel, so
+it moved above the row, and the gate's registers in the channel were then
+fed 53 um up and 70 um down the channel:
+
+::
+
+    clkbuf_leaf_6_core_clk    (180.8, 88.6)  203.8   lifted
+    _98054_ ICGx2             (143.4, 35.1)  323.3
+    clkbuf_0__51128_          (140.6, 88.6)  379.3   lifted
+    clkbuf_3_2_0__51128_      (138.6, 20.8)  483.9
+    u_syndrome.u_buf0_p.rd_data[0]/CLK      514.3   (estimate after the stage's repair)
+
+r7 was stopped after the tree stage.
+
+Outcome
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree at the tree stage, mean and max (ps)
+     - hold buffers at the tree
+     - global routing hold (ps, against the 20 ps margin)
+   * - r2
+     - 295.4, 337.5
+     - 9,365
+     - -56.8, repaired to +1.3
+   * - r4
+     - 267.3, 301.5
+     - 6,913
+     - -128.0, repair stopped at -77.4
+   * - r5
+     - 268.7, 317.6
+     - 4,815
+     - -237.5, stopped in repair at -164.1
+   * - r7
+     - 274.3, 395.4
+     - 4,935
+     - not reached
+
+The stronger buffers and larger leaves lower the tree's estimate, but each
+of r4, r5 and r7 left nets that reach across the SRAM row, and global
+routing takes such nets round the row. Together with the four attempts of
+r3 (``runs/clock_tree_r3.rst``), three different ways of moving or adding
+tree buffers after the builder have now missed. Run r6 therefore keeps r2's
+tree settings and takes from r5 only what does not change the tree: the
+chains regrouped by leaf and the hold margin by path. The insertion limit,
+the clock-pin slew and the port-register skew stay open with r2's figures,
+and the next step is a tree whose structure follows the row from the start
+(a trunk above the row with one branch down each channel, built with the
+builder's ``-clk_nets`` below it, and balanced by our own hook).
