@@ -1,9 +1,9 @@
-Runs r5 and r7: leaves kept on their side of the SRAM row
-=========================================================
+Runs r5, r6 and r7: leaves on their side of the SRAM row, and r2's tree
+=======================================================================
 
-Runs r5 and r7 start from r2's placement, like r4
-(``runs/clock_tree_r4.rst``), with r4's tree settings. Both were stopped
-before detailed routing. Arrivals are at SS on placement estimates.
+Runs r5 to r7 start from r2's placement, like r4
+(``runs/clock_tree_r4.rst``), r5 and r7 with r4's tree settings and r6 with
+r2's. All three were stopped before detailed routing. Arrivals are at SS on placement estimates.
 
 Run r5
 ------
@@ -74,6 +74,31 @@ fed 53 um up and 70 um down the channel:
 
 r7 was stopped after the tree stage.
 
+Run r6
+------
+
+r6 builds r2's tree with r2's settings and hook, and keeps from r5 only the
+steps that leave the tree as it is: the chains regrouped by leaf, climbing
+and descending in turn, and the hold margin by path. It ran the tree stage
+and global routing at 6 threads beside r7. The tree stage's estimate equals
+r2's (mean 295.4 ps, the latest register at 337.7 ps, port registers within
+40.1 ps), and its two hold passes inserted 1,611 and 2,870 buffers (4,481,
+against r2's 9,365). Global routing had no overflow, with 619,657 um of
+wire, and its hold repair stopped on the read registers of ``u_buf0_p``, as
+r3's attempts had:
+
+::
+
+    [INFO RSZ-0046] Found 1961 endpoints with hold violations.
+            0 | ... | -202.348 | -69750.422 | u_syndrome.u_buf0_p.rd_data[120]$_DFFE_PP_/D
+          490 | ... | -172.723 | -38718.910 | u_syndrome.u_buf0_p.rd_data[120]$_DFFE_PP_/D
+
+These registers hang behind the clock gate ``_98054_``, whose feed net r3
+traced to 358 ps of global-route wire (``runs/clock_tree_r3.rst``). r6's
+tree is r2's, so the regrouped chains, whose 65,000 um of added wire change
+the global router's solution, are the likely cause; this was not traced
+further. r6 was stopped in the stage's hold repair.
+
 Outcome
 -------
 
@@ -96,6 +121,10 @@ Outcome
      - 268.7, 317.6
      - 4,815
      - -237.5, stopped in repair at -164.1
+   * - r6
+     - 295.4, 337.7
+     - 4,481
+     - -202.3, stopped in repair at -172.7
    * - r7
      - 274.3, 395.4
      - 4,935
@@ -105,10 +134,13 @@ The stronger buffers and larger leaves lower the tree's estimate, but each
 of r4, r5 and r7 left nets that reach across the SRAM row, and global
 routing takes such nets round the row. Together with the four attempts of
 r3 (``runs/clock_tree_r3.rst``), three different ways of moving or adding
-tree buffers after the builder have now missed. Run r6 therefore keeps r2's
-tree settings and takes from r5 only what does not change the tree: the
-chains regrouped by leaf and the hold margin by path. The insertion limit,
-the clock-pin slew and the port-register skew stay open with r2's figures,
-and the next step is a tree whose structure follows the row from the start
-(a trunk above the row with one branch down each channel, built with the
-builder's ``-clk_nets`` below it, and balanced by our own hook).
+tree buffers after the builder have now missed, and r6 shows that even r2's
+tree fails so once the chains add wire. The flow therefore stays at r2's
+(commit 1eb4458 restores its hook), and the insertion limit, the clock-pin
+slew and the port-register skew stay open with r2's figures. The regrouped
+chains and the hold margin by path stand in commit 0dc1ea9 for a tree that
+passes global routing. The next step is a tree whose structure follows the
+row from the start: a trunk above the row with one branch down each
+channel, built with the builder's ``-clk_nets`` below it and balanced by
+our own hook, and clock nets held to M5 to M7 in global routing, since
+the detoured net ran on M4.

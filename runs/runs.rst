@@ -298,3 +298,43 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,877
      - ``route_r2.rst``
+   * - r4
+     - frozen RTL, depth 9
+     - global route, BUFx16f leaves of 40, gate clusters of 4, chains by leaf, stopped in detailed route
+     - n/a
+     - n/a
+     - -128 (-77 after repair)
+     - 0
+     - n/a
+     - not read
+     - ``clock_tree_r4.rst``
+   * - r5
+     - frozen RTL, depth 9
+     - global route, as r4 with leaves split at the SRAM row and hold margin by path, stopped in hold repair
+     - n/a
+     - n/a
+     - -237
+     - 0
+     - n/a
+     - not read
+     - ``clock_tree_r5.rst``
+   * - r6
+     - frozen RTL, depth 9
+     - global route, r2's tree with chains by leaf and hold margin by path, stopped in hold repair
+     - n/a
+     - n/a
+     - -202
+     - 0
+     - n/a
+     - not read
+     - ``clock_tree_r5.rst``
+   * - r7
+     - frozen RTL, depth 9
+     - clock tree, as r5 with channel buffers above the row, 395 ps at the latest register, stopped
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - not read
+     - ``clock_tree_r5.rst``
