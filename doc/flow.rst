@@ -57,11 +57,25 @@ cores.
      - SLVT swaps on the extracted routed database (``flow/eco.tcl``,
        ``flow/eco_apply.tcl``)
    * - ``make final``
-     - final database, DEF, netlist, SPEF and GDS, copied with a picture to
-       ``build/scrb/final``
+     - final database, DEF, netlist, SPEF and GDS, copied to
+       ``build/scrb/final`` with two pictures (``layout.png``, cells by
+       unit, and ``clock.png``, the clock tree, both from
+       ``flow/layout_image.py``) and the routed wires (``routed.png``)
+   * - ``make views``, ``make test-views``
+     - the hand-off views in ``build/scrb/views`` and their two-instance
+       test (section Hand-off views)
+   * - ``make accum-paths``
+     - the worst ``accum_loop`` paths from each lane group, the
+       accumulator and overall, at SS and FF with sign-off's parasitics
+       (``build/scrb/reports/accum_paths.rpt``)
+   * - ``make triage``, ``make test-triage``
+     - failing and near-failing endpoints of a sign-off run grouped by unit,
+       path group, mode, corner and kind (``signoff/scripts/triage.py``,
+       ``build/scripts/triage``), and its bad inputs
    * - ``make signoff``
-     - everything above from a clean folder, then every check of
-       ``signoff run`` (``build/signoff/full``) and ``make signoff-scripts``
+     - everything above from a clean folder: the views, every check of
+       ``signoff run`` (``build/signoff/full``), the views' test,
+       ``make signoff-scripts`` and the accumulate paths
    * - ``make signoff-scripts``
      - the project's own sign-off scripts, from
        ``signoff/scripts/Makefile.inc``
