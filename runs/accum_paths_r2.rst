@@ -1,0 +1,48 @@
+Accumulate paths of run r2
+==========================
+
+The path group ``accum_loop`` now holds every path into an accumulator entry
+register (commit ab2bef2). Before, it held only the entries' own loop, whose
+worst path was a two-gate update of one entry in place (+716.7 ps). The
+figures below come from ``make accum-paths`` on r2's final layout with the
+parasitics of r2's sign-off run, read with today's constraints. Sign-off of
+r2 ran before the change, so its own ``accum_loop`` figure is the old
+group's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths into the entries
+     - setup at SS (ps)
+     - setup startpoint
+     - hold at FF (ps)
+     - hold startpoint
+   * - from lane group 0
+     - +446.8
+     - ``u_lanes0.product_hit[1]``
+     - +19.4
+     - ``u_lanes0.product[23]`` (scan input)
+   * - from lane group 1
+     - +434.4
+     - ``u_lanes1.product_hit[1]``
+     - +19.1
+     - ``u_lanes1.product[183]`` (scan input)
+   * - from the accumulator (request, drain, the entries)
+     - +389.1
+     - ``u_accum.request_entry[0]``
+     - +16.8
+     - ``u_accum.g_entry[0].value[35]`` (scan input)
+   * - every path
+     - +262.3
+     - ``u_lock.notify_ready[0]`` (the registered core reset)
+     - +14.8
+     - ``scan_in[27]``
+
+The worst setup path of the group is the synchronous clear from the
+registered core reset, which reaches all 2,304 entry bits. The lane
+products arrive with more than 430 ps to spare, because the lanes register
+their products and the entries only add them in with an XOR and the write
+select. The worst hold paths are all scan shift paths into the entries. The
+worst hold on an entry's data input is not in this table. The excerpts of
+each path are in ``build/scrb/reports/accum_paths.rpt`` after
+``make accum-paths``.
