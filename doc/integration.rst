@@ -8,7 +8,9 @@ rules are in the interface specification, and the outline, pin sides and
 clocking are derived in the design plan.
 
 Figures in these notes come from run r2, the routed layout of the frozen RTL
-(commit efbed10), and they will change with the final run.
+(commit efbed10) and the layout of record. The block is not signed off: its
+clock insertion, clock-pin slew, port-register skew and two slew pins are
+open, and the README lists them with their figures.
 
 Instances and the register ring
 -------------------------------
