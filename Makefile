@@ -76,15 +76,19 @@ route: cts
 # database, whose router patches the extraction would drop. Its result
 # replaces 5_route.odb, from which final starts, and 5_3_fillcell.odb keeps
 # the routed database before it.
+# The stage is redone when the routed database is newer or either script has
+# changed since the last ECO, whose scripts are kept beside its result.
 eco: route
-	@if [ $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
-	  echo "eco: 5_4_eco.odb is newer than 5_3_fillcell.odb"; \
+	@if [ $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ] && \
+	    cat flow/eco.tcl flow/eco_apply.tcl | cmp -s - $(RESULTS)/5_4_eco_scripts.tcl; then \
+	  echo "eco: 5_4_eco.odb is newer than 5_3_fillcell.odb and its scripts are unchanged"; \
 	else \
-	  rm -f $(RESULTS)/5_4_eco_changes.tcl && \
+	  rm -f $(RESULTS)/5_4_eco_changes.tcl $(RESULTS)/5_4_eco_scripts.tcl && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  test -f $(RESULTS)/5_4_eco_changes.tcl && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply && \
 	  test $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb && \
+	  cat flow/eco.tcl flow/eco_apply.tcl > $(RESULTS)/5_4_eco_scripts.tcl && \
 	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
 	fi
 

@@ -41,8 +41,12 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 # SLVT SWAP
 # The driver of each net over the slew limit becomes its SLVT twin. The twin
 # has the same footprint and pin shapes, so placement and routing stand and
-# the extracted parasitics still hold. Scan flops stay LVT (DONT_USE_CELLS),
-# and a net that such a flop drives is left for a buffer in placement.
+# the extracted parasitics still hold. Scan flops are LVT everywhere else
+# (DONT_USE_CELLS), but in r2 both slew misses hung on one scan flop's
+# output, routed 90 um across the SRAM row, so a scan flop that drives a
+# miss is swapped too.
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
 set swapped {}
 foreach name [slew_violators] {
   set pin [get_pins $name]
@@ -52,8 +56,11 @@ foreach name [slew_violators] {
     continue
   }
   set inst [sta::sta_to_db_inst [$driver instance]]
+  if {[dict exists $swapped [$inst getName]]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
     puts "ECO: $name is driven by [$inst getName] ($master), which has no SLVT swap"
     continue
   }
@@ -64,6 +71,15 @@ foreach name [slew_violators] {
   }
   $inst swapMaster $twin
   dict set swapped [$inst getName] [$twin getName]
+}
+
+# A swap speeds the flop's clock-to-output too, so it must not cost the
+# block its setup or hold.
+foreach {side before} [list max $setup_before min $hold_before] {
+  set after [sta::worst_slack_cmd $side]
+  if {$after < 0 && $after < $before} {
+    error "ECO: the swaps take the worst $side slack from [expr {$before * 1e12}] to [expr {$after * 1e12}] ps"
+  }
 }
 
 set changes [open $::env(RESULTS_DIR)/5_4_eco_changes.tcl w]
