@@ -1,9 +1,10 @@
-Runs r5, r6 and r7: leaves on their side of the SRAM row, and r2's tree
-=======================================================================
+Runs r5 to r9: leaves on their side of the SRAM row, and r2's tree
+==================================================================
 
-Runs r5 to r7 start from r2's placement, like r4
-(``runs/clock_tree_r4.rst``), r5 and r7 with r4's tree settings and r6 with
-r2's. All three were stopped before detailed routing. Arrivals are at SS on placement estimates.
+Runs r5 to r9 start from r2's placement, like r4
+(``runs/clock_tree_r4.rst``), r5 and r7 with r4's tree settings, r6 with
+r2's and r9 with r2's clustering and stronger buffers. All were stopped
+before detailed routing; r8 was stopped in its tree stage to start r9. Arrivals are at SS on placement estimates.
 
 Run r5
 ------
@@ -99,6 +100,37 @@ tree is r2's, so the regrouped chains, whose 65,000 um of added wire change
 the global router's solution, are the likely cause; this was not traced
 further. r6 was stopped in the stage's hold repair.
 
+Run r9
+------
+
+r9 keeps r2's clustering (leaves of 25 within 50 um, gates 10 within
+100 um) and only makes the tree's buffers stronger: ``BUFx16f`` and
+``BUFx12`` in place of ``BUFx12`` and ``BUFx8``, with delay buffers trimmed
+while a register arrives after 315 ps. In a CTS session of our own this took
+the mean arrival from 295.4 to 272.2 ps and the latest register from 337.5
+to 310.2 ps, with the port registers within 31.5 ps. r9 also repairs hold in
+two passes, as r5 did, but with r2's chains: the passes inserted 3,835 and
+5,939 buffers, 9,774 in all, more than r2's single pass, so the margin by
+path saves nothing without the regrouped chains.
+
+Global routing had no overflow and 562,338 um of wire, and its hold repair
+started at -150.0 ps on ``u_syndrome.u_buf0_p.rd_data[120]``, the endpoint of
+r3 and r6. A global route in a session of our own:
+
+::
+
+     8   70.8   17.1   65.8  157.6 ^ clkbuf_leaf_1_core_clk/Y (BUFx16f_ASAP7_75t_L)
+     1    3.5   17.5  133.0  290.6 ^ _98054_/GCLK (ICGx2_ASAP7_75t_L)
+    ...
+               161.5   53.9  408.6 ^ u_syndrome.u_buf0_p.rd_data[120]$_DFFE_PP_/CLK
+                             -86.3   slack (VIOLATED)   (FF)
+
+``clknet_leaf_1_core_clk`` feeds eight clock gates in both channels and east
+of the row from a buffer in the eastern channel. Its guides run on M5 and M6
+from y = 26.8 up to 109.4 um, so the router took it over the top of the row,
+past the strip above the SRAMs, instead of across them on M6, although the
+SRAMs obstruct only M1 to M4. r9 was stopped in the stage's hold repair.
+
 Outcome
 -------
 
@@ -129,6 +161,10 @@ Outcome
      - 274.3, 395.4
      - 4,935
      - not reached
+   * - r9
+     - 272.2, 310.2
+     - 9,774
+     - -150.0, stopped in repair
 
 The stronger buffers and larger leaves lower the tree's estimate, but each
 of r4, r5 and r7 left nets that reach across the SRAM row, and global

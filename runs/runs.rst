@@ -338,3 +338,13 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - n/a
      - not read
      - ``clock_tree_r5.rst``
+   * - r9
+     - frozen RTL, depth 9
+     - global route, r2's clustering with BUFx16f and BUFx12, stopped in hold repair
+     - n/a
+     - n/a
+     - -150
+     - 0
+     - n/a
+     - not read
+     - ``clock_tree_r5.rst``
