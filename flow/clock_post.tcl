@@ -120,9 +120,11 @@ estimate_parasitics -placement
 # The tree builder balances the gated branches against the register tree with
 # delay buffers, and overshoots: in r2, 157 registers behind clock gates
 # arrived up to 360 ps at SS, three delay buffers (113 ps) after the port.
-# While a register arrives later than 340 ps, which leaves 10 ps for the
-# routed wires, the delay buffer nearest to it on its clock path is taken out.
-set late_limit 340.0
+# While a register arrives later than 315 ps, the delay buffer nearest to it
+# on its clock path is taken out. The limit leaves room for r2's growth from
+# these estimates to sign-off (337.5 to 343.6 ps at the latest register) and
+# for the 5% late derate under the 350 ps insertion target.
+set late_limit 315.0
 for {set round 0} {$round < 4} {incr round} {
   set late 0
   set buffers {}
@@ -237,9 +239,119 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by location before the tree existed, so neighbours
+# on a chain often hang on different leaf buffers, and the shift path between
+# them needed hold buffers (9,365 in r2). Inside each chain the registers are
+# now grouped by the net that clocks them, groups in order of their mean
+# height, climbing and descending in turn, so that a shift path crosses
+# leaves only between groups. Each
+# chain keeps its registers, its first register and its last one, which is
+# never a synchronizer's first stage.
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+      return $inst
+    }
+    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+      set next [scan_successor [[$inst findITerm Y] getNet]]
+      if {$next ne "NULL"} {
+        return $next
+      }
+    }
+  }
+  return NULL
+}
+
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set reordered 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set chain {}
+  set register [scan_successor [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  while {$register ne "NULL" && [llength $chain] <= $::env(SCAN_CHAIN_MAX)} {
+    lappend chain $register
+    set register [scan_successor [[$register findITerm QN] getNet]]
+  }
+  if {[llength $chain] < 4 || [llength $chain] > $::env(SCAN_CHAIN_MAX)} {
+    error "scan chain $index: [llength $chain] registers found from scan_in\[$index\]"
+  }
+
+  set groups {}
+  foreach register [lrange $chain 1 end-1] {
+    lassign [$register getLocation] x y
+    dict lappend groups [[[$register findITerm CLK] getNet] getName] [list $register $y]
+  }
+  set ordered {}
+  dict for {leaf members} $groups {
+    set heights [lmap member $members {lindex $member 1}]
+    lappend ordered [list [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}] \
+      [lmap member [lsort -integer -index 1 $members] {lindex $member 0}]]
+  }
+  set order [list [lindex $chain 0]]
+  set rising 1
+  foreach group [lsort -real -index 0 $ordered] {
+    set members [lindex $group 1]
+    lappend order {*}[expr {$rising ? $members : [lreverse $members]}]
+    set rising [expr {!$rising}]
+  }
+  lappend order [lindex $chain end]
+
+  for {set position 1} {$position < [llength $order] - 1} {incr position} {
+    set shift_in [[lindex $order $position] findITerm SI]
+    set old_net [$shift_in getNet]
+    $shift_in disconnect
+    $shift_in connect [[[lindex $order [expr {$position - 1}]] findITerm QN] getNet]
+    remove_unloaded_buffers $old_net
+  }
+  set shift_in [[lindex $order end] findITerm SI]
+  set old_net [$shift_in getNet]
+  $shift_in disconnect
+  $shift_in connect [[[lindex $order end-1] findITerm QN] getNet]
+  remove_unloaded_buffers $old_net
+  puts "scan chain $index: [llength $order] registers in [dict size $groups] clock groups"
+  incr reordered
+}
+puts "scan chains regrouped by clock leaf: $reordered"
+
 # REPAIR
+# The hold margin covers what routing changes, and most of that is in the
+# clock nets and long data wires. A shift path between neighbours on one leaf
+# net is repaired to 5 ps, and every other path to HOLD_SLACK_MARGIN. With
+# 20 ps everywhere, 2,495 such shift paths needed buffers on estimates of
+# r4's tree, for slack that they mostly had already.
+source $::env(SCRB_FLOW)/shift_pairs.tcl
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+set shift_pins [same_leaf_shift_pins]
+puts "shift paths within one leaf net: [llength $shift_pins]"
+set_false_path -hold -to $shift_pins
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_path_exceptions -hold -to $shift_pins
 detailed_placement
 check_placement -verbose
 global_connect

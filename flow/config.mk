@@ -98,15 +98,14 @@ export SCAN_CHAIN_MAX = 320
 export SCAN_RING_CHAINS = 1
 
 # CLOCK TREE
-# LVT BUFx12 and BUFx8 only. Leaf clusters of 25 registers within 50 um, and
-# clusters of up to 10 clock gates within 100 um, keep every register within
-# 350 ps of the port at SS on placement estimates. Stronger buffers, larger
-# leaves and smaller gate clusters took 36 ps off the latest register there,
-# but their trees failed in global routing or over the limit (runs r4, r5
-# and r7). The tree gets no rule of its own, because that stops
-# repair_timing (ODB-0445). clock_post.tcl gives its root nets one.
+# LVT BUFx16f and BUFx12, in leaf clusters of 25 registers within 50 um and
+# clusters of up to 10 clock gates within 100 um. Against r2's BUFx12 and
+# BUFx8 the stronger buffers took 23 ps off the mean arrival and 27 ps off
+# the latest register on placement estimates. The tree gets no rule of its
+# own, because that stops repair_timing (ODB-0445). clock_post.tcl gives its
+# root nets one.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_size 25 -sink_clustering_max_diameter 50 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 100
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
@@ -119,11 +118,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRB_FLOW)/clock_post.tcl
 
 # Every SRAM input needs 50 ps of hold at both corners, and the repair works
-# on estimated wires, so hold is repaired to 20 ps beyond the limit.
+# on estimated wires, so hold is repaired to 20 ps beyond the limit. Shift
+# paths within one leaf net get 5 ps (clock_post.tcl, route_hold.tcl).
 export HOLD_SLACK_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SCRB_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SCRB_FLOW)/route_hold.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(SCRB_FLOW)/final_layers.tcl

@@ -2,4 +2,19 @@
 # Signals use M2 to M7 and the clock M5 to M7, as its wires were estimated.
 # M8 and M9 carry only the supply straps.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Over the SRAMs, which obstruct M1 to M4, M6 is the only layer that crosses
+# the row. With its capacity cut by a quarter there, global routing took
+# clock nets between the channels and the east column over the top of the
+# row, 130 ps and more of wire, and hold failed (runs r3 to r9). M6 and M7
+# are a quarter used, so they keep their full capacity.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0
+
+# HOLD MARGIN BY PATH
+# The stage's repair works to HOLD_SLACK_MARGIN on every path but the shift
+# paths within one leaf net, which route_hold.tcl repairs to 5 ps afterwards.
+source $::env(SCRB_FLOW)/shift_pairs.tcl
+set ::shift_pins [same_leaf_shift_pins]
+puts "shift paths within one leaf net: [llength $::shift_pins]"
+set_false_path -hold -to $::shift_pins
