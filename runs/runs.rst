@@ -348,3 +348,13 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - n/a
      - not read
      - ``clock_tree_r5.rst``
+   * - r10
+     - frozen RTL, depth 9
+     - global route with M6 and M7 at full capacity, BUFx16f and BUFx12, stopped in detailed route
+     - n/a
+     - n/a
+     - -10.5
+     - 0
+     - n/a
+     - not read
+     - ``clock_tree_r11.rst``
