@@ -214,7 +214,10 @@ because the platform's via arrays are denser than the DRC deck allows.
 Clock tree
 ----------
 
-Both clocks get a tree of LVT ``BUFx12`` (root and leaves) and ``BUFx8``.
+Both clocks get a tree of LVT ``BUFx16f`` (root and leaves) and ``BUFx12``.
+Against r2's ``BUFx12`` and ``BUFx8`` they take 23 ps off the mean arrival and
+27 ps off the latest register on placement estimates
+(``runs/clock_tree_r5.rst``, run r9).
 The insertion limit is 350 ps at every register and SRAM clock pin at SS.
 Before the tree is built, ``flow/clock_pre.tcl`` prepares the design:
 
@@ -248,18 +251,29 @@ After the tree, ``flow/clock_post.tcl`` does the following:
   registers spread along a channel stay, and they carry r2's clock misses
   (``runs/route_r2.rst``). Moving more buffers broke hold in global routing
   (``runs/clock_tree_r3.rst``).
-* While a register arrives later than 340 ps at SS, the tree builder's delay
+* While a register arrives later than 315 ps at SS, the tree builder's delay
   buffer nearest to it on its clock path is taken out. The builder balances
   the gated branches against the register tree with delay buffers and
   overshoots, and in r2 three of them put 157 registers up to 10 ps over the
-  limit. The 10 ps under the limit are left for the routed wires.
+  limit. The 35 ps under the limit are left for the routed wires and the 5%
+  late derate, since r2's latest register grew by 6 ps from the estimate to
+  sign-off and the derate adds 5%.
 * Each SRAM clock pin gets a ``BUFx8`` of its own. It is fed from the tree
   level above the leaf buffer that clocks most of the SRAM's request
   registers, and stands beside the driver of that level, so that its wire to
   the SRAM does not load the tree. It moves up a level while the SRAM clock
   comes later than the mean of its request registers, so that the SRAM
   samples slightly before they launch.
+* Inside each scan chain the registers are grouped by the leaf net that
+  clocks them, groups in order of their mean height, climbing and descending
+  in turn. A chain keeps its registers and its two ends, so the chain limits
+  and the rule that no chain ends on a synchronizer's first stage still hold.
+  Neighbours on a chain then share a leaf except between groups.
 * Setup and hold are repaired at both corners, and the cells are legalized.
+  Hold is repaired in two passes, first to 5 ps on every path, then to
+  ``HOLD_SLACK_MARGIN`` on every path but the shift paths within one leaf
+  net (``flow/shift_pairs.tcl``), which carry a hold exception for the time
+  of that pass only.
 * The nets that drive only clock buffers and gates, from the ports down to
   the leaf buffers, get double spacing on M2 to M7 (``clock_root``). Double
   width was tried and left out. The kit's width table allows no wire between
@@ -268,14 +282,23 @@ After the tree, ``flow/clock_post.tcl`` does the following:
 
 Hold is repaired with a margin of 20 ps. Each SRAM input needs 50 ps of hold
 in the SRAM's only, typical view, and the repair works on estimated wires,
-which the routed and extracted ones do not match exactly.
+which the routed and extracted ones do not match exactly. A shift path
+within one leaf net has both clock pins on one net and a data hop of a few
+microns, so it changes little in routing and gets 5 ps. With 20 ps on every
+path the tree stage inserted 9,365 hold buffers in r2, with the two margins
+and the regrouped chains 5,531 in r11 (``runs/clock_tree_r11.rst``).
 
 Routing
 -------
 
 ``flow/route_layers.tcl`` runs before global routing. Signals use M2 to M7
-and the clock M5 to M7, and every layer keeps the platform's adjustment of
-0.25. M8 and M9 carry only the supply straps, which are the block's supply
+and the clock M5 to M7. M2 to M5 keep the platform's adjustment of 0.25, and
+M6 and M7 keep their full capacity, because M6 is the only layer that
+crosses the SRAM row, and with a quarter of it taken the router sent clock
+nets between the channels and the east column over the top of the row
+(``runs/clock_tree_r11.rst``). The stage's hold repair leaves out the shift
+paths within one leaf net, and ``flow/route_hold.tcl`` repairs them to 5 ps
+afterwards. M8 and M9 carry only the supply straps, which are the block's supply
 pins. The global route stage repairs slew, capacitance, setup and hold again
 on the routed estimate. Slew is repaired with a margin of 20%
 (``SLEW_MARGIN``), because 46 pins of r1 came out of detailed routing up to
