@@ -215,9 +215,9 @@ Clock tree
 ----------
 
 Both clocks get a tree of LVT ``BUFx16f`` (root and leaves) and ``BUFx12``.
-Against r2's ``BUFx12`` and ``BUFx8`` they take 23 ps off the mean arrival and
-27 ps off the latest register on placement estimates
-(``runs/clock_tree_r5.rst``, run r9).
+Against r2's ``BUFx12`` and ``BUFx8``, and with the lower delay-buffer limit
+below, they take 23 ps off the mean arrival and 27 ps off the latest
+register on placement estimates (``runs/clock_tree_r5.rst``, run r9).
 The insertion limit is 350 ps at every register and SRAM clock pin at SS.
 Before the tree is built, ``flow/clock_pre.tcl`` prepares the design:
 

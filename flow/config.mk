@@ -100,8 +100,9 @@ export SCAN_RING_CHAINS = 1
 # CLOCK TREE
 # LVT BUFx16f and BUFx12, in leaf clusters of 25 registers within 50 um and
 # clusters of up to 10 clock gates within 100 um. Against r2's BUFx12 and
-# BUFx8 the stronger buffers took 23 ps off the mean arrival and 27 ps off
-# the latest register on placement estimates. The tree gets no rule of its
+# BUFx8, and with the delay-buffer limit of clock_post.tcl lowered to 315 ps,
+# they took 23 ps off the mean arrival and 27 ps off the latest register on
+# placement estimates. The tree gets no rule of its
 # own, because that stops repair_timing (ODB-0445). clock_post.tcl gives its
 # root nets one.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
