@@ -79,4 +79,50 @@ regroups the chains by leaf and repairs hold by path, as r5 and r6 did.
 
 Both trees now pass global routing, and r11 needs 5,945 hold buffers in
 all, against r2's 9,413. r10 was stopped in detailed routing to make room
-for the clean rebuild of r11's flow; r11 went on to detailed routing.
+for the clean rebuild of r11's flow; r11 went on to GDS.
+
+r11 routed
+----------
+
+Detailed routing ended with no violation. Sign-off's timing checks and the
+targets script on r11's final layout (``signoff run --only timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r2
+     - r11
+   * - clock insertion at SS, mean and max (targets script, 5% derate)
+     - 284.9, 368.7 ps
+     - 259.4, 301.6 ps
+   * - clock-pin slew at TT (bar 60 ps)
+     - 197.4 ps, 42 pins over
+     - none over
+   * - port registers off the mean (bar 50 ps)
+     - 61.1 ps, 58 over
+     - none over
+   * - setup at SS
+     - +7.0 ps
+     - -50.8 ps, 58 endpoints
+   * - hold at FF
+     - +5.9 ps
+     - +8.0 ps
+   * - pins over the 320 ps slew limit after the ECO
+     - 2
+     - 1 (320.1 ps)
+
+The tree now meets all three clock bars. Setup fails on the input
+``eg_tready``, whose net reaches 58 egress output registers:
+
+::
+
+    eg_tready (in) -> hold9836, hold7678, hold9837 -> input42 -> hold7679
+      -> _52860_ NOR2 -> _52861_ AOI21 -> place4978 BUFx12, 83 loads, 265 ps slew
+      -> _90496_ OA211 -> ... -> u_egress.eg_tdata[102]/D      -50.8 ps (SS)
+
+Four hold buffers (147 ps) stand on the input's shared net. The tree stage's
+second hold pass and the global-route stage repair hold while keeping only
+0 ps of setup slack on estimated wires, and the routed wires took the rest.
+r13 keeps 40 ps of setup slack in every repair (``SETUP_SLACK_MARGIN``),
+hold passes included.

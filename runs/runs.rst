@@ -358,3 +358,13 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - n/a
      - not read
      - ``clock_tree_r11.rst``
+   * - r11
+     - frozen RTL, depth 9
+     - GDS, as r10 with chains by leaf and hold margin by path; timing checks and targets script only
+     - -50.8
+     - -1,353
+     - +8.0
+     - 0
+     - 0
+     - not read
+     - ``clock_tree_r11.rst``
