@@ -346,11 +346,11 @@ puts "scan chains regrouped by clock leaf: $reordered"
 # r4's tree, for slack that they mostly had already.
 source $::env(SCRB_FLOW)/shift_pairs.tcl
 estimate_parasitics -placement
-repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 5 -repair_tns 100 -verbose
 set shift_pins [same_leaf_shift_pins]
 puts "shift paths within one leaf net: [llength $shift_pins]"
 set_false_path -hold -to $shift_pins
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_path_exceptions -hold -to $shift_pins
 detailed_placement
 check_placement -verbose

@@ -84,6 +84,10 @@ export MAX_ROUTING_LAYER = M7
 # Routed nets came out longer than the estimates that repair works on, and 46
 # pins of the first routed run missed the 320 ps slew limit by up to 23%.
 export SLEW_MARGIN = 20
+# Every repair keeps 40 ps of setup slack on estimated wires, hold repair
+# included, because r11 lost 50 ps from its estimates to sign-off on an input
+# whose shared net carried four hold buffers.
+export SETUP_SLACK_MARGIN = 40
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
