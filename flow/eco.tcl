@@ -73,8 +73,35 @@ foreach name [slew_violators] {
   dict set swapped [$inst getName] [$twin getName]
 }
 
-# A swap speeds the flop's clock-to-output too, so it must not cost the
-# block its setup or hold.
+# HOLD SWAPS
+# A hold miss left by routing is mended at its endpoint: a buffer that drives
+# the endpoint's net becomes its RVT twin, which is slower at the same
+# footprint. In r13 one scan input missed by 0.2 ps at FF behind its port
+# buffer. This session times both corners at once and read that path 5.6 ps
+# better than sign-off, which times one corner at a time, so every endpoint
+# within 8 ps is taken.
+set hold_misses [find_timing_paths -path_delay min -slack_max 8.0 -group_path_count 200 -endpoint_path_count 1]
+foreach path $hold_misses {
+  set endpoint [get_property $path endpoint]
+  set net [get_nets -of_objects $endpoint]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "ECO: no single driver for the hold miss at [get_full_name $endpoint]"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $swapped [$inst getName]] || ![regexp {^(BUF.*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+    puts "ECO: the hold miss at [get_full_name $endpoint] is driven by [$inst getName] ($master), which has no RVT swap"
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${stem}R]
+  $inst swapMaster $twin
+  dict set swapped [$inst getName] [$twin getName]
+}
+
+# A swap changes the cell's delay, so it must not cost the block its setup or
+# hold.
 foreach {side before} [list max $setup_before min $hold_before] {
   set after [sta::worst_slack_cmd $side]
   if {$after < 0 && $after < $before} {
