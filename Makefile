@@ -30,7 +30,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all synth floorplan global-place place picture timing cts route eco final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
-.PHONY: test-model ci signoff signoff-scripts model clean
+.PHONY: test-model unit-benches test-unit-benches ci signoff signoff-scripts model clean
 
 all: place
 
@@ -149,11 +149,29 @@ test-floorplan-check:
 	  echo "$$case: failed as expected"; \
 	done
 
-ci: test-model test-triage global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
+ci: test-model unit-benches test-unit-benches test-triage global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
 
 # The reference model's own tests
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Every unit bench of tb/unit at the design's window depth
+unit-benches:
+	$(PYTHON) tb/unit/run_units.py --depth $(WINDOW_DEPTH) --out $(BUILD)/unit
+
+# The unit benches must fail on an RTL copy that carries the deliberate test
+# bug of tests/faults/sram_scan_write.patch, which only the SRAM
+# wrapper's bench sees
+test-unit-benches:
+	@rm -rf $(BUILD)/unit_bad && mkdir -p $(BUILD)/unit_bad && cp -r rtl $(BUILD)/unit_bad/rtl
+	@patch -s -d $(BUILD)/unit_bad -p1 < tests/faults/sram_scan_write.patch
+	@if $(PYTHON) tb/unit/run_units.py --depth $(WINDOW_DEPTH) --rtl $(BUILD)/unit_bad/rtl \
+	    --out $(BUILD)/unit_bad/benches sram_tb > $(BUILD)/unit_bad/run.log 2>&1; then \
+	  echo "tests/faults/sram_scan_write.patch: the unit benches passed a bad input" >&2; exit 1; \
+	fi
+	@grep -qF "FAIL sram_tb" $(BUILD)/unit_bad/run.log || \
+	  { echo "tests/faults/sram_scan_write.patch: no line 'FAIL sram_tb' in $(BUILD)/unit_bad/run.log" >&2; exit 1; }
+	@echo "tests/faults/sram_scan_write.patch: failed as expected"
 
 # Every check of the command on this variant's final layout, then the
 # project's own scripts, the views' pair test and the accumulate paths. The
