@@ -43,9 +43,13 @@ cores.
    * - ``make bench``, ``make mutants``
      - ``signoff run --only lock,design,bench``, and with coverage and
        mutants
+   * - ``make unit-benches``, ``make test-unit-benches``
+     - the thirteen unit benches of ``tb/unit`` at the design's window
+       depth, and the same benches on an RTL copy with the SRAM scan-write
+       fault, which must fail
    * - ``make ci``
-     - what CI runs (``.ci/run``): global placement, every check above, and
-       the bench with coverage and mutants
+     - what CI runs (``.ci/run``): the unit benches, global placement, every
+       check above, and the bench with coverage and mutants
    * - ``make model``
      - the protocol models, outside CI
    * - ``make cts``
