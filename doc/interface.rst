@@ -258,7 +258,10 @@ strip and 15 the stored Q strip. It must keep these rules.
 
 ``inK_tready`` is registered, so a port can take one more beat in the cycle
 after it lowers ready. A beat that cannot be placed in the window waits in its
-port and stalls it.
+port and stalls it. The window has nine entries, each holding one beat offset
+of a stripe from its first beat until it drains, and a beat of a new offset
+takes a free entry whenever there is one. So when missing beats hold eight
+offsets open, the stripe's other offsets still pass through the ninth entry.
 
 A beat breaks the protocol, and is dropped with ``tready`` kept high, in these
 cases. Each sets a flag in the stripe's status record and makes it a protocol
@@ -743,6 +746,10 @@ testbench run (``+test=NAME``) and step that shows each of them.
      - one beat waits in its port, order free
      - orders, with two granules opened in pairs and in turn, which fill the
        window (which port waits is not checked)
+   * - a new offset while missing beats hold eight entries open
+     - the beat takes the ninth entry, and the other offsets pass through it
+       in turn, with no beat dropped
+     - protocol, eight entries held open
    * - a beat and its entry's timeout
      - in time up to ENTRY_TIMEOUT cycles after the entry's previous beat, at
        one cycle more taken without a flag with the stripe's timeout flag,

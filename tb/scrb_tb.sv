@@ -3190,6 +3190,41 @@ module scrb_tb;
     wait_records(s, 1, 8000);
     wait_idle(5000);
 
+    // eight entries held open
+    // Member 1 of offsets 0 to 7 never comes, so eight entries stay open
+    // until the stripe times out, and every later offset must pass through
+    // the ninth entry without a wait as long as the stripe timeout. The first
+    // two offsets start in one cycle on both ports, so the free entry is not
+    // the top one. One stripe runs on each buffer pair.
+    configure(REG_ENTRY_TIMEOUT, 32'd0);
+    configure(REG_STRIPE_TIMEOUT, 32'd300);
+    fetch_enabled = 1'b0;
+    for (int n = 0; n < 2; n++) begin
+      s = new_spec(4, ORDER_WORST);
+      spec_flags[s] = FLAG_TIMEOUT;
+      spec_check_bad[s] = 1'b0;
+      push(s);
+      wait_requests(s, 1, 5000);
+      tag = latest_tag(s);
+      send_beat(0, tag, 0, 0, stored_beat(s, 0, 0), 1'b1);
+      send_beat(1, tag, 0, 1, stored_beat(s, 0, 1), 1'b1);
+      for (int b = 2; b < 8; b++) begin
+        send_beat(0, tag, 0, b, stored_beat(s, 0, b), 1'b0);
+      end
+      for (int b = 0; b < 8; b++) begin
+        send_beat(0, tag, MEMBER_P, b, stored_beat(s, MEMBER_P, b), 1'b0);
+        send_beat(0, tag, MEMBER_Q, b, stored_beat(s, MEMBER_Q, b), 1'b0);
+      end
+      for (int b = 8; b < 256; b++) begin
+        for (int m = 0; m < 4; m++) begin
+          send_beat(0, tag, member_code(4, m), b, stored_beat(s, member_code(4, m), b), 1'b0);
+        end
+      end
+      wait_records(s, 1, 8000);
+      wait_idle(5000);
+    end
+    fetch_enabled = 1'b1;
+
     // short entry timeout, slow entries
     // Each entry fills for longer than the timeout, with short gaps between
     // its beats, so none may time out.
