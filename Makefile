@@ -30,7 +30,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all synth floorplan global-place place picture timing cts route eco final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
-.PHONY: test-model unit-benches test-unit-benches ci signoff signoff-scripts model clean
+.PHONY: test-model unit-benches test-unit-benches mutant-proofs ci signoff signoff-scripts model clean
 
 all: place
 
@@ -149,7 +149,7 @@ test-floorplan-check:
 	  echo "$$case: failed as expected"; \
 	done
 
-ci: test-model unit-benches test-unit-benches test-triage global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
+ci: test-model unit-benches test-unit-benches mutant-proofs test-triage global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
 
 # The reference model's own tests
 test-model:
@@ -158,6 +158,11 @@ test-model:
 # Every unit bench of tb/unit at the design's window depth
 unit-benches:
 	$(PYTHON) tb/unit/run_units.py --depth $(WINDOW_DEPTH) --out $(BUILD)/unit
+
+# The proof that the localizer's surviving z_zeros mutant changes no result,
+# and the same proof failing without its assumptions
+mutant-proofs:
+	tests/mutants/prove.sh $(CURDIR)/$(BUILD)/mutant_proofs
 
 # The unit benches must fail on an RTL copy that carries the deliberate test
 # bug of tests/faults/sram_scan_write.patch, which only the SRAM
