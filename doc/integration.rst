@@ -7,10 +7,8 @@ ports, and the two share the register ring. Ports, registers and their cycle
 rules are in the interface specification, and the outline, pin sides and
 clocking are derived in the design plan.
 
-Figures in these notes come from run r2, the routed layout of the frozen RTL
-(commit efbed10) and the layout of record. The block is not signed off: its
-clock insertion, clock-pin slew, port-register skew and two slew pins are
-open, and the README lists them with their figures.
+Figures in these notes come from run r13, the layout of record of the
+frozen RTL (``runs/route_r13.rst``).
 
 Instances and the register ring
 -------------------------------
@@ -83,51 +81,47 @@ reset pin goes high.
 
 The clock insertion delay is limited to 350 ps at SS at every register and
 SRAM clock pin, so that the chip can balance the block against the fetch
-engine and the controller fabric. Run r2 misses the limit at an egress
-register. The figures of run r2 to balance against are these:
+engine and the controller fabric. The figures of run r13 to balance against
+are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r2)
+   * - figure (run r13)
      - SS
      - TT
      - FF
    * - ``core_clk`` mean arrival at the registers (sign-off)
-     - 269.5 ps
-     - 201.7 ps
-     - 163.2 ps
-   * - ``core_clk`` skew (sign-off)
-     - 110.8 ps
-     -
-     -
-   * - ``core_clk`` at registers and SRAM clock pins, mean and max (targets
-       script)
-     - 284.9 ps, 368.7 ps
-     -
-     -
-   * - ``core_clk`` at the four SRAM clock pins, mean and max (targets
-       script)
-     - 245.4 ps, 269.4 ps
-     -
-     -
+     - 244.2 ps
+     - 185.0 ps
+     - 152.6 ps
+   * - ``core_clk`` skew at the registers (sign-off)
+     - 61.5 ps
+     - 56.1 ps
+     - 52.9 ps
+   * - ``core_clk`` at registers and SRAM clock pins, mean and max, with
+       the 5% late derate (targets script)
+     - 260.9 ps, 304.5 ps
+     - 197.4 ps, 239.2 ps
+     - 162.5 ps, 203.1 ps
+   * - ``core_clk`` at the four SRAM clock pins, mean and max, with the
+       derate (targets script)
+     - 233.6 ps, 240.4 ps
+     - 180.2 ps, 183.3 ps
+     - 150.4 ps, 154.7 ps
    * - ``ring_clk`` mean arrival at the registers (sign-off)
-     - 121.9 ps
-     - 90.4 ps
-     - 72.5 ps
+     - 115.6 ps
+     - 86.4 ps
+     - 70.1 ps
 
-On the placement estimates after the tree was built, r2's ``core_clk`` tree
-gave a mean of 295.4 ps and a maximum of 337.5 ps. The extracted maximum of
-368.7 ps lies at an egress buffer register (``u_egress.buffer_data[2][18]``).
-Run r3 moved the tree buffers that stand in the SRAM channels towards their
-loads, and each attempt failed hold in global routing, so the tree is still
-r2's.
+On the placement estimates after the tree was built, r13's ``core_clk``
+tree gave a mean of 272.2 ps and a maximum of 310.2 ps.
 
 Pins
 ----
 
 West and east pins are on M4, north and south pins on M5. Positions are the
-placed pins of run r2, measured from the die's south-west corner along the
+placed pins of run r13, measured from the die's south-west corner along the
 edge. The die is 236.53 x 118.27 um.
 
 .. list-table::
@@ -294,9 +288,10 @@ Test
 
 Every flop is a scan flop on one of 40 chains (``scan_in[39:0]`` to
 ``scan_out[39:0]``), each of at most 320 flops (``SCAN_CHAIN_MAX``). Chains
-0 to 38 hold the ``core_clk`` flops, 211 or 212 each in run r2, and chain 39
+0 to 38 hold the ``core_clk`` flops, 211 or 212 each, and chain 39
 holds the 236 ``ring_clk`` flops. The chains are stitched by location after
-global placement, so their lengths and order come from the final netlist.
+global placement and regrouped by clock leaf after the tree, so their order
+comes from the final netlist.
 
 * ``scan_en`` high selects shift, with both clocks at 100 MHz, and it must be
   low in functional operation.
@@ -306,10 +301,11 @@ global placement, so their lengths and order come from the final netlist.
 Power and IR drop
 -----------------
 
-Run r2 gives 44.4 mW on the sustained workload, of which the four SRAMs take
-27.3 mW. Its static IR drop is 1.05% (7.3 mV), against a limit of 2.5% for
-each rail. The IR analysis counts each SRAM at 4 mW, as the specification
-assumes, while the SRAM's typical view gives about 6.8 mW for each on the
+Run r13 gives 45.5 mW on the sustained workload, of which the four SRAMs
+take 27.3 mW. Its static IR drop is 1.12% (7.8 mV) on VDD and 1.05%
+(7.3 mV) on VSS, against a limit of 2.5% for each rail, with ideal supplies
+on the 21 M9 pin shapes of each rail. The IR analysis counts each SRAM at
+4 mW, as the specification assumes, while the SRAM's typical view gives about 6.8 mW for each on the
 workload. The drop at the higher SRAM power has not been computed. Because
 the drops of the block and the chip grid add, the chip must hold its own
 drop at the block's M8 and M9 pins within its share of the rail.
@@ -421,5 +417,5 @@ Hand-off views
      - constraints for the ``func`` and ``shift`` modes
 
 All of them are built by ``make views`` from the final database into
-``build/scrb/views``, and the committed ones are copied to ``views/``. The design is not signed off, and the views of run r2
-carry its open clock misses.
+``build/scrb/views``, and the committed ones are copied to ``views/``. The
+committed views are those of run r13.

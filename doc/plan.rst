@@ -625,34 +625,30 @@ and gets a small separate tree.
 As built
 ~~~~~~~~
 
-The layout of run r2 is the one of record. Its floorplan is the first cut
-above: the SRAMs stand from x = 119.3 to 205.3 um on the south edge, P0 and
-P1 turned MY, with channels of 9.56 um between P0 and Q0 and between P1 and
-Q1, and the core is 227.9 x 113.9 um. The clock structure differs from the
-plan in these points:
+The layout of record is run r13. Its floorplan is the first cut above: the
+SRAMs stand from x = 119.3 to 205.3 um on the south edge, P0 and P1 turned
+MY, with channels of 9.56 um between P0 and Q0 and between P1 and Q1, and the
+core is 227.9 x 113.9 um. The clock structure differs from the plan in these
+points:
 
-* The tree is the builder's, of LVT ``BUFx12`` and ``BUFx8``, with leaf
+* The tree is the builder's, of LVT ``BUFx16f`` and ``BUFx12``, with leaf
   clusters of 25 registers within 50 um and clusters of up to ten clock gates
-  within 100 um, and the wires estimated on M5. There are 50 clock gates
-  (one for each accumulator entry and for each wide register group of the
-  other units) and 735 tree buffers.
+  within 100 um, and the wires estimated on M5. There are 50 clock gates, one
+  for each accumulator entry and one for each wide register group of the
+  other units.
 * After the tree, the clock hook moves leaf buffers to their registers,
   trims the builder's balancing buffers while a register arrives after
-  340 ps, hangs each SRAM clock pin on a leaf of its own one level above its
-  request registers' leaf, and gives the root nets double spacing. Double
-  width is not used, because the kit's width table leaves no legal width
-  between one and five times the minimum.
-* r2 measures, at SS with sign-off's parasitics, a mean arrival of 269.5 ps
-  and a latest register at 343.6 ps, 368.7 ps with the 5% late derate, so
-  the 350 ps limit is missed at its tail.
-
-The tail comes from the floorplan. The builder places its branch points on
-the SRAM row, legalization moves them into the channels, and nets of the
-tree then reach across the row (``runs/clock_tree_r2.png``). Global routing
-takes some of those nets round the row on M4 instead of across it on M6,
-which made every tree that moved or added buffers after the builder fail
-hold (runs r3 to r7). A tree whose structure follows the row, with a trunk
-above it and one branch down each channel, remains to be built.
+  315 ps, hangs each SRAM clock pin on a leaf of its own one level above its
+  request registers' leaf, regroups each scan chain by clock leaf, and gives
+  the root nets double spacing. Double width is not used, because the kit's
+  width table leaves no legal width between one and five times the minimum.
+* The builder places some branch points on the SRAM row, which
+  legalization moves into the channels, so some tree nets reach across the
+  row. They cross it on M6, which global routing keeps at full capacity
+  (``runs/clock_tree_r11.rst``).
+* r13 measures, with sign-off's parasitics and the 5% late derate, a mean
+  arrival of 260.9 ps and a latest register at 304.5 ps at SS, against the
+  limit of 350 ps, and the SRAM clock pins at 233.6 to 240.4 ps.
 
 Power grid
 ----------
@@ -681,9 +677,11 @@ Scan
 Every flop is a scan flop, including the accumulator entries and the
 synchronizers. The chains are stitched by location after global placement,
 so each chain is short. As built, the 39 core chains hold 211 or 212 flops
-and the ring chain 236. Neighbours on a chain often hang on different clock
-leaves, and the tree stage adds about 9,400 hold buffers, nearly all on
-scan inputs (``runs/clock_tree_r4.rst``). A chain holds at most
+and the ring chain 236. After the tree, the registers of each chain are
+regrouped by clock leaf, so that neighbours share a leaf, and the shift
+paths within one leaf are repaired to a hold margin of 5 ps instead of
+20 ps. This took the hold buffers from 9,413 in r2 to 5,051 in r13
+(``runs/clock_tree_r11.rst``, ``runs/route_r13.rst``). A chain holds at most
 320 flops, and the 40 chains (``scan_in[39:0]``, ``scan_out[39:0]``) hold up
 to 12,800 flops, against our estimate of 9,000 to 10,000. The ``ring_clk``
 flops (about 250) take a separate chain, and the core flops share the

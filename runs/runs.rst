@@ -368,3 +368,43 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - not read
      - ``clock_tree_r11.rst``
+   * - r12
+     - frozen RTL, depth 9, commit a1a4a1a
+     - ``make signoff`` in a clean clone, stopped in detailed route; its global route equals r11's (same database hash)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - not read
+     - ``route_r13.rst``
+   * - r13
+     - frozen RTL, depth 9, commit 1f51b8d and the ECO of 483d034
+     - GDS and sign-off, as r11 with 40 ps of setup slack kept in every repair; the layout of record
+     - +23.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 8,578
+     - ``route_r13.rst``
+   * - r14
+     - frozen RTL, depth 9
+     - detailed route, as r13 with 60 ps of setup margin, stopped once r13 passed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - not read
+     - ``route_r13.rst``
+   * - r15
+     - frozen RTL, depth 9, commit 10f11cf
+     - ``make signoff`` in a clean clone with an empty HOME, then the release run; the same layout and figures as r13
+     - +23.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 8,578
+     - ``route_r13.rst``
