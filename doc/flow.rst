@@ -620,7 +620,8 @@ on a clean copy, which takes about as long again. The last three faults time
 the layout or synthesize the design, so they run only with ``--release``.
 
 The top-level bench holds ``scan_en`` low, so ``sram_scan_write`` is caught
-only by the wrapper's unit bench, which the fault builds and runs itself. The
+only by the wrapper's unit bench, which the fault builds and runs itself.
+``make unit-benches`` runs it too, and CI sees it fail on this fault. The
 floorplan database stands in for the final one in ``ack_sync_removed``
 because it has scan flops. The crossings check searches the shift mode of a
 netlist without them and finds the reset crossing unlisted there, which
@@ -629,6 +630,7 @@ would catch the fault for the wrong reason.
 Two faults were tried and left out. Deleting the ring to core bound is not
 caught, and rightly, because the crossing is then timed as a synchronous
 path of one core period, which is no easier. A late notify answer also fails
-the targets script, which reads the bench's notify run, but that script
-fails on r2's clock insertion as well, so its command cannot pass on a clean
-copy.
+the targets script, which reads the bench's notify run. When the faults
+were written, that script also failed on r2's clock insertion, so its
+command could not pass on a clean copy. It passes on r13's layout, but the
+bench's ``verdicts`` run already catches the fault.
