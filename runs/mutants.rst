@@ -84,7 +84,9 @@ assumption and must fail there. CI runs the target. The models restate
 stages 3 and 4 of the localizer by hand, so the proof rests on their match
 with ``rtl/scrb_localizer.sv``.
 
-The full sign-off has not been run with the new protocol step.
 ``signoff run signoff/scrb.toml --only gatesim,bench -j 8`` on r15's layout
 at commit 8d3a09c passed both: the bench 16 of 16 and the gate-level runs
-24 of 24 on the synthesized and final netlists.
+24 of 24 on the synthesized and final netlists. The full sign-off
+(``signoff run signoff/scrb.toml -j 6``) on the same layout at commit
+86b083c then gave ``SIGNOFF PASS`` with 31 checks passed, mutants at 29 of
+30, and the z_zeros mutant as the only survivor.

@@ -56,6 +56,7 @@ below are those of r15 and its release run.
 | utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 54.7% routed | targets script on r15 | 10f11cf |
 | SLVT share | <= 28% of cells | 0.3% (194 cells) | targets script on r15 | 10f11cf |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable (frozen, antenna, levels) | `signoff run --release` on r15 | e72e33a |
+| sign-off after the release | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, mutants 29 of 30 | `signoff run` on r15's layout | 86b083c |
 
 Every step of r15's `make signoff` passed but one: sign-off's
 `record` check compared the figures with the committed record, which was
