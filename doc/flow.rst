@@ -405,7 +405,8 @@ its first lines. Sign-off's rebuilt check compares them with the built ones.
      - yes
    * - ``scrb_SS.lib``, ``scrb_FF.lib``
      - ``write_timing_model`` in functional mode, one session a corner
-       (``flow/views/model.tcl``)
+       (``flow/views/model.tcl``), then each port brought to the flat
+       timing (``flow/views/model_correct.py``)
      - yes
    * - ``scrb_func.sdc``, ``scrb_shift.sdc``
      - ``flow/views/handoff_sdc.py`` from each mode's constraints
@@ -436,16 +437,43 @@ Timing models
 ~~~~~~~~~~~~~
 
 The models hold the clock insertion, the clock to output of every output and
-setup and hold at every input. Three tool traps shape them:
+setup and hold at every input. ``write_timing_model`` gives nominal figures,
+and we bring each port to the block's own flat timing afterwards. Two tool
+traps shape the nominal model:
 
 * A session with several corners gives the fast model the slow clock to
   output, which hides hold misses at the top. Each corner has a session.
 * The model counts the clock port's driving cell into every arc (25 ps), and
   the top drives the port again. The models are written from a run-time copy
   of ``constraints/func.sdc`` without ``set_driving_cell``.
-* ``write_timing_model`` leaves the derates out, so the models are nominal.
-  The hand-off SDC keeps the 5% derates, which the top applies to the models'
-  delays as to its own cells.
+
+A top reading the nominal model sees the inputs up to 43 ps better than the
+flat timing at SS (run r15). The nominal model leaves out the 5% derates,
+the flat budgets count from one reference register's arrival, with its
+spread about the mean and the common clock path credited, and the model's
+clock pin is a lumped capacitance. We do not model these causes one by one.
+``flow/views/model_correct.py`` measures their sum at every port instead:
+
+#. The nominal model of a corner is linked as one instance in a top of its
+   own (``scrb_single``) and timed in ``sta`` with the hand-off SDC, the port
+   clocks following the top's arrival at the pins
+   (``flow/views/model_ports.tcl``).
+#. For every port with a flat slack, the difference between that top's slack
+   and the flat slack of ``ports_func_CORNER.tsv``, plus a guard of 1 ps
+   (``VIEWS_GUARD``) for the 0.1 ps rounding of both, is added to the port's
+   setup and hold constraints.
+#. At an output the top derates the clock-to-output arc, so the shift is
+   divided by the derate. One arc must serve setup and hold, and the shift is
+   placed between the two needs so that both read equally far below the
+   flat slack. ``model_correct.py`` fails where the two needs cannot share
+   an arc.
+
+The shifts are derived from the block's own timing of the same layout, so
+every port reads at most the flat slack at both corners. Inputs then read
+exactly 1 ps below it. Outputs read 3 to 11 ps below at SS and 1 to 8 ps at
+FF, because the flat timing credits the common clock path between the
+launching register and the reference register, which a single arc cannot
+carry.
 
 The SRAM has a typical view only, so every figure that rests on it is an
 estimate. No port path passes an SRAM. The run-time copies of the SEQ
@@ -460,9 +488,13 @@ The block's budgets count from the mean clock arrival at its registers. A top
 has no registers of the block to measure, so the hand-off SDC gives each
 clock a port clock (``core_clk_ports``, ``ring_clk_ports``) whose latency is
 that mean at the corner in the Tcl variable ``scrb_corner`` (SS unless set).
-Every budget counts from the port clock, and the crossing bounds cover both.
-The SRAM's own derate and the ``accum_loop`` group name cells inside the
-block and are left out.
+The latency is the clock's arrival at the block's pin plus the insertion
+beyond the pin (``scrb_insertion``). A top gives its own arrival at the pins
+in ``scrb_clock_pin``, since its clock tree sets it. Without that variable
+the SDC takes the arrival of the block's own constraints, a BUFx4 driving
+the pin (23.8 ps for ``core_clk`` at SS). Every budget counts from the port
+clock, and the crossing bounds cover both. The SRAM's own derate and the
+``accum_loop`` group name cells inside the block and are left out.
 
 Integration test
 ~~~~~~~~~~~~~~~~
@@ -471,28 +503,20 @@ Integration test
 drive group 0 west of group 1 in a 505.5 x 139.9 um die, with group 0's
 ``ring_out_*`` feeding group 1's ``ring_in_*``. It reads the abstract, links
 the models, places both macros, and reads ``scrb_func.sdc`` once for both
-groups. The pair is not routed, so its nets carry no parasitics. The test
-fails when a view does not load, when a port with a flat slack has no path
-at the top, when the ring link misses setup or hold, or when the worst slack
-of a port group differs from the flat one by more than 60 ps. The flat
-figures are the views build's own timing of the extracted layout.
+groups. Both instances hang on the top's clock ports, so their pins see the
+clock later than in the block's own constraints (``core_clk`` by 15.5 ps and
+``ring_clk`` by 8.4 ps at SS), and the pair sets ``scrb_clock_pin`` to its own arrival as a balanced top would
+(``flow/views/port_clocks.tcl``). The pair is not routed for timing, so its
+nets carry no parasitics.
 
-The tolerance covers three known differences, measured on run r2 at SS:
+The test judges one way. It fails when a view does not load, when a port
+with a flat slack has no path at the top, when any port reads better at the
+top than flat, when the worst slack of a port group at the top is above the
+flat one or more than 15 ps below it (``VIEWS_BELOW``), or when the ring
+link misses setup or hold. The flat figures are the views build's own timing
+of the extracted layout.
 
-* The flat budgets count from one reference register's late arrival for
-  setup and early arrival for hold, 18 ps either side of the mean that the
-  port clocks carry.
-* The models' setup and hold at the inputs are nominal, while the flat
-  timing derates the data path late and the capture clock early, about 5% of
-  both (17 ps).
-* The top's driver sees the model's lumped clock pin capacitance and is
-  10 ps slower than the same driver on the routed clock net.
-
-They make the top read inputs up to 53 ps better than the flat timing at SS
-and outputs up to 39 ps worse. The top must therefore keep that margin on
-the inputs of ``scrb``.
-
-.. list-table:: Worst slack by port group, run r2, top against flat (ps)
+.. list-table:: Worst slack by port group, layout of run r13 (views of run r15), top against flat (ps)
    :header-rows: 1
 
    * - group
@@ -501,36 +525,37 @@ the inputs of ``scrb``.
      - FF setup
      - FF hold
    * - ingress
-     - 100.0 / 47.0
-     - 49.0 / 31.0
-     - 302.1 / 271.2
-     - 26.0 / 14.8
+     - 58.1 / 60.0
+     - 47.9 / 49.8
+     - 274.9 / 276.4
+     - 16.5 / 17.9
    * - write notify
-     - 244.0 / 194.0
-     - 58.8 / 36.8
-     - 310.9 / 279.8
-     - 33.5 / 21.8
+     - 176.5 / 178.4
+     - 27.3 / 29.2
+     - 286.4 / 287.9
+     - 8.3 / 9.8
    * - hit
-     - 126.6 / 165.8
-     - 180.9 / 165.7
-     - 278.5 / 302.6
-     - 98.4 / 89.4
+     - 167.2 / 173.7
+     - 181.4 / 192.2
+     - 294.3 / 299.2
+     - 97.3 / 104.9
    * - egress
-     - 71.5 / 21.5
-     - 115.8 / 97.4
-     - 264.7 / 226.3
-     - 44.4 / 26.6
+     - 76.2 / 78.1
+     - 55.5 / 57.4
+     - 210.7 / 212.1
+     - 6.4 / 7.9
    * - ring
-     - 5648.5 / 5612.6
-     - 42.9 / 26.8
-     - 5786.4 / 5766.0
-     - 24.4 / 13.3
+     - 5613.8 / 5615.2
+     - 36.7 / 38.1
+     - 5769.9 / 5771.1
+     - 18.8 / 20.0
 
-The ring link between the instances has +9487.1 ps of setup and +155.6 ps
-of hold at SS, and +9696.9 ps and +82.7 ps at FF. The bad input
-``tests/cases/views_dropped_arc.py`` removes the setup arc of
-``wn0_stripe[3]`` from the SS model, and the test must then fail with the
-lines that it names.
+The ring link between the instances has +9466.7 ps of setup and +147.0 ps
+of hold at SS, and +9687.7 ps and +71.8 ps at FF. Two bad inputs must fail
+with the lines that they name. ``tests/cases/views_dropped_arc.py`` removes
+the setup arc of ``wn0_stripe[3]`` from the SS model, and
+``tests/cases/views_uncorrected.py`` passes the nominal SS model, which
+reads every port group but the hit outputs better than flat.
 
 Project faults
 --------------

@@ -283,6 +283,54 @@ Liberty models (``scrb_SS.lib``, ``scrb_FF.lib``) carry the block's side of
 these budgets for chip timing: the clock insertion, clock to output at every
 output, and setup and hold at every input.
 
+The hand-off SDC's port clocks count from the clock's arrival at the block's
+pin. The top must set ``scrb_clock_pin`` to its own arrival there, by clock
+and in ps, before it reads ``scrb_func.sdc``, and keep the SDC's 5% derates,
+which the models' clock-to-output arcs need. The models are brought to the
+block's flat timing at every port, so a top reads no port better than the
+block's own sign-off timing. In the two-instance test on the layout of run
+r13, the worst slack of each port group reads as below (ps, top against
+flat).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ingress
+     - 58.1 / 60.0
+     - 47.9 / 49.8
+     - 274.9 / 276.4
+     - 16.5 / 17.9
+   * - write notify
+     - 176.5 / 178.4
+     - 27.3 / 29.2
+     - 286.4 / 287.9
+     - 8.3 / 9.8
+   * - hit
+     - 167.2 / 173.7
+     - 181.4 / 192.2
+     - 294.3 / 299.2
+     - 97.3 / 104.9
+   * - egress
+     - 76.2 / 78.1
+     - 55.5 / 57.4
+     - 210.7 / 212.1
+     - 6.4 / 7.9
+   * - ring
+     - 5613.8 / 5615.2
+     - 36.7 / 38.1
+     - 5769.9 / 5771.1
+     - 18.8 / 20.0
+
+Inputs read 1 to 2 ps below the flat slack and outputs up to 11 ps below, so
+the top needs no margin of its own on the block's ports. The hit outputs
+carry the widest gap, because the flat timing credits the clock path that the
+launching register shares with its reference register.
+
 Test
 ----
 

@@ -104,13 +104,39 @@ $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
 # One session for each corner, since with several corners loaded the fast
 # model gets the slow clock to output.
 define views_model
-$(VIEWS_OUT)/scrb_$(1).lib: $(VIEWS_WORK)/func_model.sdc $(VIEWS_OUT)/spef/scrb_$(1).spef \
+$(VIEWS_WORK)/model_$(1).lib: $(VIEWS_WORK)/func_model.sdc $(VIEWS_OUT)/spef/scrb_$(1).spef \
     $(call views_seq,$(1)) flow/views/model.tcl
 	VIEWS_CORNER=$(1) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_LIB=$$@ \
 	  VIEWS_SPEF=$(VIEWS_OUT)/spef/scrb_$(1).spef VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc \
 	  $(VIEWS_SESSION) flow/views/model.tcl > $(VIEWS_WORK)/model_$(1).log 2>&1
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
+
+# The nominal model reads the ports better than the flat timing, because it
+# leaves out the derates and the spread of the clock arrival about its mean.
+# One instance of it is timed with the hand-off SDC, and the difference from
+# the flat slack of each port goes into its setup, hold and clock-to-output
+# arcs, less VIEWS_GUARD, which covers the 0.1 ps rounding of the slacks.
+VIEWS_GUARD ?= 1.0
+views_port_libs = $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz
+
+$(VIEWS_WORK)/scrb_single.v: $(VIEWS_WORK)/model_SS.lib flow/views/model_correct.py
+	$(PYTHON) flow/views/model_correct.py wrapper $< $@
+
+# corner, model, output stem
+views_model_ports = VIEWS_CORNER=$(1) MODEL_LIBS="$(call views_port_libs,$(1)) $(2)" \
+  MODEL_WRAPPER=$(VIEWS_WORK)/scrb_single.v MODEL_TOP=scrb_single MODEL_SDC=$(VIEWS_OUT)/scrb_func.sdc \
+  MODEL_OUT=$(3).tsv sta -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views/model_ports.tcl > $(3).log 2>&1
+
+define views_correct
+$(VIEWS_OUT)/scrb_$(1).lib: $(VIEWS_WORK)/model_$(1).lib $(VIEWS_WORK)/scrb_single.v $(VIEWS_OUT)/scrb_func.sdc \
+    $(VIEWS_REPORTS)/ports_func_$(1).tsv flow/views/model_ports.tcl flow/views/port_clocks.tcl flow/views/model_correct.py
+	$(call views_model_ports,$(1),$(VIEWS_WORK)/model_$(1).lib,$(VIEWS_WORK)/model_ports_$(1))
+	$(PYTHON) flow/views/model_correct.py correct --raw $(VIEWS_WORK)/model_$(1).lib \
+	  --flat $(VIEWS_REPORTS)/ports_func_$(1).tsv --top $(VIEWS_WORK)/model_ports_$(1).tsv \
+	  --sdc $(VIEWS_OUT)/scrb_func.sdc --guard $(VIEWS_GUARD) --run $(VIEWS_RUN) --corner $(1) --out $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_correct,$(corner))))
 
 # CONSTRAINTS BY MODE
 # Each mode's constraints as the top reads them, with the port budgets
@@ -138,40 +164,48 @@ $(VIEWS_REPORTS)/clock.rpt: $(VIEWS_OUT)/spef/scrb_SS.spef $(VIEWS_OUT)/spef/scr
 # INTEGRATION TEST
 # The controller's two instances on one register ring, placed from the
 # abstract and timed through the Liberty views with the block's own port
-# budgets. Worst slack by port group must lie within VIEWS_TOLERANCE of the
-# block's flat timing on the extracted layout, every flat port must have a
-# path at the top, and the ring link between the instances must be met.
+# budgets. The worst slack of each port group must be at most the block's
+# flat slack on the extracted layout and at most VIEWS_BELOW under it, no
+# port may read better than flat, every flat port must have a path at the
+# top, and the ring link between the instances must be met.
 VIEWS_TEST := $(VIEWS_OUT)/test
-VIEWS_TOLERANCE ?= 60
+VIEWS_BELOW ?= 15
 
 # corner, LEF, Liberty, output stem; the pair's session then the comparison
 views_pair = mkdir -p $(VIEWS_TEST) && \
   PAIR_CORNER=$(1) PAIR_LEFS="$(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(2)" \
-  PAIR_LIBS="$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz $(3)" \
+  PAIR_LIBS="$(call views_port_libs,$(1)) $(3)" \
   PAIR_TRACKS=$(VIEWS_PLATFORM)/openRoad/make_tracks.tcl PAIR_NETLIST=tests/integration/scrb_pair.v \
-  PAIR_THREADS=$(VIEWS_THREADS) \
+  PAIR_THREADS=$(VIEWS_THREADS) PAIR_PORT_CLOCKS=flow/views/port_clocks.tcl \
   PAIR_SDC=$(VIEWS_OUT)/scrb_func.sdc PAIR_OUT=$(4).tsv \
   $(OPENROAD) -no_splash -exit tests/integration/pair.tcl > $(4).log 2>&1 && \
-  $(PYTHON) tests/integration/compare.py --corner $(1) --tolerance $(VIEWS_TOLERANCE) \
+  $(PYTHON) tests/integration/compare.py --corner $(1) --below $(VIEWS_BELOW) \
   --flat $(VIEWS_REPORTS)/ports_func_$(1).tsv --top $(4).tsv
 
-test-views: $(VIEWS_TEXT) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/ports_func_$(corner).tsv)
+# A bad case of tests/cases writes a view from its source; the pair must
+# then fail with every line that the case names.
+# case, source view, corner
+views_bad_case = stem=$(VIEWS_TEST)/$$(basename $(1) .py); \
+  $(PYTHON) $(1) $(2) $$stem.lib || exit 1; \
+  if ( $(call views_pair,$(3),$(VIEWS_OUT)/scrb.lef,$$stem.lib,$$stem) ) > $$stem.out 2>&1; then \
+    echo "$(1): the test passed a bad view" >&2; exit 1; \
+  fi; \
+  sed -n 's/^\# expect: //p' $(1) | while read -r expected; do \
+    grep -qF "$$expected" $$stem.out || { echo "$(1): no line '$$expected' in $$stem.out" >&2; exit 1; }; \
+  done || exit 1; \
+  echo "$(1): failed as expected"
+
+test-views: $(VIEWS_TEXT) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/ports_func_$(corner).tsv) \
+    $(VIEWS_WORK)/model_SS.lib
 	@status=0; \
 	for corner in $(VIEWS_CORNERS); do \
 	  $(call views_pair,$${corner},$(VIEWS_OUT)/scrb.lef,$(VIEWS_OUT)/scrb_$${corner}.lib,$(VIEWS_TEST)/pair_$${corner}) \
 	    || { echo "pair at $$corner failed (see $(VIEWS_TEST)/pair_$$corner.log)"; status=1; }; \
 	done; \
 	exit $$status
-	@case=tests/cases/views_dropped_arc.py; stem=$(VIEWS_TEST)/dropped_arc; \
-	$(PYTHON) $$case $(VIEWS_OUT)/scrb_SS.lib $$stem.lib || exit 1; \
-	if ( $(call views_pair,SS,$(VIEWS_OUT)/scrb.lef,$$stem.lib,$$stem) ) > $$stem.out 2>&1; then \
-	  echo "$$case: the test passed a damaged view" >&2; exit 1; \
-	fi; \
-	sed -n 's/^# expect: //p' $$case | while read -r expected; do \
-	  grep -qF "$$expected" $$stem.out || { echo "$$case: no line '$$expected' in $$stem.out" >&2; exit 1; }; \
-	done || exit 1; \
-	echo "$$case: failed as expected"
+	@$(call views_bad_case,tests/cases/views_dropped_arc.py,$(VIEWS_OUT)/scrb_SS.lib,SS)
+	@$(call views_bad_case,tests/cases/views_uncorrected.py,$(VIEWS_WORK)/model_SS.lib,SS)
 
 # STATIC IR DROP
 # Sign-off's drop on this same layout where its run exists, else the flow's

@@ -7,15 +7,25 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # PORT CLOCKS
 # The port budgets count from the mean clock arrival at the block's
-# registers. Each port clock carries that arrival as its latency, at the
-# corner named by scrb_corner (SS unless set).
+# registers, which each port clock carries as its latency at the corner
+# named by scrb_corner (SS unless set). The latency is the clock's arrival
+# at the block's pin, which a top gives by clock in scrb_clock_pin (ps),
+# and the block's insertion beyond the pin in scrb_insertion. Without
+# scrb_clock_pin the pin arrival is that of the block's own constraints,
+# with a BUFx4 driving each clock pin.
 if {![info exists scrb_corner]} {
   set scrb_corner SS
 }
+set scrb_insertion {SS {core_clk 220.4 ring_clk 107.2} FF {core_clk 138.5 ring_clk 65.1}}
+if {![info exists scrb_clock_pin]} {
+  set scrb_clock_pin [dict get {SS {core_clk 23.8 ring_clk 8.4} FF {core_clk 14.1 ring_clk 5.0}} $scrb_corner]
+}
 create_clock -name core_clk_ports -period 1000
-set_clock_latency [dict get {SS 244.2 FF 152.6} $scrb_corner] [get_clocks core_clk_ports]
+set_clock_latency [expr {[dict get $scrb_clock_pin core_clk] + [dict get $scrb_insertion $scrb_corner core_clk]}] \
+  [get_clocks core_clk_ports]
 create_clock -name ring_clk_ports -period 10000
-set_clock_latency [dict get {SS 115.6 FF 70.1} $scrb_corner] [get_clocks ring_clk_ports]
+set_clock_latency [expr {[dict get $scrb_clock_pin ring_clk] + [dict get $scrb_insertion $scrb_corner ring_clk]}] \
+  [get_clocks ring_clk_ports]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -36,9 +46,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# write_timing_model leaves the derates out, so the scrb models are nominal
-# and take the derates above like any cell. The SRAM's typical view lies
-# inside the models without its wider derate, and no port path passes it.
+# The scrb models give the block's derated timing at its ports when the
+# top applies these derates to their clock-to-output arcs, so a top keeps
+# them. The SRAM's typical view lies inside the models without its wider
+# derate, and no port path passes it.
 
 # PORT BUDGETS
 set core {-clock core_clk_ports}

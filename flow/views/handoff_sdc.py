@@ -16,11 +16,15 @@ parser.add_argument("sdc")
 parser.add_argument("out")
 args = parser.parse_args()
 
-# Mean clock arrival at the registers: {clock: {corner: ps}}
+# Mean clock arrival at the registers and the clock's arrival at the block's
+# pin: {clock: {corner: (mean, pin)}}, in ps
 insertion = {}
 for path in args.insertion:
-    for clock, corner, value in csv.reader(open(path), delimiter="\t"):
-        insertion.setdefault(clock, {})[corner] = value
+    for row in csv.reader(open(path), delimiter="\t"):
+        if len(row) != 4:
+            fail(f"{path}: expected clock, corner, mean and pin arrival, got {row}")
+        clock, corner, mean, pin = row
+        insertion.setdefault(clock, {})[corner] = (float(mean), float(pin))
 
 lines = open(args.sdc).read().splitlines()
 clocks = []
@@ -35,30 +39,43 @@ if missing:
     fail(f"no mean clock arrival for {' '.join(missing)}")
 corners = sorted({corner for values in insertion.values() for corner in values}, reverse=True)
 
+beyond = " ".join(f"{corner} {{{' '.join(f'{name} {insertion[name][corner][0] - insertion[name][corner][1]:.1f}' for name, _ in clocks)}}}"
+                  for corner in corners)
+own_pin = " ".join(f"{corner} {{{' '.join(f'{name} {insertion[name][corner][1]:.1f}' for name, _ in clocks)}}}"
+                   for corner in corners)
 port_clocks = [
     "",
     "# PORT CLOCKS",
     "# The port budgets count from the mean clock arrival at the block's",
-    "# registers. Each port clock carries that arrival as its latency, at the",
-    "# corner named by scrb_corner (SS unless set).",
+    "# registers, which each port clock carries as its latency at the corner",
+    "# named by scrb_corner (SS unless set). The latency is the clock's arrival",
+    "# at the block's pin, which a top gives by clock in scrb_clock_pin (ps),",
+    "# and the block's insertion beyond the pin in scrb_insertion. Without",
+    "# scrb_clock_pin the pin arrival is that of the block's own constraints,",
+    "# with a BUFx4 driving each clock pin.",
     "if {![info exists scrb_corner]} {",
     "  set scrb_corner SS",
     "}",
+    f"set scrb_insertion {{{beyond}}}",
+    "if {![info exists scrb_clock_pin]} {",
+    f"  set scrb_clock_pin [dict get {{{own_pin}}} $scrb_corner]",
+    "}",
 ]
 for name, period in clocks:
-    table = " ".join(f"{corner} {insertion[name][corner]}" for corner in corners)
     port_clocks += [
         f"create_clock -name {name}_ports -period {period}",
-        f"set_clock_latency [dict get {{{table}}} $scrb_corner] [get_clocks {name}_ports]",
+        f"set_clock_latency [expr {{[dict get $scrb_clock_pin {name}] + [dict get $scrb_insertion $scrb_corner {name}]}}] \\",
+        f"  [get_clocks {name}_ports]",
     ]
 port_clocks.append("")
 
 # The SRAM lies inside the Liberty views, so its own derate has no object at
 # the top, where an empty list would make it a global derate.
 sram_note = [
-    "# write_timing_model leaves the derates out, so the scrb models are nominal",
-    "# and take the derates above like any cell. The SRAM's typical view lies",
-    "# inside the models without its wider derate, and no port path passes it.",
+    "# The scrb models give the block's derated timing at its ports when the",
+    "# top applies these derates to their clock-to-output arcs, so a top keeps",
+    "# them. The SRAM's typical view lies inside the models without its wider",
+    "# derate, and no port path passes it.",
 ]
 
 out = [

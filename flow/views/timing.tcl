@@ -60,10 +60,20 @@ dict for {group patterns} $port_groups {
 close $ports
 
 # INSERTION
-# The mean clock arrival at the registers, from which the port budgets count
+# The mean clock arrival at the registers, from which the port budgets count,
+# and the clock's arrival at the pins that its port drives
 set insertion [open $out/insertion_${mode}_${corner}.tsv w]
 foreach clock {core_clk ring_clk} {
-  puts $insertion "$clock\t$corner\t[format %.1f [mean_clock_arrival $clock]]"
+  set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+  if {![llength $loads]} {
+    error "the $clock port drives no pin"
+  }
+  set sum 0
+  foreach pin $loads {
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  set pin_arrival [expr {$sum / [llength $loads]}]
+  puts $insertion "$clock\t$corner\t[format %.1f [mean_clock_arrival $clock]]\t[format %.1f $pin_arrival]"
 }
 close $insertion
 

@@ -6,7 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--flat", required=True, help="ports_func_CORNER.tsv of the block's own timing")
 parser.add_argument("--top", required=True, help="the pair's slacks at the same corner")
 parser.add_argument("--corner", required=True)
-parser.add_argument("--tolerance", type=float, required=True, help="ps")
+parser.add_argument("--below", type=float, required=True, help="how far the top may read below flat, ps")
 args = parser.parse_args()
 
 failures = []
@@ -30,6 +30,7 @@ if not flat or not top:
 # Each block port that has a slack in the flat timing needs one at the top in
 # every drive group where the top has that port.
 groups = {}
+better = {}
 for name, row in flat.items():
     for side in ("setup", "hold"):
         expected = slack(row[side])
@@ -43,20 +44,30 @@ for name, row in flat.items():
             if measured is None:
                 failures.append(f"{args.corner} {side} {top_name}: no path at the top, {expected:+.1f} ps flat")
                 continue
+            if measured > expected:
+                better.setdefault((row["group"], side), []).append(f"{top_name} {measured - expected:+.1f}")
             worst = groups.setdefault((row["group"], side), {"flat": expected, "top": measured, "ports": 0})
             worst["flat"] = min(worst["flat"], expected)
             worst["top"] = min(worst["top"], measured)
             worst["ports"] += 1
 
 # PORT GROUPS
-print(f"{args.corner}: worst slack by port group, top against flat (ps), tolerance {args.tolerance:.1f} ps")
+print(f"{args.corner}: worst slack by port group, top against flat (ps), at most flat and {args.below:.1f} ps below it")
 print(f"  {'group':14} {'check':6} {'ports':>5} {'flat':>9} {'top':>9} {'top-flat':>9}")
 for (group, side), worst in groups.items():
     difference = worst["top"] - worst["flat"]
     print(f"  {group:14} {side:6} {worst['ports']:5d} {worst['flat']:9.1f} {worst['top']:9.1f} {difference:+9.1f}")
-    if abs(difference) > args.tolerance:
-        failures.append(f"{args.corner} {side} {group}: top {worst['top']:+.1f} ps against flat "
-                        f"{worst['flat']:+.1f} ps, beyond {args.tolerance:.1f} ps")
+    if difference > 0:
+        failures.append(f"{args.corner} {side} {group}: top {worst['top']:+.1f} ps reads better than flat "
+                        f"{worst['flat']:+.1f} ps")
+    elif difference < -args.below:
+        failures.append(f"{args.corner} {side} {group}: top {worst['top']:+.1f} ps lies more than "
+                        f"{args.below:.1f} ps below flat {worst['flat']:+.1f} ps")
+
+# No single port may read better at the top than flat
+for (group, side), ports in better.items():
+    failures.append(f"{args.corner} {side} {group}: {len(ports)} ports read better than flat, "
+                    f"{', '.join(ports[:3])} ps")
 
 # RING LINK
 # Instance 0's ring output into instance 1's ring input is timed through both

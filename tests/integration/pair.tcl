@@ -62,6 +62,12 @@ source $::env(PAIR_SDC)
 rename get_ports {}
 rename top_get_ports get_ports
 
+# The top's clock ports drive both instances, so their pins see the clock
+# later than the block's own constraints assume. The port clocks follow the
+# top's arrival at the pins, as they would in a top balanced to the block.
+source $::env(PAIR_PORT_CLOCKS)
+scrb_port_clocks {u_group0 u_group1}
+
 # SLACKS
 # Every top port, and the ring link's pins at instance 1 and instance 0
 proc ps {value} {
