@@ -159,10 +159,11 @@ test-model:
 unit-benches:
 	$(PYTHON) tb/unit/run_units.py --depth $(WINDOW_DEPTH) --out $(BUILD)/unit
 
-# The proof that the localizer's surviving z_zeros mutant changes no result,
-# and the same proof failing without its assumptions
+# The localizer's surviving z_zeros mutant proved equivalent to the RTL, and
+# the miter failing without one start-state assumption and on a mutant that
+# changes the verdict
 mutant-proofs:
-	tests/mutants/prove.sh $(CURDIR)/$(BUILD)/mutant_proofs
+	PYTHON=$(PYTHON) tests/mutants/prove.sh $(CURDIR)/$(BUILD)/mutant_proofs
 
 # The unit benches must fail on an RTL copy that carries the deliberate test
 # bug of tests/faults/sram_scan_write.patch, which only the SRAM
