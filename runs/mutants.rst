@@ -63,26 +63,103 @@ the case.
 The group-compare mutant
 ------------------------
 
-The mutant inverts the OR at ``j = 6``, ``k = 5``, so only ``z_zeros[6]``
-can change. We show that no result can change:
+The mutant inverts the OR at ``j = 6``, ``k = 5`` of the ``z_zeros`` loop in
+``rtl/scrb_localizer.sv`` (line 198 in the mutants list), so only
+``z_zeros[6]`` can change. The argument that no result changes has two steps:
 
-* Group step. A group's ``s3_split`` can differ only when the group has a
-  byte whose P and Q syndromes are both nonzero and whose z has bit 6 set,
-  so the group's ``s3_z`` is at least 64.
+* Group step. Bit 6 of the group's split is ``z_ones[6]`` and ``z_zeros[6]``,
+  so ``s3_split`` can differ only when a byte with both syndromes nonzero has
+  bit 6 of its z set. That bit is bit 6 of ``s3_z``.
 * Stripe step. If that group is the stripe's first with both syndromes
-  nonzero, ``z_ref`` is at least 64 and fails ``z_fits``, since a stripe has
-  at most 15 data members, so the verdict is 4 with either split. If
-  ``z_ref`` was set by an earlier group, ``s3_z`` differs from it and both
-  splits are set. ``z_split`` feeds only the data-strip verdict, and
-  ``res_z`` leaves only with verdict 3, so ``res_verdict``, ``res_z`` and
-  ``res_bad_bytes`` never differ.
+  nonzero, its z becomes ``z_ref``, which is then at least 64 and fails
+  ``z_fits``, so the verdict is 4 with either split. ``data_members`` comes
+  from the 4-bit N-1 field, so it is at most 15 whatever ``tag_members``
+  holds. If ``z_ref`` was set by an earlier group, either it has bit 6 and
+  the same holds, or it differs from ``s3_z`` and both copies set
+  ``z_split``. ``z_split`` feeds only the
+  data-strip verdict, and ``res_z`` is nonzero only with verdict 3.
 
-``make mutant-proofs`` checks both steps with Yosys's SAT solver on models
-of the two stages in ``tests/mutants``: the group step as a combinational
-proof, the stripe step by induction. Each proof is also run without its
-assumption and must fail there. CI runs the target. The models restate
-stages 3 and 4 of the localizer by hand, so the proof rests on their match
-with ``rtl/scrb_localizer.sv``.
+Proof on the RTL
+~~~~~~~~~~~~~~~~
+
+``make mutant-proofs`` proves this on the RTL as written. The script makes
+the mutant at run time from ``rtl/scrb_localizer.sv`` with
+``tests/mutants/mutate.py``, which inverts the OR at the given bit and byte
+and renames the module. Each of its two substitutions must match the source
+exactly once, so a change to the localizer stops the proof rather than
+proving an old copy. The miter (``tests/mutants/localizer_miter.sv``) holds
+the RTL and the mutant with every input and the reset shared, and asserts in
+every cycle that all outputs are equal: ``res_valid``, ``res_verdict``,
+``res_z`` and ``res_bad_bytes``, and also ``loc_take``, ``rd_valid``,
+``rd_addr`` and the tag and pair outputs.
+
+What the proof assumes:
+
+* Both copies start in one arbitrary state. Each of the localizer's 40
+  registers is assumed equal in the two copies in the first cycle, as in a
+  simulation of the mutant from the same start. ``p_seen``, ``bad_bytes``,
+  ``z_ref`` and the data stages have no reset, so without this the copies
+  can differ at once.
+* Nothing else. Every input, the reset included, is free in every cycle. The
+  argument uses no rule of the interface specification (section Arithmetic
+  limits a stripe to 14 data members), because the 4-bit width of the N-1
+  field already keeps ``data_members`` at 15 or less.
+
+The proof runs on SymbiYosys with the ``smtbmc z3`` engine, by k-induction
+of depth 1. The two steps above are written as asserts in
+``tests/mutants/localizer_proof.sv`` and proved with the results: every flop
+but ``s3_split`` and ``z_split`` is equal, ``s3_split`` is equal unless bit 6
+of ``s3_z`` is set, and ``z_split`` is equal unless ``both_seen`` is set and
+bit 6 of ``z_ref`` is set. A cover task must reach a cycle in which the two
+``z_split`` differ, which shows that the mutant copy really carries the
+change. A time-out (300 s), a tool error or an undecided result fails the
+target.
+
+Bad inputs
+~~~~~~~~~~
+
+Two variants must fail with a counterexample on a result. They run on the
+miter without the lemmas, so that the counterexample runs on until a result
+differs instead of stopping at a lemma.
+
+* ``without_split_start``. ``tests/mutants/without_split_start.patch``
+  drops the start assumption on ``z_split``. The counterexample starts with a
+  stripe ending (``finish`` high, ``both_seen`` high, ``z_ref`` 1) and the
+  two ``z_split`` apart, and one cycle later the RTL gives verdict 3 with
+  ``res_z`` 1 and the mutant verdict 4.
+* ``other_mutant``. The same substitution at bit 0, byte 5. A group with
+  ``s3_z`` 9 gives the mutant a split that the RTL does not have, and in
+  step 3 the RTL gives verdict 3 with ``res_z`` 9 and the mutant verdict 4.
+
+The script also feeds ``mutate.py`` a source that holds the term twice and
+requires it to refuse.
+
+``make mutant-proofs`` at commit 9781f69 printed:
+
+.. code-block:: text
+
+   PASS equivalent: the z_zeros mutant gives the same outputs as rtl/scrb_localizer.sv in every cycle (3 s)
+   PASS reach: the two z_split registers can differ (7 s)
+   PASS without_split_start: fails with a counterexample as it must (3 s)
+     step 1: assert (res_verdict[0] == res_verdict[1]);
+     step 1: assert (res_z[0] == res_z[1]);
+   PASS other_mutant: fails with a counterexample as it must (19 s)
+     step 3: assert (res_verdict[0] == res_verdict[1]);
+     step 3: assert (res_z[0] == res_z[1]);
+   PASS mutate.py refuses a source that holds the term twice
+
+The whole target takes about 33 s and runs in ``make ci``.
+
+Earlier proof on hand models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before this, ``make mutant-proofs`` proved the two steps with Yosys's SAT
+solver on hand-written models of stages 3 and 4 (``group_split.sv`` and
+``stripe_verdict.sv``), which rested on their match with the RTL. The RTL
+proof covers both steps on the localizer itself, so the models were removed.
+
+Sign-off runs
+~~~~~~~~~~~~~
 
 ``signoff run signoff/scrb.toml --only gatesim,bench -j 8`` on r15's layout
 at commit 8d3a09c passed both: the bench 16 of 16 and the gate-level runs
