@@ -1,46 +1,86 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import pathlib
 import re
+import shlex
+import subprocess
 import sys
 import textwrap
 
-GROUPS = ["core_clk", "accum_loop"]
-VIEWS = [
-    ("func", "SS", "setup"),
-    ("func", "FF", "hold"),
-    ("shift", "SS", "setup"),
-    ("shift", "FF", "hold"),
+MODES = ["func", "shift"]
+CORNERS = ["SS", "FF"]
+CHECKS = {"setup": "max", "hold": "min"}
+ACCUM_GROUP = "accum_loop"
+
+# Port sets by the variable that constraints/func.sdc gives them
+PORT_GROUPS = [
+    ("ingress", ["ingress_in", "ingress_out"]),
+    ("write_notify", ["notify_in"]),
+    ("hit", ["notify_out"]),
+    ("egress", ["egress_in", "egress_out"]),
+    ("ring", ["ring_in", "ring_out"]),
 ]
+PORT_MODE = "func"
+SESSION_TIMEOUT = 3600
+REPO = pathlib.Path(__file__).resolve().parent.parent
 
 
-def paths(report):
-    text = report.read_text()
+class Refused(Exception):
+    pass
+
+
+# PATH REPORTS
+def paths(text, source):
+    found = []
     for block in re.split(r"\n(?=Startpoint: )", text):
         if block.startswith("Startpoint: "):
-            yield block.rstrip() + "\n"
+            found.append(parse(block.rstrip() + "\n", source))
+        elif block.strip():
+            raise Refused(f"{source}: cannot parse '{block.strip().splitlines()[0]}' ahead of the first path")
+    return found
 
 
-def group_of(path):
-    found = re.search(r"^Path Group: (\S+)", path, re.M)
+def parse(block, source):
+    path = {"text": block, "source": source}
+    for key, label in (("start", "Startpoint"), ("end", "Endpoint"), ("group", "Path Group")):
+        found = re.search(rf"^{label}: (\S+(?: delay)?)", block, re.M)
+        if not found:
+            raise Refused(f"{source}: a path without a {label} line")
+        path[key] = found.group(1)
+    found = re.search(r"^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
     if not found:
-        raise ValueError("a path without a Path Group line")
-    return found.group(1)
+        raise Refused(f"{source}: path to {path['end']} has no slack line")
+    path["slack"] = float(found.group(1))
+    path["launch"], path["capture"] = clock_arrivals(block)
+    return path
 
 
-def slack_of(path):
-    found = re.search(r"^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", path, re.M)
-    if not found:
-        raise ValueError("a path without a slack line")
-    return float(found.group(1))
+# Arrival at the launching and the capturing clock pin, from the clock edge of
+# its own half of the path. A port takes its reference pin, and a max_delay
+# path has no capture clock.
+def clock_arrivals(block):
+    arrivals = []
+    edge = 0.0
+    for half in re.split(r"\n\s+[-0-9.]+\s+data arrival time\n", block, maxsplit=1):
+        arrival = None
+        for line in half.splitlines():
+            clock = re.match(r"^\s+[-0-9.]+\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)", line)
+            if clock:
+                edge = float(clock.group(1))
+            pin = re.match(r"^\s+[0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+) [v^] \S+/(CLK|clk) \(", line)
+            if pin:
+                arrival = float(pin.group(1)) - edge
+                break
+        arrivals.append(arrival)
+    return arrivals[0], arrivals[1] if len(arrivals) > 1 else None
 
 
-def shorten(path):
+def shorten(text):
     """Replace each clock tree by one line with its stage count."""
-    lines = path.splitlines()
     kept = []
     tree = None
-    for line in lines:
+    for line in text.splitlines():
         if "clock source latency" in line:
             kept.append(line)
             tree = 0
@@ -56,48 +96,386 @@ def shorten(path):
             continue
         kept.append(line)
     if tree is not None:
-        raise ValueError("a clock tree that reaches no clock pin")
+        raise Refused("a clock tree that reaches no clock pin")
     return "\n".join(kept)
+
+
+def read_report(folder, mode, corner, check):
+    report = folder / "timing" / mode / corner / f"{check}.rpt"
+    if not report.is_file():
+        raise Refused(f"no report {report}")
+    found = paths(report.read_text(), f"{mode}/{corner}/{check}.rpt")
+    if not found:
+        raise Refused(f"no paths in {report}")
+    return found
+
+
+# STA FACTS
+def worst_slacks(folder, mode, corner):
+    facts = folder / "timing" / mode / corner / "sta.tsv"
+    if not facts.is_file():
+        raise Refused(f"no timing facts {facts}")
+    worst = {}
+    ends = {}
+    for line in facts.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "worst" and len(fields) == 3:
+            worst[fields[1]] = float(fields[2])
+        elif fields[0] == "slack" and len(fields) == 7:
+            ends[(fields[1], fields[5])] = (float(fields[4]), fields[6])
+    for side in CHECKS.values():
+        if side not in worst:
+            raise Refused(f"{facts} has no worst {side} record")
+    return worst, ends
+
+
+# PORT GROUP SESSION
+# Sign-off's path reports keep five paths a group, so the port paths are
+# timed again here, in the timer set up as sign-off's own session was.
+SESSION = r"""
+suppress_message STA 1212
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $database
+
+proc read_parasitics {spef} {
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
+}
+read_parasitics $parasitics
+
+set ::clock_tree_built 1
+foreach {name value} $variables {
+  set ::$name $value
+  set ::env($name) $value
+}
+cd $root
+foreach file $constraints {
+  source $file
+}
+cd $here
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The timer keeps the net models that the port budgets measured, so the
+# parasitics are read again after the constraints.
+read_parasitics $parasitics
+
+set_cmd_units -time ns -capacitance fF -resistance kohm
+set out [open $report w]
+puts $out "worst max [format %.6f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
+puts $out "worst min [format %.6f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+close $out
+foreach set $port_sets {
+  if {![info exists ::$set]} {
+    error "the constraints define no port set $set"
+  }
+  set ports [set ::$set]
+  set direction [expr {[string match *_in $set] ? "-from" : "-to"}]
+  foreach side {max min} {
+    set out [open $report a]
+    puts $out "### $set $side"
+    close $out
+    report_checks $direction $ports -path_delay $side -group_path_count 1 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $report
+  }
+}
+puts "EXCERPT SESSION DONE"
+"""
+
+
+def tcl_setting(text, name, file):
+    found = re.search(rf'^set ::so::{name} (?:"([^"]*)"|\[list ([^\]]*)\])$', text, re.M)
+    if not found:
+        raise Refused(f"{file} gives no setting {name}")
+    if found.group(1) is not None:
+        return found.group(1)
+    return re.findall(r'"([^"]*)"', found.group(2))
+
+
+def tcl_quote(value):
+    if isinstance(value, list):
+        return "[list " + " ".join(tcl_quote(item) for item in value) + "]"
+    return "{" + value + "}"
+
+
+def port_session(folder, corner, work):
+    setup = folder / "timing" / PORT_MODE / corner / "sta.tcl"
+    if not setup.is_file():
+        raise Refused(f"no sign-off session {setup}")
+    text = setup.read_text()
+    settings = {
+        "libraries": tcl_setting(text, "libs", setup),
+        "database": tcl_setting(text, "odb", setup),
+        "parasitics": tcl_setting(text, "spef", setup),
+        "constraints": tcl_setting(text, "sdc", setup),
+        "variables": tcl_setting(text, "vars", setup),
+        "root": tcl_setting(text, "root", setup),
+    }
+    for name in ("database", "parasitics"):
+        if not pathlib.Path(settings[name]).is_file():
+            raise Refused(f"{setup}: {name} {settings[name]} does not exist")
+    here = work / corner
+    here.mkdir(parents=True, exist_ok=True)
+    report = here / "ports.rpt"
+    report.unlink(missing_ok=True)
+    settings["here"] = str(here)
+    settings["report"] = str(report)
+    settings["port_sets"] = [name for _, sets in PORT_GROUPS for name in sets]
+    script = here / "ports.tcl"
+    script.write_text("".join(f"set {key} {tcl_quote(value)}\n" for key, value in settings.items()) + SESSION)
+    log = here / "ports.log"
+    command = ["openroad", "-no_splash", "-exit", "-threads", "2", str(script)]
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        raise Refused(f"the port session at {corner} ran past {SESSION_TIMEOUT} s ({log})")
+    except OSError as error:
+        raise Refused(f"cannot run openroad: {error}")
+    if result.returncode != 0 or "EXCERPT SESSION DONE" not in log.read_text():
+        raise Refused(f"the port session at {corner} failed ({log})")
+    return report
+
+
+def read_port_report(report, corner):
+    text = report.read_text()
+    worst = dict((side, float(value)) for side, value in re.findall(r"^worst (max|min) (-?[0-9.]+)$", text, re.M))
+    sections = {}
+    for header, body in re.findall(r"^### (\S+ \S+)\n(.*?)(?=^### |\Z)", text, re.M | re.S):
+        port_set, side = header.split()
+        source = f"session at {corner}, {'from' if port_set.endswith('_in') else 'to'} {port_set}"
+        sections[(port_set, side)] = paths(body, source)
+    return worst, sections
+
+
+# RUN
+def excerpt(heading, path, note):
+    lines = [heading, "~" * len(heading), ""]
+    launch = "-" if path["launch"] is None else f"{path['launch'] * 1000:.1f} ps"
+    capture = "none (max_delay)" if path["capture"] is None else f"{path['capture'] * 1000:.1f} ps"
+    lines.append(textwrap.fill(
+        f"Slack {path['slack'] * 1000:+.1f} ps from {path['start']} to {path['end']} ({note}). "
+        f"Clock arrival at launch {launch}, at capture {capture}.", width=78))
+    lines += ["", "::", ""]
+    lines += ["    " + line if line else "" for line in shorten(path["text"]).splitlines()]
+    lines.append("")
+    return lines
+
+
+def worst_of(found):
+    return min(found, key=lambda path: path["slack"])
+
+
+def same_slack(first, second):
+    return abs(first - second) < 0.0001
+
+
+def triage(folder, work):
+    out = work / "triage"
+    command = [sys.executable, str(REPO / "signoff/scripts/triage.py"), "--signoff-dir", str(folder),
+               "--out", str(out), "--margin", "20"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    summary = out / "triage.rst"
+    if result.returncode != 0 or not summary.is_file():
+        raise Refused(f"the timing triage failed: {(result.stdout + result.stderr).strip()[-300:]}")
+    text = summary.read_text()
+    verdict = re.search(r"^Sign-off verdict (\S+)\.", text, re.M)
+    tables = {}
+    for title, body in re.findall(r"^(\S[^\n]*)\n~+\n\n(.*?)(?=\n\S[^\n]*\n~+\n|\Z)", text, re.S | re.M):
+        tables[title] = body.rstrip()
+    for title in ("Worst slack", "Slew, capacitance and fanout", "Sign-off items that fail"):
+        if title not in tables:
+            raise Refused(f"{summary} has no table '{title}'")
+    if not verdict:
+        raise Refused(f"{summary} has no sign-off verdict")
+    return verdict.group(1), tables
+
+
+def failed_checks(folder):
+    report = folder / "report.json"
+    try:
+        checks = json.loads(report.read_text())["checks"]
+        return [(name, [f"{item['name']} {item.get('text', '')}".strip() for item in check.get("items", [])
+                        if item.get("status") == "fail"])
+                for name, check in checks.items() if check.get("status") == "fail"]
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        raise Refused(f"cannot read the checks of {report} ({error})")
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="worst path of each group from sign-off's timing reports")
-    parser.add_argument("timing", type=pathlib.Path, help="sign-off's timing folder")
-    parser.add_argument("--run", required=True)
+        description="worst-path excerpts of one sign-off output folder")
+    parser.add_argument("signoff", type=pathlib.Path, help="sign-off output folder (build/signoff/full)")
+    parser.add_argument("--run", required=True, help="run that wrote the reports")
+    parser.add_argument("--commit", required=True, help="commit that the run built")
+    parser.add_argument("--layout", help="layout of record that the run rebuilt, if another run")
+    parser.add_argument("--work", type=pathlib.Path, default=REPO / "build/excerpt_paths")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
+    try:
+        write(args)
+    except Refused as error:
+        sys.exit(f"excerpt_paths: {error}")
 
-    title = f"Worst paths of {args.run}"
-    out = [title, "=" * len(title), ""]
+
+def write(args):
+    folder = args.signoff
+    if not (folder / "timing").is_dir():
+        raise Refused(f"no timing folder in {folder}")
+    layout = args.layout or args.run
+    body = []
+
+    # MODES AND CORNERS
+    accum = {}
+    facts = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            worst, ends = worst_slacks(folder, mode, corner)
+            facts[(mode, corner)] = (worst, ends)
+            for check, side in CHECKS.items():
+                found = read_report(folder, mode, corner, check)
+                path = worst_of(found)
+                if not same_slack(path["slack"], worst[side]):
+                    raise Refused(
+                        f"{mode}/{corner}/{check}.rpt lacks the worst {check} path "
+                        f"({worst[side] * 1000:+.1f} ps in sta.tsv, {path['slack'] * 1000:+.1f} ps in the report)")
+                body += excerpt(f"{mode}, {corner}, {check}", path, f"``{mode}/{corner}/{check}.rpt``")
+                group = [candidate for candidate in found if candidate["group"] == ACCUM_GROUP]
+                if not group:
+                    raise Refused(f"{mode}/{corner}/{check}.rpt has no path of group {ACCUM_GROUP}")
+                best = worst_of(group)
+                if check not in accum or best["slack"] < accum[check][0]["slack"]:
+                    accum[check] = (best, f"``{mode}/{corner}/{check}.rpt``")
+
+    # ACCUMULATE LOOP
+    accum_body = []
+    for check in CHECKS:
+        path, note = accum[check]
+        accum_body += excerpt(f"{ACCUM_GROUP}, {check}", path, f"the worst of the four views, {note}")
+
+    # PORT GROUPS
+    port_body = []
+    for corner in CORNERS:
+        report = port_session(folder, corner, args.work)
+        session_worst, sections = read_port_report(report, corner)
+        worst, ends = facts[(PORT_MODE, corner)]
+        for side in CHECKS.values():
+            if side not in session_worst or not same_slack(session_worst[side], worst[side]):
+                raise Refused(f"the port session at {corner} does not reproduce sign-off's worst {side} slack "
+                              f"({report})")
+        for group, port_sets in PORT_GROUPS:
+            for check, side in CHECKS.items():
+                found = []
+                for port_set in port_sets:
+                    if (port_set, side) not in sections:
+                        raise Refused(f"{report} has no section for {port_set} {side}")
+                    if not sections[(port_set, side)]:
+                        raise Refused(f"{report} has no {check} path of port set {port_set}")
+                    found += sections[(port_set, side)]
+                path = worst_of(found)
+                recorded = ends.get((side, end_pin(path)))
+                if recorded is None:
+                    raise Refused(f"{PORT_MODE}/{corner}/sta.tsv has no {side} record for {end_pin(path)}")
+                if path["slack"] < recorded[0] - 0.0001:
+                    raise Refused(f"the port session at {corner} finds {path['slack'] * 1000:+.1f} ps at "
+                                  f"{end_pin(path)}, below sign-off's {recorded[0] * 1000:+.1f} ps")
+                port_body += excerpt(f"{group}, {corner}, {check}", path,
+                                     f"{PORT_MODE} mode, {path['source']}")
+
+    verdict, tables = triage(folder, args.work)
+    failed = failed_checks(folder)
+    write_file(args, layout, verdict, tables, failed, body, accum_body, port_body)
+
+
+def end_pin(path):
+    pins = re.findall(r"^\s+[0-9.]+\s+[-0-9.]+\s+-?[0-9.]+ [v^] (\S+) \(", path["text"].split("data arrival time")[0],
+                      re.M)
+    if not pins:
+        raise Refused(f"{path['source']}: path to {path['end']} has no end pin")
+    return pins[-1]
+
+
+def write_file(args, layout, verdict, tables, failed, body, accum_body, port_body):
+    command = " ".join(shlex.quote(word) for word in [
+        "python3", "runs/excerpt_paths.py", "SIGNOFF_DIR", "--run", args.run, "--commit", args.commit]
+        + (["--layout", args.layout] if args.layout else []) + ["--out", f"runs/{args.out.name}"])
+    if layout != args.run:
+        subject = f"Layout of record {layout}, reports of the clean rebuild {args.run} at commit {args.commit}."
+    else:
+        subject = f"Run {args.run} at commit {args.commit}."
+    title = f"Worst paths of {layout}"
+    out = [
+        f".. Written by runs/excerpt_paths.py from the sign-off output folder of the run",
+        f"   (SIGNOFF_DIR, build/signoff/full in its checkout):",
+        f"   {command}",
+        "",
+        title, "=" * len(title), ""]
     out.append(textwrap.fill(
-        f"The worst path of each group in each view, from sign-off's timing of "
-        f"the final layout of {args.run}, with extracted parasitics, 5% OCV and "
-        f"the committed constraints. Times are in ns, and each clock tree is "
-        f"shortened to its stage count. This file is written by "
-        f"``runs/excerpt_paths.py``.", width=78))
+        f"{subject} The paths come from sign-off's timing of the final layout, "
+        f"with extracted parasitics, 5% OCV and the committed constraints. Times in the paths are "
+        f"in ns, and each clock tree is shortened to its stage count. Clock arrivals are taken at "
+        f"the clock pin that launches or captures, and a port path takes the register pin that its "
+        f"budget refers to.", width=78))
     out.append("")
-    for mode, corner, check in VIEWS:
-        report = args.timing / mode / corner / f"{check}.rpt"
-        if not report.is_file():
-            sys.exit(f"excerpt_paths: no report {report}")
-        worst = {}
-        for path in paths(report):
-            group = group_of(path)
-            if group in GROUPS and group not in worst:
-                worst[group] = path
-        if not worst:
-            sys.exit(f"excerpt_paths: no path of {', '.join(GROUPS)} in {report}")
-        for group in GROUPS:
-            if group not in worst:
-                continue
-            path = worst[group]
-            heading = f"{mode}, {corner}, {check}, {group}"
-            out += [heading, "-" * len(heading), ""]
-            out.append(f"Slack {slack_of(path) * 1000:+.1f} ps (``{mode}/{corner}/{check}.rpt``).")
-            out += ["", "::", ""]
-            out += ["    " + line if line else "" for line in shorten(path).splitlines()]
+    out.append(textwrap.fill(
+        "The worst setup and hold path of each mode and corner, and the accumulate loop, are read "
+        "from sign-off's own path reports, and each must equal the worst slack in sign-off's sta.tsv. "
+        "Those reports keep five paths a path group, so they hold no port path that is not among the "
+        "worst of its clock. The port paths are timed again here in a session set up from sign-off's "
+        "own (database, parasitics, libraries and constraints of functional mode), which must "
+        "reproduce sign-off's worst setup and hold slack of the view and find no port path below "
+        "sign-off's slack at its endpoint.", width=78))
+    out.append("")
+
+    heading = "Timing triage"
+    out += [heading, "-" * len(heading), ""]
+    items = "None of its slack, clocks and electrical items fails."
+    if tables["Sign-off items that fail"].strip() != "None.":
+        items = "Its slack, clocks or electrical items fail:"
+    out.append(textwrap.fill(
+        f"The timing triage (signoff/scripts/triage.py, margin 20 ps) on the same folder gives the worst "
+        f"slack of each mode and corner in ps, with the count of endpoints that fail and of those within "
+        f"20 ps. {items}", width=78))
+    if tables["Sign-off items that fail"].strip() != "None.":
+        out += ["", tables["Sign-off items that fail"]]
+    out += ["", tables["Worst slack"], ""]
+    out.append("Cell slew, capacitance and fanout within the margin:")
+    out += ["", tables["Slew, capacitance and fanout"], ""]
+    if failed:
+        out.append(f"Sign-off's verdict in this folder is {verdict}, from these failing checks and items:")
+        out.append("")
+        for name, reasons in failed:
+            out += [f"- ``{name}``", ""]
+            out += [textwrap.fill(f"- {reason}", width=78, initial_indent="  ", subsequent_indent="    ")
+                    for reason in reasons]
             out.append("")
+    else:
+        out += [f"Sign-off's verdict in this folder is {verdict}.", ""]
+
+    heading = "Modes and corners"
+    out += [heading, "-" * len(heading), ""]
+    out += body
+    heading = "Accumulate loop"
+    out += [heading, "-" * len(heading), ""]
+    out += accum_body
+    heading = "Port groups"
+    out += [heading, "-" * len(heading), ""]
+    out.append(textwrap.fill(
+        "The groups are the port sets of the functional constraints: ingress (in0, in1 and the fetch "
+        "request), write_notify (the notify inputs), hit (the notify outputs, ready, ack and hit), egress "
+        "and ring, each in both directions unless named. They are timed in functional mode only, whose "
+        "budgets they carry. Shift mode gives every port 40% of its period.", width=78))
+    out.append("")
+    out += port_body
     args.out.write_text("\n".join(out).rstrip() + "\n")
 
 
