@@ -260,11 +260,16 @@ def read_port_report(report, corner):
 # RUN
 def excerpt(heading, path, note):
     lines = [heading, "~" * len(heading), ""]
-    launch = "-" if path["launch"] is None else f"{path['launch'] * 1000:.1f} ps"
-    capture = "none (max_delay)" if path["capture"] is None else f"{path['capture'] * 1000:.1f} ps"
+    if "clock source latency" not in path["text"] and re.search(r"\s(max|min)_delay$", path["text"], re.M):
+        clocks = "The bound of this crossing ignores clock latency, so the path has no clock arrival."
+    elif path["launch"] is None or path["capture"] is None:
+        raise Refused(f"{path['source']}: path to {path['end']} has no clock pin at launch or capture")
+    else:
+        clocks = (f"Clock arrival at launch {path['launch'] * 1000:.1f} ps, "
+                  f"at capture {path['capture'] * 1000:.1f} ps.")
     lines.append(textwrap.fill(
-        f"Slack {path['slack'] * 1000:+.1f} ps from {path['start']} to {path['end']} ({note}). "
-        f"Clock arrival at launch {launch}, at capture {capture}.", width=78))
+        f"Slack {path['slack'] * 1000:+.1f} ps from {path['start']} to {path['end']} ({note}). {clocks}",
+        width=78))
     lines += ["", "::", ""]
     lines += ["    " + line if line else "" for line in shorten(path["text"]).splitlines()]
     lines.append("")
