@@ -79,7 +79,7 @@ $(VIEWS_OUT)/spef/scrb_FF.spef: $(VIEWS_OUT)/spef/scrb_SS.spef
 # One session for each mode and corner, with the mode's own constraints. Each
 # also gives the slack at every port and the mean clock arrival.
 define views_timing
-$(VIEWS_REPORTS)/timing_$(1)_$(2).rpt $(VIEWS_REPORTS)/ports_$(1)_$(2).tsv \
+$(VIEWS_REPORTS)/timing_$(1)_$(2).rpt $(VIEWS_REPORTS)/ports_$(1)_$(2).tsv $(VIEWS_REPORTS)/port_paths_$(1)_$(2).rpt \
 $(VIEWS_REPORTS)/insertion_$(1)_$(2).tsv &: $(call views_seq,$(2)) $(VIEWS_OUT)/spef/scrb_$(2).spef \
     constraints/$(1).sdc flow/views/timing.tcl
 	mkdir -p $(VIEWS_REPORTS)

@@ -13,16 +13,9 @@ CORNERS = ["SS", "FF"]
 CHECKS = {"setup": "max", "hold": "min"}
 ACCUM_GROUP = "accum_loop"
 
-# Port sets by the variable that constraints/func.sdc gives them
-PORT_GROUPS = [
-    ("ingress", ["ingress_in", "ingress_out"]),
-    ("write_notify", ["notify_in"]),
-    ("hit", ["notify_out"]),
-    ("egress", ["egress_in", "egress_out"]),
-    ("ring", ["ring_in", "ring_out"]),
-]
+# Port groups of flow/views/timing.tcl
+PORT_GROUPS = ["ingress", "write_notify", "hit", "egress", "ring"]
 PORT_MODE = "func"
-SESSION_TIMEOUT = 3600
 REPO = pathlib.Path(__file__).resolve().parent.parent
 
 
@@ -129,135 +122,23 @@ def worst_slacks(folder, mode, corner):
     return worst, ends
 
 
-# PORT GROUP SESSION
-# Sign-off's path reports keep five paths a group, so the port paths are
-# timed again here, in the timer set up as sign-off's own session was.
-SESSION = r"""
-suppress_message STA 1212
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $database
-
-proc read_parasitics {spef} {
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  read_spef $spef
-  sta::set_path_divider /
-}
-read_parasitics $parasitics
-
-set ::clock_tree_built 1
-foreach {name value} $variables {
-  set ::$name $value
-  set ::env($name) $value
-}
-cd $root
-foreach file $constraints {
-  source $file
-}
-cd $here
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-
-# The timer keeps the net models that the port budgets measured, so the
-# parasitics are read again after the constraints.
-read_parasitics $parasitics
-
-set_cmd_units -time ns -capacitance fF -resistance kohm
-set out [open $report w]
-puts $out "worst max [format %.6f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
-puts $out "worst min [format %.6f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
-close $out
-foreach set $port_sets {
-  if {![info exists ::$set]} {
-    error "the constraints define no port set $set"
-  }
-  set ports [set ::$set]
-  set direction [expr {[string match *_in $set] ? "-from" : "-to"}]
-  foreach side {max min} {
-    set out [open $report a]
-    puts $out "### $set $side"
-    close $out
-    report_checks $direction $ports -path_delay $side -group_path_count 1 \
-      -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $report
-  }
-}
-puts "EXCERPT SESSION DONE"
-"""
-
-
-def tcl_setting(text, name, file):
-    found = re.search(rf'^set ::so::{name} (?:"([^"]*)"|\[list ([^\]]*)\])$', text, re.M)
-    if not found:
-        raise Refused(f"{file} gives no setting {name}")
-    if found.group(1) is not None:
-        return found.group(1)
-    return re.findall(r'"([^"]*)"', found.group(2))
-
-
-def tcl_quote(value):
-    if isinstance(value, list):
-        return "[list " + " ".join(tcl_quote(item) for item in value) + "]"
-    return "{" + value + "}"
-
-
-def port_session(folder, corner, work):
-    setup = folder / "timing" / PORT_MODE / corner / "sta.tcl"
-    if not setup.is_file():
-        raise Refused(f"no sign-off session {setup}")
-    text = setup.read_text()
-    settings = {
-        "libraries": tcl_setting(text, "libs", setup),
-        "database": tcl_setting(text, "odb", setup),
-        "parasitics": tcl_setting(text, "spef", setup),
-        "constraints": tcl_setting(text, "sdc", setup),
-        "variables": tcl_setting(text, "vars", setup),
-        "root": tcl_setting(text, "root", setup),
-    }
-    for name in ("database", "parasitics"):
-        if not pathlib.Path(settings[name]).is_file():
-            raise Refused(f"{setup}: {name} {settings[name]} does not exist")
-    here = work / corner
-    here.mkdir(parents=True, exist_ok=True)
-    report = here / "ports.rpt"
-    report.unlink(missing_ok=True)
-    settings["here"] = str(here)
-    settings["report"] = str(report)
-    settings["port_sets"] = [name for _, sets in PORT_GROUPS for name in sets]
-    script = here / "ports.tcl"
-    script.write_text("".join(f"set {key} {tcl_quote(value)}\n" for key, value in settings.items()) + SESSION)
-    log = here / "ports.log"
-    command = ["openroad", "-no_splash", "-exit", "-threads", "2", str(script)]
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT)
-    except subprocess.TimeoutExpired:
-        raise Refused(f"the port session at {corner} ran past {SESSION_TIMEOUT} s ({log})")
-    except OSError as error:
-        raise Refused(f"cannot run openroad: {error}")
-    if result.returncode != 0 or "EXCERPT SESSION DONE" not in log.read_text():
-        raise Refused(f"the port session at {corner} failed ({log})")
-    return report
-
-
-def read_port_report(report, corner):
+# PORT GROUP REPORTS
+# Sign-off's path reports keep five paths a group, so the port paths come from
+# the views build's flat timing of the same layout, which must give sign-off's
+# worst slacks.
+def read_port_report(views, corner):
+    report = views / f"port_paths_{PORT_MODE}_{corner}.rpt"
+    if not report.is_file():
+        raise Refused(f"no port path report {report}")
     text = report.read_text()
     worst = dict((side, float(value)) for side, value in re.findall(r"^worst (max|min) (-?[0-9.]+)$", text, re.M))
     sections = {}
     for header, body in re.findall(r"^### (\S+ \S+)\n(.*?)(?=^### |\Z)", text, re.M | re.S):
-        port_set, side = header.split()
-        source = f"session at {corner}, {'from' if port_set.endswith('_in') else 'to'} {port_set}"
-        sections[(port_set, side)] = paths(body, source)
-    return worst, sections
+        group, side = header.split()
+        sections[(group, side)] = paths(body, f"{report.name}, through {group}")
+    return report, worst, sections
 
 
-# RUN
 def excerpt(heading, path, note):
     lines = [heading, "~" * len(heading), ""]
     if "clock source latency" not in path["text"] and re.search(r"\s(max|min)_delay$", path["text"], re.M):
@@ -320,6 +201,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="worst-path excerpts of one sign-off output folder")
     parser.add_argument("signoff", type=pathlib.Path, help="sign-off output folder (build/signoff/full)")
+    parser.add_argument("views", type=pathlib.Path, help="the views build's reports (build/scrb/views/reports)")
     parser.add_argument("--run", required=True, help="run that wrote the reports")
     parser.add_argument("--commit", required=True, help="commit that the run built")
     parser.add_argument("--layout", help="layout of record that the run rebuilt, if another run")
@@ -370,28 +252,22 @@ def write(args):
     # PORT GROUPS
     port_body = []
     for corner in CORNERS:
-        report = port_session(folder, corner, args.work)
-        session_worst, sections = read_port_report(report, corner)
+        report, views_worst, sections = read_port_report(args.views, corner)
         worst, ends = facts[(PORT_MODE, corner)]
         for side in CHECKS.values():
-            if side not in session_worst or not same_slack(session_worst[side], worst[side]):
-                raise Refused(f"the port session at {corner} does not reproduce sign-off's worst {side} slack "
-                              f"({report})")
-        for group, port_sets in PORT_GROUPS:
+            if side not in views_worst or not same_slack(views_worst[side], worst[side]):
+                raise Refused(f"{report} does not give sign-off's worst {side} slack")
+        for group in PORT_GROUPS:
             for check, side in CHECKS.items():
-                found = []
-                for port_set in port_sets:
-                    if (port_set, side) not in sections:
-                        raise Refused(f"{report} has no section for {port_set} {side}")
-                    if not sections[(port_set, side)]:
-                        raise Refused(f"{report} has no {check} path of port set {port_set}")
-                    found += sections[(port_set, side)]
+                found = sections.get((group, side))
+                if not found:
+                    raise Refused(f"{report} has no {check} path through {group}")
                 path = worst_of(found)
                 recorded = ends.get((side, end_pin(path)))
                 if recorded is None:
                     raise Refused(f"{PORT_MODE}/{corner}/sta.tsv has no {side} record for {end_pin(path)}")
                 if path["slack"] < recorded[0] - 0.0001:
-                    raise Refused(f"the port session at {corner} finds {path['slack'] * 1000:+.1f} ps at "
+                    raise Refused(f"{report} gives {path['slack'] * 1000:+.1f} ps at "
                                   f"{end_pin(path)}, below sign-off's {recorded[0] * 1000:+.1f} ps")
                 port_body += excerpt(f"{group}, {corner}, {check}", path,
                                      f"{PORT_MODE} mode, {path['source']}")
@@ -411,7 +287,7 @@ def end_pin(path):
 
 def write_file(args, layout, verdict, tables, failed, body, accum_body, port_body):
     command = " ".join(shlex.quote(word) for word in [
-        "python3", "runs/excerpt_paths.py", "SIGNOFF_DIR", "--run", args.run, "--commit", args.commit]
+        "python3", "runs/excerpt_paths.py", "SIGNOFF_DIR", "VIEWS_DIR", "--run", args.run, "--commit", args.commit]
         + (["--layout", args.layout] if args.layout else []) + ["--out", f"runs/{args.out.name}"])
     if layout != args.run:
         subject = f"Layout of record {layout}, reports of the clean rebuild {args.run} at commit {args.commit}."
@@ -419,8 +295,9 @@ def write_file(args, layout, verdict, tables, failed, body, accum_body, port_bod
         subject = f"Run {args.run} at commit {args.commit}."
     title = f"Worst paths of {layout}"
     out = [
-        f".. Written by runs/excerpt_paths.py from the sign-off output folder of the run",
-        f"   (SIGNOFF_DIR, build/signoff/full in its checkout):",
+        f".. Written by runs/excerpt_paths.py from the sign-off output folder of the run and",
+        f"   its views reports (SIGNOFF_DIR and VIEWS_DIR, build/signoff/full and",
+        f"   build/scrb/views/reports in its checkout):",
         f"   {command}",
         "",
         title, "=" * len(title), ""]
@@ -435,10 +312,10 @@ def write_file(args, layout, verdict, tables, failed, body, accum_body, port_bod
         "The worst setup and hold path of each mode and corner, and the accumulate loop, are read "
         "from sign-off's own path reports, and each must equal the worst slack in sign-off's sta.tsv. "
         "Those reports keep five paths a path group, so they hold no port path that is not among the "
-        "worst of its clock. The port paths are timed again here in a session set up from sign-off's "
-        "own (database, parasitics, libraries and constraints of functional mode), which must "
-        "reproduce sign-off's worst setup and hold slack of the view and find no port path below "
-        "sign-off's slack at its endpoint.", width=78))
+        "worst of its clock. The port paths come from the flat timing of the views build of the same "
+        "run (flow/views/timing.tcl, functional mode), which must give sign-off's worst setup and "
+        "hold slack of the view, and no port path may lie below sign-off's slack at its endpoint.",
+        width=78))
     out.append("")
 
     heading = "Timing triage"

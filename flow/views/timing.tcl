@@ -96,3 +96,21 @@ dict for {group patterns} $port_groups {
   report_checks -through [get_ports $patterns] -path_delay max -fields {slew cap} -digits 1 >> $report
   report_checks -through [get_ports $patterns] -path_delay min -fields {slew cap} -digits 1 >> $report
 }
+
+# PORT GROUP PATHS
+# The worst path through each port group in full, in ns, for the run records
+set_cmd_units -time ns -capacitance fF -resistance kohm
+set paths $out/port_paths_${mode}_${corner}.rpt
+set handle [open $paths w]
+puts $handle "worst max [format %.6f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
+puts $handle "worst min [format %.6f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+close $handle
+dict for {group patterns} $port_groups {
+  foreach side {max min} {
+    set handle [open $paths a]
+    puts $handle "### $group $side"
+    close $handle
+    report_checks -through [get_ports $patterns] -path_delay $side -group_path_count 1 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $paths
+  }
+}
