@@ -149,7 +149,7 @@ test-floorplan-check:
 	  echo "$$case: failed as expected"; \
 	done
 
-ci: test-model unit-benches test-unit-benches mutant-proofs test-triage global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
+ci: test-model unit-benches test-unit-benches mutant-proofs test-triage test-excerpt-paths global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
 
 # The reference model's own tests
 test-model:
