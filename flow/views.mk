@@ -191,3 +191,49 @@ $(VIEWS_REPORTS)/ir.rpt: $(VIEWS_ODB) $(VIEWS_OUT)/spef/scrb_SS.spef $(call view
 	  sed -n '/^Group \|^Total\|IR report/,/^#####*$$/p' $(VIEWS_WORK)/ir.log >> $@; \
 	fi
 	test $$(grep -c 'Worstcase IR drop' $@) -eq 2
+
+# ROUTED ABSTRACT
+# The pair placed as in the integration test, with the ring link, each
+# instance's clocks and resets and both write-notify ports routed from the
+# top's pins to the abstract's. The routing netlist holds only these 186
+# nets: 34 on the link, and 4 clock and reset nets and 72 notify nets for each
+# instance. The route must finish with no pin-access error, no unrouted or
+# open net, no violation, and no wire inside an obstruction.
+.PHONY: test-abstract
+
+ABSTRACT_TEST := $(VIEWS_TEST)/route
+ABSTRACT_NETS := 186
+
+# LEF, output stem; the routing session then the check of its results
+abstract_route = mkdir -p $(ABSTRACT_TEST) && \
+  ROUTE_LEFS="$(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(1)" \
+  ROUTE_TRACKS=$(VIEWS_PLATFORM)/openRoad/make_tracks.tcl ROUTE_NETLIST=tests/integration/scrb_route.v \
+  ROUTE_THREADS=$(VIEWS_THREADS) ROUTE_DRC=$(2).drc ROUTE_DEF=$(2).def \
+  timeout 1800 $(OPENROAD) -no_splash -exit tests/integration/route.tcl > $(2).log 2>&1; \
+  $(PYTHON) tests/integration/route_check.py --status $$? --log $(2).log --drc $(2).drc --def $(2).def \
+  --tech $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --block $(1) --nets $(ABSTRACT_NETS) --summary $(2).txt
+
+# Bad inputs: the abstract with its obstruction over the pins, and the good
+# route's DEF with one net's wires and another's vias taken out. Each must
+# fail with the lines that it names.
+abstract_expect = sed -n 's/^\# expect: //p' $(1) | while read -r expected; do \
+    grep -qF "$$expected" $(2) || { echo "$(1): no line '$$expected' in $(2)" >&2; exit 1; }; \
+  done && echo "$(1): failed as expected"
+
+test-abstract: $(VIEWS_OUT)/scrb.lef
+	$(call abstract_route,$(VIEWS_OUT)/scrb.lef,$(ABSTRACT_TEST)/pair)
+	@case=tests/cases/abstract_covered_pins.py; stem=$(ABSTRACT_TEST)/covered_pins; \
+	$(PYTHON) $$case $(VIEWS_OUT)/scrb.lef $$stem.lef || exit 1; \
+	if ( $(call abstract_route,$$stem.lef,$$stem) ) > $$stem.out 2>&1; then \
+	  echo "$$case: the routed test passed a damaged abstract" >&2; exit 1; \
+	fi; \
+	$(call abstract_expect,$$case,$$stem.out)
+	@case=tests/cases/abstract_cut_route.py; stem=$(ABSTRACT_TEST)/cut_route; \
+	$(PYTHON) $$case $(ABSTRACT_TEST)/pair.def $$stem.def || exit 1; \
+	if $(PYTHON) tests/integration/route_check.py --status 0 --log $(ABSTRACT_TEST)/pair.log \
+	    --drc $(ABSTRACT_TEST)/pair.drc --def $$stem.def --tech $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    --block $(VIEWS_OUT)/scrb.lef --nets $(ABSTRACT_NETS) --summary $$stem.txt > $$stem.out 2>&1; then \
+	  echo "$$case: the routed test passed a damaged route" >&2; exit 1; \
+	fi; \
+	$(call abstract_expect,$$case,$$stem.out)
