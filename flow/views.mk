@@ -215,8 +215,8 @@ abstract_route = mkdir -p $(ABSTRACT_TEST) && \
   --tech $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --block $(1) --nets $(ABSTRACT_NETS) --summary $(2).txt
 
 # Bad inputs: the abstract with its obstruction over the pins, and the good
-# route's DEF with one net's wires and another's vias taken out. Each must
-# fail with the lines that it names.
+# route's results with wires, vias and a violation changed. Each must fail
+# with the lines that it names.
 abstract_expect = sed -n 's/^\# expect: //p' $(1) | while read -r expected; do \
     grep -qF "$$expected" $(2) || { echo "$(1): no line '$$expected' in $(2)" >&2; exit 1; }; \
   done && echo "$(1): failed as expected"
@@ -229,10 +229,10 @@ test-abstract: $(VIEWS_OUT)/scrb.lef
 	  echo "$$case: the routed test passed a damaged abstract" >&2; exit 1; \
 	fi; \
 	$(call abstract_expect,$$case,$$stem.out)
-	@case=tests/cases/abstract_cut_route.py; stem=$(ABSTRACT_TEST)/cut_route; \
-	$(PYTHON) $$case $(ABSTRACT_TEST)/pair.def $$stem.def || exit 1; \
+	@case=tests/cases/abstract_damaged_route.py; stem=$(ABSTRACT_TEST)/damaged_route; \
+	$(PYTHON) $$case $(ABSTRACT_TEST)/pair $$stem || exit 1; \
 	if $(PYTHON) tests/integration/route_check.py --status 0 --log $(ABSTRACT_TEST)/pair.log \
-	    --drc $(ABSTRACT_TEST)/pair.drc --def $$stem.def --tech $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    --drc $$stem.drc --def $$stem.def --tech $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    --block $(VIEWS_OUT)/scrb.lef --nets $(ABSTRACT_NETS) --summary $$stem.txt > $$stem.out 2>&1; then \
 	  echo "$$case: the routed test passed a damaged route" >&2; exit 1; \
 	fi; \

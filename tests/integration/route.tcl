@@ -31,6 +31,8 @@ set die [$block getDieArea]
 set west_box [[$block findInst u_group0] getBBox]
 set east_box [[$block findInst u_group1] getBBox]
 set depth 0.192                  ;# four M4 or M5 pitches
+set north [expr {[$die yMax] / 1000.0 - $depth / 2}]
+set east [expr {[$die xMax] / 1000.0 - $depth / 2}]
 set channel {}
 foreach bterm [$block getBTerms] {
   set iterm [lindex [[$bterm getNet] getITerms] 0]
@@ -39,10 +41,10 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$pin yMin] + [$pin yMax]) / 2000.0}]
   set inst_box [[$iterm getInst] getBBox]
   if {[$pin yMax] == [$inst_box yMax]} {
-    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x [expr {[$die yMax] / 1000.0}]] \
+    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $north] \
       -pin_size [list 0.024 $depth]
   } elseif {[$pin xMax] == [$east_box xMax]} {
-    place_pin -pin_name [$bterm getName] -layer M4 -location [list [expr {[$die xMax] / 1000.0}] $y] \
+    place_pin -pin_name [$bterm getName] -layer M4 -location [list $east $y] \
       -pin_size [list $depth 0.024]
   } elseif {[$pin xMax] == [$west_box xMax]} {
     lappend channel [list [$bterm getName] $y]
@@ -60,7 +62,7 @@ set step [expr {[llength $tracks] / [llength $channel]}]
 set index [expr {([llength $tracks] - $step * ([llength $channel] - 1)) / 2}]
 foreach entry [lsort -real -decreasing -index 1 $channel] {
   set x [expr {[lindex $tracks $index] / 1000.0}]
-  place_pin -pin_name [lindex $entry 0] -layer M5 -location [list $x [expr {[$die yMax] / 1000.0}]] \
+  place_pin -pin_name [lindex $entry 0] -layer M5 -location [list $x $north] \
     -pin_size [list 0.024 $depth]
   incr index $step
 }

@@ -36,7 +36,9 @@ def last(pattern, text, source):
 
 # ROUTER LOG
 log = read(args.log)
-problems = r"^\[ERROR|^Error|No access point|no accessible edge|is not visited by any guide|No routing tracks pass"
+# Every router warning fails but the global router's note that it has no
+# timing, since the pair is routed without Liberty views.
+problems = r"^\[ERROR|^Error|^\[WARNING (DRT|GRT)-(?!0300\])|No access point|is not visited by any guide"
 for line in log.splitlines():
     if re.search(problems, line):
         failures.append(f"router: {line.strip()}")
@@ -64,7 +66,7 @@ for number, line in enumerate(read(args.drc).splitlines(), 1):
     if line.startswith("violation type:"):
         reported += 1
         failures.append(f"{args.drc}:{number}: {line}")
-    elif not re.match(r"\s+(srcs|bbox|comment):", line) and line.strip():
+    elif not re.match(r"\s+(srcs:|bbox =|comment:)", line) and line.strip():
         stop(f"{args.drc}:{number}: unparsed line '{line}'")
 if reported != violations:
     failures.append(f"the router counts {violations} violations and reports {reported}")
