@@ -401,7 +401,7 @@ its first lines. Sign-off's rebuilt check compares them with the built ones.
      - ``write_abstract_lef``, then ``flow/views/abstract_lef.py``, which
        checks that every signal pin reaches the outline on M7 or below and
        that VDD and VSS are the M8 and M9 straps, and obstructs M1 to M7 over
-       the whole outline
+       the outline except for a window round each signal pin
      - yes
    * - ``scrb_SS.lib``, ``scrb_FF.lib``
      - ``write_timing_model`` in functional mode, one session a corner
@@ -531,6 +531,132 @@ of hold at SS, and +9696.9 ps and +82.7 ps at FF. The bad input
 ``tests/cases/views_dropped_arc.py`` removes the setup arc of
 ``wn0_stripe[3]`` from the SS model, and the test must then fail with the
 lines that it names.
+
+Routed abstract
+~~~~~~~~~~~~~~~
+
+``write_abstract_lef`` obstructs every layer over the whole outline, pins
+included. ``flow/views/abstract_lef.py`` keeps M1 to M7 closed and opens a
+window round each signal pin: the pin shape grown by the layer's clearance on
+its own layer, and grown by a via's landing pad (half its length, 0.023 um)
+and the clearance on the layer above. The clearance is the smallest whole
+number of routing pitches beyond the layer's farthest spacing rule, which on
+M4 to M6 is the end-of-line keep-out of 0.048 um. The rules are typed in from
+the PDK's technology LEF.
+
+.. list-table:: Pin windows (um)
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - farthest rule
+     - clearance
+     - window round an M4 pin
+     - window round an M5 pin
+   * - M4
+     - 0.048
+     - 0.048
+     - 0.096
+     - 0.096
+     - none
+   * - M5
+     - 0.048
+     - 0.048
+     - 0.096
+     - 0.119
+     - 0.096
+   * - M6
+     - 0.064
+     - 0.048
+     - 0.064
+     - none
+     - 0.087
+
+``make test-abstract`` routes to the abstract's pins. It places the pair as
+the integration test does, and reads ``tests/integration/scrb_route.v``, a
+netlist of the pair that holds only the nets to be routed, so that the router
+sees no other net:
+
+* the ring link from group 0's ``ring_out_*`` to group 1's ``ring_in_*``
+  (34 nets),
+* ``core_clk``, ``ring_clk``, ``core_rst_n`` and ``ring_rst_n`` of each
+  instance, each from a top pin of its own straight above the block pin
+  (8 nets),
+* ``wn0_*`` and ``wn1_*`` of both instances (144 nets). Group 1's go to pins
+  on the east die edge at the same height, and group 0's go up the 10.8 um
+  channel between the blocks to pins on the north edge, three M5 tracks apart.
+
+``tests/integration/route.tcl`` runs global and detailed routing on M2 to M7
+with 2 threads and at most 16 detailed passes, and writes the DEF.
+``tests/integration/route_check.py`` then fails on any of these:
+
+* an error or a router warning in the log (except the global router's note
+  that it has no timing), or a block pin without an access point,
+* a violation in the router's count or in its report, or a difference
+  between the two,
+* fewer globally routed nets than the netlist's 186, a net without wires, or
+  a net whose wires and vias do not join all its pins,
+* a wire, via or patch that overlaps an obstruction of either block,
+* a log or report line that it cannot read, or a missing count.
+
+The router makes no check like the obstruction check. It lets a wire enter
+an obstruction where the obstruction covers the net's own pin, and it counts
+no violation there. With the whole outline obstructed, every routed net ends
+inside the obstruction, and the router still reports a clean route.
+
+.. list-table:: Routed pair on run r13's abstract, ``make test-abstract``
+   :header-rows: 1
+
+   * - abstract
+     - nets routed
+     - wire length
+     - vias
+     - router violations
+     - pin access points, planar and via
+     - nets inside an obstruction
+   * - whole outline obstructed
+     - 186 of 186
+     - 9,493 um
+     - 190
+     - 0
+     - 432 and 0
+     - 186 (fails)
+   * - windows of one pitch (0.048 um) on M4 and M5, a trial version of
+       the generator
+     - none
+     -
+     -
+     -
+     - none at ``u_group0/ring_clk`` (DRT-0073, fails)
+     -
+   * - windows of the table above
+     - 186 of 186
+     - 9,493 um
+     - 198
+     - 0
+     - 432 and 254
+     - 0 (passes)
+
+The good route took 77 s and the whole target 1 min 44 s, bad inputs
+included. The bad inputs are ``tests/cases/abstract_covered_pins.py``, which
+writes the abstract with M1 to M7 obstructed over the whole outline, and
+``tests/cases/abstract_damaged_route.py``, which takes the wires of
+``link_data[0]`` and the vias of ``g0_wn0_hit`` out of the good route and
+adds a violation to the router's report. Each must fail with the lines that
+it names. The covered abstract fails on the obstruction check alone, for all
+186 nets (for example ``FAIL obstruction: net g0_wn0_valid enters a block
+obstruction on M4 at (247.308, 110.256)``).
+
+The test leaves these unchecked:
+
+* The ingress, fetch request, egress, scan and outer ring ports are not
+  routed. Their pins have the same smallest spacing (0.096 um) as the routed
+  ones, but ``in0_*`` and ``in1_*`` have 144 pins each against 36 for a
+  notify port.
+* The top has no power grid, so the block's M8 and M9 straps are not
+  connected, and the routed nets carry no parasitics or timing.
+* The route is checked against the abstract only. No DRC has been run on the
+  top's wires merged with the block's GDS.
 
 Project faults
 --------------

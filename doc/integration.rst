@@ -219,13 +219,26 @@ Halos and keep-outs
 
 * Signals are routed on M2 to M7 over the whole block, and the supply straps
   on M8 and M9 cover it too, so the chip routes nothing across the block. The
-  LEF obstructs M1 to M7 over the whole outline.
+  LEF obstructs M1 to M7 over the outline, except for a small window round
+  each signal pin.
 * Inside the block each SRAM has a halo of 1.08 um on every side, free of
   standard cells, and the SRAMs block M1 to M4 over their footprint.
 * The core is inset from the die edge by 4.32 um on the west and east and by
   2.16 um on the north and south. The block assumes no halo around it in the
   chip, and the room for pin access in front of each edge is left to the chip
   floorplan.
+
+The windows let the chip's router reach a pin on its own layer or drop a via
+onto it. Round each pin shape the LEF opens 0.096 um on the pin's layer (M4 or
+M5) and, on the layer above, a via's landing pad and that layer's clearance
+(0.119 um on M5, 0.087 um on M6). Windows of neighbouring pins merge, and a
+window can hold the block's own wire to its pin beyond the pin shape, so the
+chip must route only the pin's own net into a window. We have routed the two
+instances from pins on the die edge on run r13's abstract: the ring link,
+each instance's clocks and resets, and ``wn0_*`` and ``wn1_*`` of both, 186
+nets in all. The router found an access point at every pin and left no
+violation and no open net (``make test-abstract``, see Physical flow, section
+Routed abstract). The other ports have not been routed at the top.
 
 Port budgets
 ------------
