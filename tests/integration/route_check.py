@@ -81,7 +81,7 @@ for layer, layer_body in re.findall(r"^LAYER (\S+)\n(.*?)^END \1", tech, re.M | 
 via_shapes = {}
 for name, via_body in re.findall(r"^VIA (\S+)(?: DEFAULT| Default)?\n(.*?)^END \1", tech, re.M | re.S):
     via_shapes[name] = [(layer, tuple(round(float(value) * 1000) for value in rect.split()))
-                  for layer, rect in re.findall(r"LAYER (\S+) ;\n\s*RECT ([-\d. ]+?) ;", via_body)]
+                        for layer, rect in re.findall(r"LAYER (\S+) ;\n\s*RECT ([-\d. ]+?) ;", via_body)]
 if "M4" not in widths or "VIA45" not in via_shapes:
     stop(f"no routing layers or vias in {args.tech}")
 
@@ -109,8 +109,10 @@ master_obstructions = rects(obstruction.group(1))
 design = read(args.def_file)
 if not re.search(r"^UNITS DISTANCE MICRONS 1000 ;", design, re.M):
     stop(f"{args.def_file} is not in units of 1000 a micron")
+components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", design, re.M | re.S)
 placed = {}
-for name, cell, x, y, orient in re.findall(r"^\s+- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", design, re.M):
+for name, cell, x, y, orient in re.findall(r"^\s+- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)",
+                                          components.group(1) if components else "", re.M):
     if cell != master:
         stop(f"{name} is a {cell}, not a {master}")
     if orient != "N":
@@ -130,6 +132,8 @@ for name, layer, x0, y0, x1, y1, x, y in re.findall(
         r"^\s+- (\S+) \+ NET .*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;",
         pins_section.group(1) if pins_section else "", re.M | re.S):
     top_pins[name] = (layer, moved((int(x0), int(y0), int(x1), int(y1)), (int(x), int(y))))
+if not pins_section or len(top_pins) != int(re.search(r"^PINS (\d+) ;", design, re.M).group(1)):
+    stop(f"cannot read every top pin in {args.def_file}")
 
 nets_section = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", design, re.M | re.S)
 if not nets_section:
@@ -204,6 +208,9 @@ for net in nets:
             if first not in placed or second not in master_pins:
                 stop(f"net {name}: unknown terminal {first}/{second}")
             terminals.append((f"{first}/{second}", [(layer, moved(rect, placed[first])) for layer, rect in master_pins[second]]))
+    if len(terminals) < 2:
+        failures.append(f"net {name} has {len(terminals)} pin")
+        continue
     pieces = route_shapes(name, net)
     if not pieces:
         failures.append(f"unrouted net {name}")
