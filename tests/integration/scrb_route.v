@@ -1,5 +1,6 @@
 // The controller's two scrb instances, reduced to the nets that the routed integration test routes.
 module scrb_route (
+  // Each instance's clocks and resets have top pins of their own, above its block pins.
   input  g0_core_clk,
   input  g0_ring_clk,
   input  g0_core_rst_n,
