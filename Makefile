@@ -189,7 +189,7 @@ signoff: final
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) -D build=$(BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
 	rm -f $(BUILD)/views/reports/ir.rpt; \
-	$(MAKE) --no-print-directory views test-views || status=1; \
+	$(MAKE) --no-print-directory views test-views test-abstract || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory accum-paths || status=1; \
 	exit $$status
