@@ -150,12 +150,12 @@ edge. The die is 236.53 x 118.27 um.
    * - east
      - M4
      - ``wn0_*``
-     - 37
+     - 36
      - 96.8 to 100.1 um
    * - east
      - M4
      - ``wn1_*``
-     - 37
+     - 36
      - 76.2 to 79.6 um
    * - east
      - M4

@@ -3,7 +3,8 @@ read_db $::env(VIEWS_ODB)
 # ABSTRACT
 # Every layer that the block uses is obstructed over the whole outline. The
 # supply pins are the M8 and M9 straps. flow/views/abstract_lef.py checks
-# both and keeps the obstructions of M1 to M7 only.
+# both, keeps the obstructions of M1 to M7 only and opens a window round
+# each signal pin.
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_ABSTRACT)
 
 # NETLISTS
