@@ -753,6 +753,7 @@ module scrb_tb;
   int gap_percent = 0;
   bit expect_no_fetch = 1'b0;
   int maybe_wait;
+  int retry_limit_other = -1;                // a stale record may also follow this limit
 
   // egress monitor
   int           egress_beat;                 // -1 while a record is due
@@ -836,6 +837,8 @@ module scrb_tb;
   int           ring_ready_percent = 0;
   bit           ring_pipeline = 1'b0;
   bit           push_pause = 1'b0;
+  int           push_limit = 8;              // descriptors held, the one on fr_* included
+  bit           push_refusal = 1'b0;         // the next pushes must be refused
   int           push_tail = 0;               // firmware pushes asked for by the test
   int           push_head;
   int           push_fifo [QUEUE];
@@ -852,6 +855,7 @@ module scrb_tb;
   logic [31:0]  ticket_data [OPS];
   int           ticket_sent_edge [OPS];
   int           ticket_done_edge [OPS];
+  int           ticket_start_core [OPS];     // core edge at which the request is started
   int           op_ticket [OPS];
 
   logic [31:0]  op_header [OPS];
@@ -864,6 +868,8 @@ module scrb_tb;
   logic [31:0]  op_reply_header [OPS];
   logic [31:0]  op_reply_data [OPS];
   int           op_sent_edge [OPS];          // ring edge of the header flit
+  int           op_start_core [OPS];
+  int           arrival_core;                // core edge of the latest request taken by dut
   int           op_done_edge [OPS];
   int           op_next;
   int           op_send;
@@ -944,6 +950,10 @@ module scrb_tb;
     end
     if (request_stale[slot]) begin
       verdict = (request_retry[slot] >= core_retry_limit) ? VERDICT_DROPPED : VERDICT_STALE;
+      if (retry_limit_other >= 0 &&
+          int'(record[39:36]) == ((request_retry[slot] >= retry_limit_other) ? VERDICT_DROPPED : VERDICT_STALE)) begin
+        verdict = int'(record[39:36]);
+      end
     end else if (flags != 5'b0) begin
       verdict = VERDICT_PROTOCOL;
     end else begin
@@ -1977,6 +1987,7 @@ module scrb_tb;
         node_phase++;
         if (node_phase == 2) begin
           node_hold = 1'b0;
+          arrival_core = edge_count;
         end
       end
       if (feed_taken) begin
@@ -2004,11 +2015,12 @@ module scrb_tb;
         post_taken++;
       end
       if (!tx_busy && push_head != push_tail && !push_pause && op_send == op_next && op_wait == op_send &&
-          descriptor_count < 8) begin
+          descriptor_count < push_limit) begin
         s = push_fifo[push_head % QUEUE];
         push_head++;
         void'(new_op(ring_header(1'b1, DUT_HOP, REG_DESC_STRIPE), spec_stripe[s], KIND_DESC_STRIPE, s, 1'b0));
-        void'(new_op(ring_header(1'b1, DUT_HOP, REG_DESC_PUSH), 32'(spec_members[s] - 1), KIND_DESC_PUSH, s, 1'b0));
+        void'(new_op(ring_header(1'b1, DUT_HOP, REG_DESC_PUSH), 32'(spec_members[s] - 1), KIND_DESC_PUSH, s,
+                     push_refusal));
         add_descriptor(s, 1'b0);
       end
       // A push whose DESC_STRIPE write was lost is not sent, because the
@@ -2030,9 +2042,11 @@ module scrb_tb;
         tx_busy = 1'b1;
         tx_phase = 0;
         op_sent_edge[op_send % OPS] = k + 1;
+        op_start_core[op_send % OPS] = edge_count;
         if (op_ticket[op_send % OPS] >= 0) begin
           ticket_start[op_ticket[op_send % OPS] % OPS] = op_ticket[op_send % OPS];
           ticket_sent_edge[op_ticket[op_send % OPS] % OPS] = k + 1;
+          ticket_start_core[op_ticket[op_send % OPS] % OPS] = edge_count;
         end
       end
     end
@@ -2437,6 +2451,7 @@ module scrb_tb;
     op_next = 0;
     op_send = 0;
     op_wait = 0;
+    arrival_core = -1;
     tx_busy = 1'b0;
     tx_phase = 0;
     rx_half = 1'b0;
@@ -2524,6 +2539,161 @@ module scrb_tb;
     for (int a = 1; a <= 5; a++) begin
       check_read(DUT_HOP, 8'(a), config_reset(a));
     end
+  endtask
+
+  // fetch request taken at the given edge and no other
+  task automatic place_transfer(int target);
+    wait_edge(target - 1);
+    if (edge_count != target - 1) begin
+      fail($sformatf("fetch request transfer for edge %0d placed too late", target));
+    end
+    fr_ready_value = 1'b1;
+    wait_edge(target);
+    fr_ready_value = 1'b0;
+  endtask
+
+  // egress beat taken at the given edge and no other
+  task automatic place_release(int target);
+    wait_edge(target - 1);
+    if (edge_count != target - 1) begin
+      fail($sformatf("egress release for edge %0d placed too late", target));
+    end
+    eg_ready_value = 1'b1;
+    wait_edge(target);
+    eg_ready_value = 1'b0;
+  endtask
+
+  // A STATUS read or a push, sent while eight descriptors wait behind a
+  // stalled fetch request. The request is taken at start + offset, or two
+  // edges after the reply for a negative offset, and lag is the number of
+  // edges from that transfer to the next stripe's leaving the queue.
+  task automatic queue_trial(bit push_trial, bit refusal, int offset, output bit full, output int start,
+                             output int arrival, output int transfer, output int lag);
+    int          s;
+    int          ticket;
+    int          begun;
+    int          missing;
+    logic [31:0] value;
+    wait_pushes(20000);
+    missing = 9 - descriptor_count;
+    push_limit = 9;
+    for (int i = 0; i < missing; i++) begin
+      push(new_spec(4, ORDER_WORST));
+    end
+    wait_pushes(20000);
+    begun = edge_count;
+    while (!fr_shown || lock_valid[(next_tag + 1) % 4]) begin
+      guard(begun, 8000, "a stalled fetch request with the next lock entry free");
+    end
+
+    if (push_trial) begin
+      s = new_spec(4, ORDER_WORST);
+      push_limit = 10;
+      push_refusal = refusal;
+      push(s);
+      while (!(tx_busy && op_kind[op_send % OPS] == KIND_DESC_PUSH && op_spec[op_send % OPS] == s)) begin
+        guard(begun, 8000, "the push to start");
+      end
+      start = op_start_core[op_send % OPS];
+    end else begin
+      ticket = post(ring_header(1'b0, DUT_HOP, REG_STATUS), 32'h0);
+      while (ticket_start[ticket % OPS] != ticket) begin
+        guard(begun, 8000, "the STATUS read to start");
+      end
+      start = ticket_start_core[ticket % OPS];
+    end
+
+    if (offset < 0) begin
+      if (push_trial) begin
+        wait_pushes(5000);
+      end else begin
+        ring_wait(ticket, 5000);
+      end
+      transfer = edge_count + 2;
+    end else begin
+      transfer = start + offset;
+    end
+    place_transfer(transfer);
+    if (push_trial) begin
+      wait_pushes(5000);
+    end else begin
+      ring_wait(ticket, 5000);
+    end
+    arrival = arrival_core - start;
+    push_refusal = 1'b0;
+    push_limit = 8;
+
+    cycles(2);
+    begun = edge_count;
+    while (!fr_shown) begin
+      guard(begun, 100, "the next stripe on fr_*");
+    end
+    if (request_alloc_edge[(request_count - 1) % SLOTS] != transfer) begin
+      fail($sformatf("the fetch request was not taken at edge %0d", transfer));
+    end
+    lag = fr_rise_edge - 1 - transfer;
+    full = 1'b0;
+    if (!push_trial) begin
+      value = ticket_data[ticket % OPS];
+      if (ticket_lost[ticket % OPS] || ticket_header[ticket % OPS][29] || (value[3:0] != 4'd7 && value[3:0] != 4'd8)) begin
+        fail($sformatf("STATUS read %h beside a full descriptor queue", value));
+      end
+      full = value[3:0] == 4'd8;
+    end
+  endtask
+
+  // A stale stripe commits behind a record that egress holds, while a
+  // RETRY_LIMIT write changes the limit from 1 to 0. The held record is
+  // taken so that the commit falls at start + offset, or just after the
+  // write's reply for a negative offset. newer tells which limit the record
+  // followed; the bench's queue model holds the requeue to the record.
+  task automatic retry_trial(int offset, int lag, output bit newer, output int start, output int arrival,
+                             output int commit, output int release_edge);
+    int held;
+    int stale;
+    int ticket;
+    eg_ready_mode = READY_FIXED;
+    eg_ready_value = 1'b0;
+    held = new_spec(4, ORDER_WORST);
+    stale = new_spec(4, ORDER_WORST);
+    push(held);
+    push(stale);
+    wait_first_beat(stale, 5000);
+    cycles(30);
+    notify_expect(0, spec_stripe[stale], 1'b1);
+    wait_last_beat(stale, 5000);
+    wait_records(held, 1, 5000);
+    cycles(800);
+
+    retry_limit_other = 0;
+    ticket = post(ring_header(1'b1, DUT_HOP, REG_RETRY_LIMIT), 32'h0);
+    while (ticket_start[ticket % OPS] != ticket) begin
+      cycles(1);
+    end
+    start = ticket_start_core[ticket % OPS];
+    if (offset < 0) begin
+      ring_wait(ticket, 5000);
+      release_edge = edge_count + 2;
+    end else begin
+      release_edge = start + offset - lag;
+    end
+    place_release(release_edge);
+    ring_wait(ticket, 5000);
+    arrival = arrival_core - start;
+    if (ticket_lost[ticket % OPS] || ticket_header[ticket % OPS][29]) begin
+      fail("the RETRY_LIMIT write was refused");
+    end
+    wait_records(stale, 1, 5000);
+    core_retry_limit = 0;
+    retry_limit_other = -1;
+    commit = spec_commit_log[stale][0];
+    newer = spec_verdict_log[stale][0] == VERDICT_DROPPED;
+    if (offset >= 0 && commit != start + offset) begin
+      fail($sformatf("the stale record committed at edge %0d, the test placed it at %0d", commit, start + offset));
+    end
+    eg_ready_mode = READY_ALWAYS;
+    wait_idle(8000);
+    configure(REG_RETRY_LIMIT, 32'h1);
   endtask
 
   function automatic int random_error_spec(int members, int order, bit always_strip);
@@ -2766,6 +2936,15 @@ module scrb_tb;
     int slot;
     int predicted;
     int target;
+    bit newer;
+    int start;
+    int arrival;
+    int commit;
+    int release_edge;
+    int lag;
+    int low;
+    int high;
+    int middle;
     start_run(100, 6);
 
     // a hit before the first beat
@@ -2965,6 +3144,36 @@ module scrb_tb;
     if (spec_requests[s] != 16) begin
       fail("a stripe dropped at retry count 15 was requested again");
     end
+
+    // RETRY_LIMIT written in a commit cycle
+    // The ports do not show the edge at which the core takes the write, so
+    // the commit is moved across the write by bisection, from a commit after
+    // the reply (new limit) to one before the request reaches the node (old
+    // limit). The last two trials are one edge apart, so one of them commits
+    // in the cycle of the write. In every trial the record and the requeue
+    // must follow the same limit.
+    configure(REG_RETRY_LIMIT, 32'h1);
+    retry_trial(-1, 0, newer, start, arrival, commit, release_edge);
+    if (!newer) begin
+      fail("a stale record committed after the RETRY_LIMIT write's reply followed the old limit");
+    end
+    lag = commit - release_edge;
+    high = commit - start;
+    low = arrival - 10;
+    retry_trial(low, lag, newer, start, arrival, commit, release_edge);
+    if (newer) begin
+      fail("a stale record committed before the RETRY_LIMIT write reached the node followed the new limit");
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      retry_trial(middle, lag, newer, start, arrival, commit, release_edge);
+      if (newer) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    $display("stale: a RETRY_LIMIT write holds from the commit %0d core edges after the bench starts it", high);
     configure(REG_RETRY_LIMIT, 32'h3);
   endtask
 
@@ -3378,7 +3587,48 @@ module scrb_tb;
     end
     wait_records(hold[2], 1, 20000);
     wait_idle(5000);
+
+    // entry timeout at its largest setting
+    // The timer stops at 65,535 and must still time out. The Q beats of
+    // offsets 254 and 255 come 65,535 and 65,536 cycles after their
+    // entries' previous beats, so the first is in time, the second meets the
+    // timeout, and the record has the timeout flag alone.
+    configure(REG_ENTRY_TIMEOUT, 32'hffff);
+    configure(REG_STRIPE_TIMEOUT, 32'd0);
+    s = new_spec(4, ORDER_WORST);
+    spec_flags[s] = FLAG_TIMEOUT;
+    spec_check_bad[s] = 1'b0;
+    push(s);
+    wait_requests(s, 1, 5000);
+    for (int b = 0; b < 256; b++) begin
+      for (int m = 0; m < 4; m++) begin
+        if (b < 254 || m < 3) begin
+          send_beat(b % 2, latest_tag(s), member_code(4, m), b, stored_beat(s, member_code(4, m), b), 1'b0);
+        end
+      end
+    end
+    wait_manual(3000);
+    first[0] = last_manual_edge(0) + 65535;
+    first[1] = last_manual_edge(1) + 65536;
+    port = (first[0] <= first[1]) ? 0 : 1;
+    for (int i = 0; i < 2; i++) begin
+      wait_edge(first[port] - 1);
+      send_beat(port, latest_tag(s), MEMBER_Q, 254 + port, stored_beat(s, MEMBER_Q, 254 + port),
+                first[0] == first[1]);
+      if (first[0] == first[1]) begin
+        send_beat(1 - port, latest_tag(s), MEMBER_Q, 255 - port, stored_beat(s, MEMBER_Q, 255 - port), 1'b1);
+        break;
+      end
+      port = 1 - port;
+    end
+    wait_manual(100);
+    if (last_manual_edge(0) != first[0] || last_manual_edge(1) != first[1]) begin
+      fail("the Q beats of offsets 254 and 255 were not taken at the edges the test set");
+    end
+    wait_records(s, 1, 5000);
+    wait_idle(5000);
     fetch_enabled = 1'b1;
+    configure(REG_ENTRY_TIMEOUT, 32'h1000);
     configure(REG_STRIPE_TIMEOUT, 32'h10000);
   endtask
 
@@ -3642,6 +3892,15 @@ module scrb_tb;
 
   // TWO-NODE RING
   task automatic test_ring();
+    bit          full;
+    int          start;
+    int          arrival;
+    int          transfer;
+    int          lag;
+    int          shift;
+    int          low;
+    int          high;
+    int          middle;
     int          id [6];
     logic [31:0] values [6];
     logic [7:0]  unknown [6];
@@ -3751,6 +4010,47 @@ module scrb_tb;
       cycles(100);
     end
     ring_ready_percent = 0;
+    wait_idle(20000);
+
+    // push as a stripe leaves a full queue
+    // The ports do not show the edge at which the core takes a ring access.
+    // STATUS reads find it first: each is sent with eight descriptors queued
+    // behind a stalled fetch request, whose transfer lets the next stripe
+    // leave the queue at an edge the test moves by bisection. A push is
+    // taken as a read is, so a push placed where the read first saw eight
+    // descriptors meets the leaving stripe and must be refused, and one
+    // placed an edge earlier must be accepted.
+    fr_ready_mode = READY_FIXED;
+    fr_ready_value = 1'b0;
+    queue_trial(1'b0, 1'b0, -1, full, start, arrival, transfer, lag);
+    if (!full) begin
+      fail("a STATUS read answered before a stripe left the full queue shows fewer than eight descriptors");
+    end
+    high = transfer - start;
+    low = arrival - 10;
+    queue_trial(1'b0, 1'b0, low, full, start, arrival, transfer, shift);
+    if (full || shift != lag) begin
+      fail("a STATUS read sent after a stripe left the full queue shows eight descriptors");
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      queue_trial(1'b0, 1'b0, middle, full, start, arrival, transfer, shift);
+      if (shift != lag) begin
+        fail($sformatf("a stripe left the queue %0d edges after the transfer, before %0d", shift, lag));
+      end
+      if (full) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    queue_trial(1'b1, 1'b0, low, full, start, arrival, transfer, shift);
+    queue_trial(1'b1, 1'b1, high, full, start, arrival, transfer, shift);
+    if (shift != lag) begin
+      fail("the stripe did not leave the queue in the cycle of the push");
+    end
+    $display("ring: the core takes a ring access %0d core edges after the bench starts it", high + lag);
+    fr_ready_mode = READY_ALWAYS;
   endtask
 
   // NOTIFY STRESS
@@ -3882,9 +4182,14 @@ module scrb_tb;
   end
 
   // WATCHDOG
+  // The protocol run waits 65,536 cycles for the largest entry timeout.
   initial begin
-    int limit_us;
+    int    limit_us;
+    string name;
     limit_us = 120;
+    if ($value$plusargs("test=%s", name) && name == "protocol") begin
+      limit_us = 240;
+    end
     void'($value$plusargs("limit_us=%d", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish within %0d us", limit_us));
