@@ -795,8 +795,11 @@ testbench run (``+test=NAME``) and step that shows each of them.
      - every run, in the bench's fetch request monitor, to the edge
    * - a push in the cycle that a stripe leaves a full descriptor queue
      - the push is refused
-     - not shown by a bench run, because the core edge that takes a push is
-       not visible at the ports
+     - ring, push as a stripe leaves a full queue (STATUS reads find the
+       edge at which the core takes a ring access, a push placed at that
+       edge is refused and one placed an edge earlier is accepted). The
+       step assumes that the core takes a push at the edge at which it
+       would take a read, which the ports cannot show.
    * - a counter read while the counter counts
      - its value at one core edge between the request and the reply
      - notify, counter reads in traffic
@@ -808,8 +811,9 @@ testbench run (``+test=NAME``) and step that shows each of them.
      - backpressure, CONTROL.ENABLE cleared in traffic
    * - a RETRY_LIMIT write and a stale commit
      - the record and the requeue decision use one value
-     - every stale run matches each record's verdict with the requeue, but
-       no run places the write in the commit cycle
+     - stale, RETRY_LIMIT written in a commit cycle (the commit is moved
+       across the write by bisection down to one edge), and every run
+       matches each record's verdict with the requeue
    * - a configuration write and the resend after a reset
      - the resend goes first, then the write, so the core ends with the
        written value
@@ -824,8 +828,12 @@ testbench run (``+test=NAME``) and step that shows each of them.
      - stale, retry count at its largest value
    * - a 32-bit counter at its largest value
      - wraps to 0
-     - not shown by a bench run, because it needs 2^32 events
-   * - a timer at its largest setting
+     - not shown by a bench run, because it needs 2^32 events (at least
+       2^31 cycles) and no counter can be written or preset
+   * - the entry timer at its largest setting
      - the timer stops at its largest value and still times out
-     - not shown by a bench run, because it needs 65,535 or 16,777,215
-       cycles
+     - protocol, entry timeout at its largest setting (beats 65,535 and
+       65,536 cycles after their entries' previous beats)
+   * - the stripe timer at its largest setting
+     - the timer stops at its largest value and still times out
+     - not shown by a bench run, because it needs 16,777,215 cycles
