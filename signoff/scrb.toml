@@ -99,6 +99,18 @@ patch = "tests/faults/localizer_modulo.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/entry_timeout_largest.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/push_full_leave.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/retry_limit_commit.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/egress_pointer_unreset.patch"
 command = "make signoff-xcheck"
 says = "eg_tvalid is x in cycle 1 after the resets"
