@@ -731,6 +731,19 @@ the ones particular to this design. They are kept in ``tests/faults/``:
      - z is taken modulo 256 instead of 255
      - bench, 6 runs
      - 1.5 min
+   * - ``entry_timeout_largest``
+     - the entry timeout compare overflows at ENTRY_TIMEOUT 65,535
+     - bench, the ``protocol`` run only
+     - 2 min
+   * - ``push_full_leave``
+     - a push is accepted when a stripe leaves a full queue at the same edge
+     - bench, the ``ring`` run only
+     - 2 min
+   * - ``retry_limit_commit``
+     - the requeue decision takes a RETRY_LIMIT value written in the commit
+       cycle
+     - bench, the ``stale`` run only, by its progress guard
+     - 2 min
    * - ``egress_pointer_unreset``
      - the egress return buffer's read pointer is left out of the reset
      - ``make signoff-xcheck`` (``eg_tvalid`` unknown)
@@ -766,7 +779,10 @@ the ones particular to this design. They are kept in ``tests/faults/``:
      - 5 min
 
 The times are those of ``signoff run --only faults -j 2`` on the final
-layout of run r2, for the faulted copy. Each check or command also runs once
+layout of run r2, for the faulted copy, and for the three collision faults
+on r15's layout. ``retry_limit_commit`` is caught because the bench waits
+for a requeue that never comes, so its message is the bench's general
+no-progress guard rather than a check of the record. Each check or command also runs once
 on a clean copy, which takes about as long again. The last three faults time
 the layout or synthesize the design, so they run only with ``--release``.
 
