@@ -30,7 +30,8 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all synth floorplan global-place place picture timing cts route eco final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
-.PHONY: test-model unit-benches test-unit-benches mutant-proofs ci signoff signoff-scripts model clean
+.PHONY: test-model unit-benches test-unit-benches counter-proof test-counter-proof test-window-timer
+.PHONY: mutant-proofs ci signoff signoff-scripts model clean
 
 all: place
 
@@ -149,7 +150,7 @@ test-floorplan-check:
 	  echo "$$case: failed as expected"; \
 	done
 
-ci: test-model unit-benches test-unit-benches mutant-proofs test-triage global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
+ci: test-model unit-benches test-unit-benches counter-proof test-counter-proof test-window-timer mutant-proofs test-triage global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
 
 # The reference model's own tests
 test-model:
@@ -177,6 +178,35 @@ test-unit-benches:
 	@grep -qF "FAIL sram_tb" $(BUILD)/unit_bad/run.log || \
 	  { echo "tests/faults/sram_scan_write.patch: no line 'FAIL sram_tb' in $(BUILD)/unit_bad/run.log" >&2; exit 1; }
 	@echo "tests/faults/sram_scan_write.patch: failed as expected"
+
+# Every counter wraps from its largest value to 0, proved on scrb_regs
+counter-proof:
+	tests/formal/counter_wrap.sh rtl $(BUILD)/counter_proof
+
+# The proof must fail on an RTL copy whose counters stop at their largest value
+test-counter-proof:
+	@rm -rf $(BUILD)/counter_bad && mkdir -p $(BUILD)/counter_bad && cp -r rtl $(BUILD)/counter_bad/rtl
+	@patch -s -d $(BUILD)/counter_bad -p1 < tests/faults/counter_saturate.patch
+	@if tests/formal/counter_wrap.sh $(BUILD)/counter_bad/rtl $(BUILD)/counter_bad/proof \
+	    > $(BUILD)/counter_bad/run.log 2>&1; then \
+	  echo "tests/faults/counter_saturate.patch: the counter proof passed a bad input" >&2; exit 1; \
+	fi
+	@grep -qE 'Assert failed in scrb_regs: u_counter_wrap\.g_check\[[0-9]+\]\.wrap' $(BUILD)/counter_bad/run.log || \
+	  { echo "tests/faults/counter_saturate.patch: no failed wrap assertion in $(BUILD)/counter_bad/run.log" >&2; exit 1; }
+	@echo "tests/faults/counter_saturate.patch: failed as expected"
+
+# The window timer bench must fail on an RTL copy whose stripe timer never
+# times out at its largest setting
+test-window-timer:
+	@rm -rf $(BUILD)/window_timer_bad && mkdir -p $(BUILD)/window_timer_bad && cp -r rtl $(BUILD)/window_timer_bad/rtl
+	@patch -s -d $(BUILD)/window_timer_bad -p1 < tests/faults/stripe_timer_largest.patch
+	@if $(PYTHON) tb/unit/run_units.py --depth $(WINDOW_DEPTH) --rtl $(BUILD)/window_timer_bad/rtl \
+	    --out $(BUILD)/window_timer_bad/benches window_timer_tb > $(BUILD)/window_timer_bad/run.log 2>&1; then \
+	  echo "tests/faults/stripe_timer_largest.patch: the window timer bench passed a bad input" >&2; exit 1; \
+	fi
+	@grep -qF "the stripe did not time out at the largest setting" $(BUILD)/window_timer_bad/run.log || \
+	  { echo "tests/faults/stripe_timer_largest.patch: no line 'the stripe did not time out at the largest setting' in $(BUILD)/window_timer_bad/run.log" >&2; exit 1; }
+	@echo "tests/faults/stripe_timer_largest.patch: failed as expected"
 
 # Every check of the command on this variant's final layout, then the
 # project's own scripts, the views' pair test and the accumulate paths. The
