@@ -722,6 +722,12 @@ Where two requests can meet on one address or resource, the outcome is given
 above, or the order is stated as free. This table collects the cases and the
 testbench run (``+test=NAME``) and step that shows each of them.
 
+Two outcomes would take the top-level testbench billions or millions of
+cycles, so they are shown on their own unit instead. The counter wrap is a
+formal proof on the core register unit, and the largest stripe timeout is a
+unit bench of the window. Each has a make target that must see it fail on an
+RTL copy with the outcome changed.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
@@ -828,12 +834,22 @@ testbench run (``+test=NAME``) and step that shows each of them.
      - stale, retry count at its largest value
    * - a 32-bit counter at its largest value
      - wraps to 0
-     - not shown by a bench run, because it needs 2^32 events (at least
-       2^31 cycles) and no counter can be written or preset
+     - formal proof ``make counter-proof`` (SBY, smtbmc with Z3, by
+       induction from any state): each of the eleven counters at 0xFFFFFFFF
+       holds 0 after one event, or 1 after two in one cycle, and a cover
+       reaches the wrap on every counter. The proof reads the counter
+       register, not a ring read of it. ``make test-counter-proof`` sees it
+       fail on counters that stop at their largest value.
    * - the entry timer at its largest setting
      - the timer stops at its largest value and still times out
      - protocol, entry timeout at its largest setting (beats 65,535 and
        65,536 cycles after their entries' previous beats)
    * - the stripe timer at its largest setting
      - the timer stops at its largest value and still times out
-     - not shown by a bench run, because it needs 16,777,215 cycles
+     - window timer unit bench (``tb/unit/window_timer_tb.sv``, in ``make
+       unit-benches``): at STRIPE_TIMEOUT 16,777,215 the stripe's open
+       entries close with the timeout flag, the same number of edges past the
+       setting, counted from its last beat at the window, as at
+       STRIPE_TIMEOUT 300. It is not checked at the ingress ports. ``make
+       test-window-timer`` sees it fail on a stripe timer that never times
+       out at its largest setting.
