@@ -850,6 +850,8 @@ RTL copy with the outcome changed.
        unit-benches``): at STRIPE_TIMEOUT 16,777,215 the stripe's open
        entries close with the timeout flag, the same number of edges past the
        setting, counted from its last beat at the window, as at
-       STRIPE_TIMEOUT 300. It is not checked at the ingress ports. ``make
+       STRIPE_TIMEOUT 300. It is not checked at the ingress ports, and a
+       timer that wraps instead of stopping passes it, because the stripe
+       expires in the cycle in which the timer reaches the setting. ``make
        test-window-timer`` sees it fail on a stripe timer that never times
        out at its largest setting.

@@ -87,8 +87,8 @@ module window_timer_tb #(
   endtask
 
   // SLOT MONITOR
-  // Edges are counted from time, so that nothing in the bench runs on a
-  // clock edge while the stripe timer counts.
+  // Edges are taken from the simulation time and the long wait is a single
+  // delay, which keeps the bench's own work small over 16.7 million cycles.
   int   closed_slots;
   int   written_slots;
   int   markers;
