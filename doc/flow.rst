@@ -44,12 +44,22 @@ cores.
      - ``signoff run --only lock,design,bench``, and with coverage and
        mutants
    * - ``make unit-benches``, ``make test-unit-benches``
-     - the thirteen unit benches of ``tb/unit`` at the design's window
+     - the fourteen unit benches of ``tb/unit`` at the design's window
        depth, and the same benches on an RTL copy with the SRAM scan-write
        fault, which must fail
+   * - ``make test-window-timer``
+     - the window timer bench on an RTL copy whose stripe timer never times
+       out at its largest setting, which must fail
+   * - ``make counter-proof``, ``make test-counter-proof``
+     - the proof that every counter wraps from its largest value, and the
+       same proof on saturating counters, which must fail
+   * - ``make mutant-proofs``
+     - the proof on the RTL that the localizer's surviving mutant changes no
+       result, and its two failing inputs
    * - ``make ci``
-     - what CI runs (``.ci/run``): the unit benches, global placement, every
-       check above, and the bench with coverage and mutants
+     - what CI runs (``.ci/run``): the unit benches, the proofs, global
+       placement, every check above, and the bench with coverage and
+       mutants
    * - ``make model``
      - the protocol models, outside CI
    * - ``make cts``

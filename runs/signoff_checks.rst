@@ -35,7 +35,7 @@ One weakness was found on the way. The fault that lets an SRAM be written
 during scan shift is not caught by the top-level bench, which holds
 ``scan_en`` low, nor by any make target. Only the wrapper's unit bench
 (``tb/unit/sram_tb.sv``) sees it, and the fault's entry builds and runs that
-bench itself. Since then ``make unit-benches`` builds and runs all thirteen
+bench itself. Since then ``make unit-benches`` builds and runs all the
 unit benches at the design's window depth, and CI runs it together with
 ``make test-unit-benches``, which sees the SRAM bench fail on an RTL copy
 that carries this fault's patch.
