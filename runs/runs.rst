@@ -408,3 +408,23 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,578
      - ``route_r13.rst``
+   * - r16
+     - frozen RTL, depth 9, commit 180b610
+     - ``make signoff`` in a clean clone, stopped in detailed route when the views and tests of release 1.0.1 landed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - ``release_1.0.1.rst``
+   * - r17
+     - frozen RTL, depth 9, commit 4906cd3
+     - ``make signoff`` in a clean clone with an empty HOME, then the release run of 1.0.1; the same layout and figures as r13
+     - +23.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 8,578
+     - ``release_1.0.1.rst``, ``worst_paths_r13.rst``
