@@ -458,7 +458,7 @@ traps shape the nominal model:
   of ``constraints/func.sdc`` without ``set_driving_cell``.
 
 A top reading the nominal model sees the inputs up to 43 ps better than the
-flat timing at SS (run r15). The nominal model leaves out the 5% derates,
+flat timing at SS (run r17). The nominal model leaves out the 5% derates,
 the flat budgets count from one reference register's arrival, with its
 spread about the mean and the common clock path credited, and the model's
 clock pin is a lumped capacitance. We do not model these causes one by one.
@@ -526,7 +526,7 @@ flat one or more than 15 ps below it (``VIEWS_BELOW``), or when the ring
 link misses setup or hold. The flat figures are the views build's own timing
 of the extracted layout.
 
-.. list-table:: Worst slack by port group, layout of run r13 (views of run r15), top against flat (ps)
+.. list-table:: Worst slack by port group, layout of run r13 (views of run r17), top against flat (ps)
    :header-rows: 1
 
    * - group

@@ -302,8 +302,8 @@ and in ps, before it reads ``scrb_func.sdc``, and keep the SDC's 5% derates,
 which the models' clock-to-output arcs need. The models are brought to the
 block's flat timing at every port, so a top reads no port better than the
 block's own sign-off timing. In the two-instance test on the layout of run
-r13, the worst slack of each port group reads as below (ps, top against
-flat).
+r13 (views of run r17), the worst slack of each port group reads as below
+(ps, top against flat).
 
 .. list-table::
    :header-rows: 1

@@ -3,21 +3,56 @@ Release notes
 
 ``scrb`` is the RAID 6 parity-verify scrub engine, one flat ASAP7 macro with
 four 256x128 SRAMs at 1.0 GHz at SS. These notes go with the hand-off views
-of the layout of record, run r13 (``runs/route_r13.rst``), which r15 rebuilt
-from a clean clone of commit 10f11cf with the same figures.
+of the layout of record, run r13 (``runs/route_r13.rst``), which r17 rebuilt
+from a clean clone of commit 4906cd3 with the same figures.
 
 Status
 ------
 
-Release 1.0 is commit e72e33a. We built the layout with ``make signoff``
-in a clean clone of commit 10f11cf, with an empty HOME and 8 threads (run
-r15, the same layout and figures as r13), and moved the clone to e72e33a,
-which adds only the unit-bench targets, their notes and r13's record. There
+Release 1.0.1 is commit 92c81bf. We built the layout with ``make
+signoff`` in a clean clone of commit 4906cd3, with an empty HOME and 8
+threads (run r17, the same layout and figures as r13), and moved the clone
+to 92c81bf. That commit adds the new collision steps of the bench, the
+window timer unit bench, the counter proof, their faults, r17's record and
+documents, and changes no input of the layout or the views. There
 ``signoff run signoff/scrb.toml --release`` gave ``SIGNOFF PASS`` with
-nothing open: 31 checks passed, frozen, antenna and levels had nothing to
-judge, and all thirteen project faults were caught
-(``runs/signoff_release.rst``). The locked limits stood beside the clone,
-and the lock check passed.
+nothing open in 42 minutes. 31 checks passed, frozen, antenna and levels
+had nothing to judge, and all sixteen project faults were caught
+(``runs/release_1.0.1.rst``). The locked limits stood beside the clone, and
+the lock check passed.
+
+Release 1.0.1
+~~~~~~~~~~~~~
+
+The layout, RTL and flow settings are those of 1.0. The changes are in the
+hand-off views, their tests and the verification.
+
+* Timing models. Each port's setup, hold and clock-to-output arcs carry the
+  difference between the block's flat timing and a top's reading of the
+  nominal model, so the models never read a port better than the block. The
+  hand-off SDC counts the port clocks from the top's own clock arrival at
+  the block's pins (``scrb_clock_pin``). In 1.0's pair test a top read the
+  inputs up to 58.8 ps better than flat at SS, 43 ps of it from the nominal
+  models, and the test allowed 60 ps either way. It now fails when a port
+  reads better than flat or a port group more than 15 ps below it.
+* Abstract. The M1 to M7 obstruction has a window round each signal pin,
+  and ``make test-abstract`` routes 186 nets of two instances to the pins
+  with no violation. The router accepted 1.0's obstruction over the pins
+  without a violation while every wire ended inside it, so the test also
+  fails on any wire inside an obstruction.
+* Mutants. The surviving ``z_zeros`` mutant of the localizer is proved
+  equivalent on the RTL by k-induction, and the proof fails without its
+  start-state assumption and on a mutant that changes a result.
+* Collisions. The four outcomes of the interface specification that no run
+  showed are shown: three by new steps of the top-level bench, the largest
+  stripe timeout by the window timer unit bench, and the counter wrap by a
+  proof on ``rtl/scrb_regs.sv``. Each fails on an RTL copy with its outcome
+  changed, and the three bench faults are project faults of sign-off.
+* Records. ``runs/worst_paths_r13.rst`` holds the worst paths of the
+  layout of record from r17's sign-off.
+
+Release 1.0 is commit e72e33a, whose release run on r15's build of the same
+layout is in ``runs/signoff_release.rst``.
 
 Views
 -----
@@ -34,11 +69,11 @@ sign-off's ``rebuilt`` check compares them with a fresh build.
      - file
    * - abstract LEF: outline, signal pins on their edges (M4 west and east,
        M5 north and south), ``VDD`` and ``VSS`` on the M8 and M9 straps,
-       M1 to M7 obstructed
+       M1 to M7 obstructed but for a window round each signal pin
      - none
      - ``views/scrb.lef``
    * - Liberty timing model with port arcs and setup and hold at the inputs,
-       nominal delays
+       brought to the block's flat timing at every port
      - SS and FF, functional mode
      - ``views/scrb_SS.lib``, ``views/scrb_FF.lib``
    * - constraints for integration: clocks, port budgets against the port
@@ -62,7 +97,7 @@ sign-off's ``rebuilt`` check compares them with a fresh build.
 Figures
 -------
 
-All figures are from r15's sign-off and the project's scripts on its final
+All figures are from r17's sign-off and the project's scripts on its final
 layout, which is r13's.
 
 .. list-table::
@@ -70,7 +105,7 @@ layout, which is r13's.
 
    * - figure
      - limit
-     - r15
+     - r17
    * - setup at SS, extracted, 5% OCV
      - slack >= 0 at 1.0 GHz
      - +23.9 ps
@@ -114,12 +149,14 @@ Known limits
   at its inputs, its share of the power (4 mW each in the specification's
   IR budget, about 6.8 mW each on the sustained workload) and the static IR
   drop.
-* The Liberty models carry nominal delays, because the timing model writer
-  leaves the derates out. The hand-off constraints keep the 5% derates, so
-  that the top applies them to the models. A top read through the models
-  sees the inputs up to 53 ps more optimistically than the flat timing of
-  the block at SS (``doc/flow.rst``, section Hand-off views), and
-  integration must keep that margin on the block's inputs.
+* The models' output arcs read 3 to 11 ps below the block's flat slack,
+  because the flat timing credits the clock path that the launching
+  register shares with its reference register, which one arc cannot carry.
+  A top must set ``scrb_clock_pin`` to its own clock arrival at the block's
+  pins and keep the hand-off SDC's derates.
+* The routing test of the abstract covers 186 nets (ring link, clocks,
+  resets and both write-notify ports), not the ingress, egress, fetch or
+  scan ports, and the routed pair is not checked against the block's GDS.
 * ASAP7 has no antenna rules and no LVS deck. LVS traces the GDS's metal and
   vias to the cells' pins, and extracts no device.
 * Some margins are thin: hold at FF is +3.5 ps on a scan input behind
@@ -129,20 +166,24 @@ Known limits
   block alone, so the top should check the scan input ports' hold with its
   own input delays.
 * Sign-off's DRC deck runs on a sample of the die's windows (58 of 288 in
-  the release run, and two more draws of 58 passed) and does not judge
+  the release run, and two more draws of 58 passed on 1.0's identical
+  layout) and does not judge
   41,078 markers in 16 rules that the kit's stock blocks break too.
-* Two mutants of sign-off's draw survive the top-level bench: entry 7's
-  term in ``u_window.free_any`` held at 0, and one inverted term of the
-  localizer's group compare (``u_localizer.z_zeros``). After the release, a new step of the bench's protocol run catches the
-  first (29 of 30 caught, commit 164b835), and ``make mutant-proofs`` proves
-  the second equivalent at the localizer's results (``runs/mutants.rst``).
+* One mutant of sign-off's draw survives the top-level bench, an inverted
+  term of the localizer's group compare (``u_localizer.z_zeros``).
+  ``make mutant-proofs`` proves it equivalent on ``rtl/scrb_localizer.sv``
+  (``runs/mutants.rst``).
 * Chain membership is fixed when the chains are stitched after global
   placement, and the regrouping by clock leaf after the tree only reorders
   within a chain, so some scan hops are long (100 um from
   ``eg_tdata[29]`` to ``mem_wdata_q[76]``).
-* Some collisions of the interface specification are not shown by a bench
-  run, because they need 2^32 events or an edge that the ports do not show.
-  The specification's collision table lists them.
+* Parts of three collision checks rest on what the ports cannot show. The
+  bench's step for a push as a stripe leaves a full queue assumes that the
+  core takes a push at the edge at which it would take a read. A stripe
+  timer that wraps at its largest value instead of stopping passes the
+  window timer bench, which measures at the window's ports. The counter
+  proof reads the counter registers, not a ring read after the wrap. The
+  interface specification's Collisions table gives each.
 
 Open items
 ----------

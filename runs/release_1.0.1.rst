@@ -127,3 +127,73 @@ The routed abstract test and the bad inputs of both tests:
     tests/cases/views_uncorrected.py: failed as expected
     tests/cases/abstract_covered_pins.py: failed as expected
     tests/cases/abstract_damaged_route.py: failed as expected
+
+Release run
+-----------
+
+The clone was then moved to commit 92c81bf, which changes no input of the
+layout or the views, and ``signoff run signoff/scrb.toml --release -j 8``
+ran there on r17's build with the locked limits beside the clone and an
+empty HOME. It took 42 min 14 s. The lines below are the command's output,
+unchanged.
+
+::
+
+    signoff 1.6d: scrb (block, asap7); logs in build/signoff/scrb
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    6 of 6 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 62 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  crossings    6 of 6 items passed, 126 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  macros       7 of 7 items passed, 163 s
+    PASS  parasitics   3 of 3 items passed, 173 s
+    PASS  electrical   13 of 13 items passed, 174 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 176 s
+            note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+    PASS  corners      11 of 11 items passed, 178 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  equiv        6 of 6 items passed, 235 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 35 more
+    PASS  lvs          7 of 7 items passed, 302 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  bench        16 of 16 items passed, 805 s
+    PASS  constrained  19 of 19 items passed, 825 s
+    PASS  clocks       16 of 16 items passed, 825 s
+    PASS  exceptions   3 of 3 items passed, 825 s
+    PASS  sdc          21 of 21 items passed, 826 s
+    PASS  coverage     3 of 3 items passed, 836 s
+            note: 2 points in constant functions, or in code that constants switch off, are not counted
+    PASS  power        4 of 4 items passed, 852 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  routing      6 of 6 items passed, 892 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  gatesim      24 of 24 items passed, 971 s
+    PASS  ir           2 of 2 items passed, 976 s
+            note: static, with ideal supplies: VDD over its 21 pin shapes on M9; VSS over its 21 pin shapes on M9
+    PASS  drc          3 of 3 items passed, 1056 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 58 of the die's 288 windows; --seed draws others
+            note: 41078 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  rtl          6 of 6 items passed, 1079 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 35 more
+    PASS  mutants      2 of 2 items passed, 1113 s
+            note: survivor 1 (all): rtl/scrb_localizer.sv:198: 'z_zeros[j] | (both[k] & ~s2_z[8*k + j])' inverted, in the logic of u_localizer.z_zeros
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 1410 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_stripe_cycles=2048 synth_cells=55461 die_area_um2=27973 core_area_um2=25965 cell_area_um2=8577.6 wire_length_um=4.6836e+05 power_mw=45.533 period_ns=1 setup_slack_ns=0.023911 hold_slack_ns=0.00348 timed_endpoints=35640 exceptions=10 excepted_endpoints=344 max_delays_ns=1
+    SIGNOFF PASS scrb: 31 passed; not applicable: frozen, antenna, levels

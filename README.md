@@ -19,58 +19,93 @@ The clock tree of the same layout is in `runs/clock_tree_r13.png`.
 
 ## Status
 
-Release 1.0 of `scrb` is commit e72e33a, and it is signed off. There
+Release 1.0.1 of `scrb` is commit 92c81bf, and it is signed off. There
 `signoff run --release` gave SIGNOFF PASS with nothing open
-(`runs/signoff_release.rst`), in a clean clone with the locked limits
-beside it, on the layout that `make signoff` had built in the same clone.
-The RTL is frozen at commit c1c9487 (WINDOW_DEPTH 9).
+(`runs/release_1.0.1.rst`), in a clean clone with the locked limits
+beside it, on the layout that `make signoff` had built in the same clone
+(run r17). The RTL is frozen at commit c1c9487 (WINDOW_DEPTH 9), and the
+layout is that of release 1.0.
 
-The layout of record is run r13 (`runs/route_r13.rst`). Run r15 rebuilt it
-with `make signoff` from a clean clone of commit 10f11cf, with an empty HOME
-and 8 threads, in 2 h 19 min. It gave the same buffer counts and wire length
-at every stage, and every sign-off figure equal to r13's record. The figures
-below are those of r15 and its release run.
+The layout of record is run r13 (`runs/route_r13.rst`). Run r17 rebuilt it
+with `make signoff` from a clean clone of commit 4906cd3, with an empty HOME
+and 8 threads, in 2 h 13 min. It gave the same buffer counts and wire length
+as r13 and r15, and every sign-off figure equal to r13's record. The figures
+below are those of r17 and its release run.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, routed, extracted, 5% OCV | 1.0 GHz, slack >= 0 | +23.9 ps (func SS) | sign-off of r15 | 10f11cf |
-| hold at SS and FF | slack >= 0 | +12.0 ps SS, +3.5 ps FF | sign-off of r15 | 10f11cf |
-| `accum_loop` path group (every path into an entry) | slack >= 0 | +208.0 ps setup at SS, +3.5 ps hold at FF | `make accum-paths` on r15 | 10f11cf |
-| clock insertion | <= 350 ps at every flop and SRAM clock pin at SS | mean 260.9 ps, max 304.5 ps | targets script on r15 | 10f11cf |
-| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 53.3 ps, none over | sign-off of r15 | 10f11cf |
-| port-register skew (sign-off's ASAP7 bar) | within 50 ps of the mean arrival | 33.3 ps at SS, none over | sign-off of r15 | 10f11cf |
-| cell slew | Liberty's 320 ps | 319.2 ps, none over | sign-off of r15 | 10f11cf |
-| static IR drop | <= 2.5% per rail | 1.12% VDD (7.8 mV), 1.05% VSS | sign-off of r15 | 10f11cf |
-| DRC, LVS, routing | clean | clean, no signal above M7 (DRC on sign-off's sampled windows, see below) | sign-off of r15 | 10f11cf |
-| die area (goal) | <= 27,980 um2 | 27,973 um2 (236.5 x 118.3 um) | sign-off of r15 | 10f11cf |
-| power on the workload | reported | 45.5 mW (27.3 mW of it the SRAMs, typical view only) | sign-off of r15 | 10f11cf |
-| 16-member stripe (goal) | <= 2,100 cycles | 2,048 (workload), 2,065 in the worst order | sign-off of r15 | 10f11cf |
-| write-notify answer | 3 cycles | exactly 3 on all 75,039 answers | targets script on r15 | 10f11cf |
-| gate-level runs | all pass | 24 of 24 on both netlists, random starts | sign-off of r15 | 10f11cf |
-| coverage | 90% of lines and branches | 98.0% lines, 97.1% branches | sign-off of r15 | 10f11cf |
-| mutants | 85% and 70% | 93.3% (28 of 30) at the release, 96.7% (29 of 30) with the new protocol step, 100% control | sign-off of r15; `signoff run --only bench,coverage,mutants` | 10f11cf; 164b835 |
-| project faults | each caught | 10 of 10, 13 of 13 at the release | sign-off of r15, release run | 10f11cf, e72e33a |
-| hand-off views | equal to a fresh build | 5 of 5 (`rebuilt`), pair test within 60 ps | `make signoff` of r15 | 10f11cf |
-| scan | at most 320 flops a chain, shift through every chain | 40 chains of 211 to 236 flops, all shift | scan shift script on r15 | 10f11cf |
-| size | about 50,000 cells | 55,461 at synthesis, 61,162 placed | sign-off and targets script of r15 | 10f11cf |
-| utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 54.7% routed | targets script on r15 | 10f11cf |
-| SLVT share | <= 28% of cells | 0.3% (194 cells) | targets script on r15 | 10f11cf |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable (frozen, antenna, levels) | `signoff run --release` on r15 | e72e33a |
-| sign-off after the release | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, mutants 29 of 30 | `signoff run` on r15's layout | 86b083c |
+| setup at SS, routed, extracted, 5% OCV | 1.0 GHz, slack >= 0 | +23.9 ps (func SS) | sign-off of r17 | 4906cd3 |
+| hold at SS and FF | slack >= 0 | +12.0 ps SS, +3.5 ps FF | sign-off of r17 | 4906cd3 |
+| `accum_loop` path group (every path into an entry) | slack >= 0 | +208.0 ps setup at SS, +3.5 ps hold at FF | `make accum-paths` on r17 | 4906cd3 |
+| clock insertion | <= 350 ps at every flop and SRAM clock pin at SS | mean 260.9 ps, max 304.5 ps | targets script on r17 | 4906cd3 |
+| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 53.3 ps, none over | sign-off of r17 | 4906cd3 |
+| port-register skew (sign-off's ASAP7 bar) | within 50 ps of the mean arrival | 33.3 ps at SS, none over | sign-off of r17 | 4906cd3 |
+| cell slew | Liberty's 320 ps | 319.2 ps, none over | sign-off of r17 | 4906cd3 |
+| static IR drop | <= 2.5% per rail | 1.12% VDD (7.8 mV), 1.05% VSS | sign-off of r17 | 4906cd3 |
+| DRC, LVS, routing | clean | clean, no signal above M7 (DRC on sign-off's sampled windows, see below) | sign-off of r17 | 4906cd3 |
+| die area (goal) | <= 27,980 um2 | 27,973 um2 (236.5 x 118.3 um) | sign-off of r17 | 4906cd3 |
+| power on the workload | reported | 45.5 mW (27.3 mW of it the SRAMs, typical view only) | sign-off of r17 | 4906cd3 |
+| 16-member stripe (goal) | <= 2,100 cycles | 2,048 (workload), 2,065 in the worst order | sign-off of r17 | 4906cd3 |
+| write-notify answer | 3 cycles | exactly 3 on all 75,039 answers | targets script on r17 | 4906cd3 |
+| gate-level runs | all pass | 24 of 24 on both netlists, random starts | release run on r17 | 92c81bf |
+| coverage | 90% of lines and branches | 98.0% lines, 97.1% branches | release run on r17 | 92c81bf |
+| mutants | 85% and 70% | 96.7% (29 of 30), 100% control; the survivor is proved equivalent on the RTL | release run on r17; `make mutant-proofs` | 92c81bf |
+| project faults | each caught | 16 of 16 (10 of 10 in `make signoff` of r17 at 4906cd3, before the three collision faults) | release run on r17 | 92c81bf |
+| hand-off views | equal to a fresh build, never better than flat timing | 5 of 5 (`rebuilt`); at the top every port reads at or below its flat slack, port groups 1.2 to 10.8 ps below | `make signoff` of r17 | 4906cd3 |
+| abstract routed to | no pin-access error, no open net, no violation | 186 of 186 nets routed, 0 violations | `make signoff` of r17 | 4906cd3 |
+| scan | at most 320 flops a chain, shift through every chain | 40 chains of 211 to 236 flops, all shift | scan shift script on r17 | 4906cd3 |
+| size | about 50,000 cells | 55,461 at synthesis, 61,162 placed | sign-off and targets script of r17 | 4906cd3 |
+| utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 54.7% routed | targets script on r17 | 4906cd3 |
+| SLVT share | <= 28% of cells | 0.3% (194 cells) | targets script on r17 | 4906cd3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable (frozen, antenna, levels) | `make signoff` of r17 | 4906cd3 |
+| release | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks passed, 3 not applicable, faults 16 of 16, record 16 of 16, in 42 min | `signoff run --release` on r17 | 92c81bf |
 
-Every step of r15's `make signoff` passed but one: sign-off's
-`record` check compared the figures with the committed record, which was
-still r2's, and failed on cell area, power and wire length. Commit e72e33a
-records r13's figures, which r15 matched to the last digit, and the release
-run passed `record` 16 of 16.
+### Changes from release 1.0
+
+Release 1.0.1 changes no RTL, floorplan or flow setting, and its layout is
+release 1.0's. It corrects the hand-off and the verification where a chip
+team would find them short.
+
+- The Liberty models no longer read better than the block. Release 1.0's
+  two-instance test read the inputs up to 58.8 ps better than the block's
+  flat timing at SS. Up to 43 ps of that came from the nominal models, and
+  the rest from port clocks that did not follow the test's later clock
+  arrival at the pins. Each port's setup, hold and clock-to-output
+  arcs now carry the difference, measured on one instance of the nominal
+  model, and the hand-off SDC takes the top's own clock arrival at the pins
+  (`scrb_clock_pin`). The two-instance test fails when a port reads better
+  than flat or a port group more than 15 ps below it, and it fails on the
+  nominal model (`doc/flow.rst`, sections Timing models and Integration
+  test).
+- The abstract LEF opens a window round each pin in its M1 to M7
+  obstruction, and `make test-abstract` routes the ring link, the clocks and
+  resets and both write-notify ports of two instances to their pins. The
+  router reported release 1.0's whole-block obstruction clean while every
+  wire ended inside it, so the test also fails on any wire inside an
+  obstruction.
+- The surviving `z_zeros` mutant is proved equivalent on
+  `rtl/scrb_localizer.sv` itself, in place of hand models of its stages
+  (`runs/mutants.rst`).
+- The four outcomes of the interface specification that no run showed are
+  now shown. The top-level bench shows the entry timer at its largest
+  setting, a push as a stripe leaves a full queue and a RETRY_LIMIT write in
+  a commit cycle, the window timer unit bench shows the stripe timer at its
+  largest setting, and a proof on `rtl/scrb_regs.sv` shows every counter
+  wrapping to 0. Each fails on an RTL copy with its outcome changed, the
+  first three as project faults of sign-off.
+- `runs/worst_paths_r13.rst` gives the worst setup and hold paths of each
+  mode, corner, port group and the `accum_loop` group, from r17's sign-off.
+
+Release 1.0 is commit e72e33a (tag v1.0), signed off by its release run on
+r15's build of the same layout (`runs/signoff_release.rst`).
 
 Closed: the interface specification with the outcome of every collision at
 a shared address or resource, the plan and its as-built floorplan and clock
 structure, the review table, the ordering protocol models, the reference
-model, the full RTL (frozen), the top-level bench and thirteen unit benches,
+model, the full RTL (frozen), the top-level bench and fourteen unit benches,
 constraints for both modes, the flow from RTL to GDS with its ECO stage, the
-timing triage, the hand-off views with their two-instance test, the
-integration notes, thirteen project faults and the release notes
+timing triage, the hand-off views with their two-instance and routing
+tests, the integration notes, sixteen project faults and the release notes
 (`doc/release.rst`). Sign-off's pending list is empty.
 
 Known limits, which sign-off passes but which integration should know
@@ -85,28 +120,31 @@ Known limits, which sign-off passes but which integration should know
 - Sign-off's DRC deck ran on 58 of the die's 288 windows in the release run
   and leaves 41,078 markers in 16 rules that stock blocks break too. Two
   more draws (`signoff run --only drc --seed 1` and `--seed 2`, 58 windows
-  each) passed as well. The whole die has not been run through the deck.
+  each) passed on release 1.0's identical layout. The whole die has not been
+  run through the deck.
 - Sign-off's equivalence and RTL checks compare with `scan_en` low and leave
   the scan outputs out. The scan shift script shifts a pattern through
   every chain of the final netlist instead.
-- Two mutants of sign-off's draw survived the top-level bench at the
-  release: entry 7's term of `u_window.free_any` held at 0, and one
-  inverted term of the localizer's group compare. After the release, a new
-  step of the bench's protocol run catches the first (29 of 30, commit
-  164b835), and `make mutant-proofs` proves the second equivalent at the
-  localizer's results (`runs/mutants.rst`).
-- The Liberty models carry nominal delays, and a top reading them sees the
-  inputs up to 53 ps more optimistically than the block's flat timing. The
-  two-instance test allows 60 ps.
+- The routing test covers the ring link, clocks, resets and write-notify
+  ports (186 nets), not the ingress, egress, fetch or scan ports, and the
+  routed pair is not checked against the block's GDS.
+- The models' output arcs read 3 to 11 ps below the flat slack, because the
+  flat timing credits the clock path that the launching register shares
+  with its reference register, which a single arc cannot carry.
 - Scan chains keep the membership of their stitching after global
   placement, so some hops are long (100 um from `eg_tdata[29]` to
   `mem_wdata_q[76]`).
 - The targets script reads the newest sign-off parasitics under
   `build/signoff/`, so it must run after the sign-off run of the same
   layout, as `make signoff` does.
-- A 32-bit counter's wrap, a timer at its largest setting, a push in the
-  cycle that a stripe leaves a full queue and a retry-limit write in a
-  commit cycle are specified but not shown by a bench run.
+- Parts of three collision checks rest on what the ports cannot show. The
+  bench's step for a push as a stripe leaves a full queue assumes that the
+  core takes a push at the edge at which it would take a read. A stripe
+  timer that wraps at its largest value instead of stopping passes the
+  window timer bench, because the stripe expires as the timer reaches the
+  setting, and that bench measures at the window's ports rather than at
+  ingress. The counter proof reads the counter registers, so a ring read
+  after the wrap is not checked.
 
 
 ## Hand-off views
@@ -118,8 +156,8 @@ are committed under `views/` and compared with a fresh build by sign-off's
 
 | view | file | committed |
 |---|---|---|
-| abstract LEF (pins on their edges, VDD and VSS on the M8 and M9 straps, M1 to M7 obstructed) | `views/scrb.lef` | yes |
-| Liberty timing models, functional mode, SS and FF, nominal delays | `views/scrb_SS.lib`, `views/scrb_FF.lib` | yes |
+| abstract LEF (pins on their edges, VDD and VSS on the M8 and M9 straps, M1 to M7 obstructed but for a window round each pin) | `views/scrb.lef` | yes |
+| Liberty timing models, functional mode, SS and FF, brought to the flat timing at every port | `views/scrb_SS.lib`, `views/scrb_FF.lib` | yes |
 | constraints for integration, by mode | `views/scrb_func.sdc`, `views/scrb_shift.sdc` | yes |
 | GDS | `build/scrb/views/scrb.gds` | no |
 | gate netlist, without and with physical cells | `build/scrb/views/scrb.v`, `scrb_physical.v` | no |
@@ -127,15 +165,17 @@ are committed under `views/` and compared with a fresh build by sign-off's
 | timing, clock and IR reports | `build/scrb/views/reports/` | no |
 
 `make test-views` places two instances with their rings chained, reads the
-LEF and Liberty and compares the port slacks with the block's flat figures
-(`doc/flow.rst`, section Hand-off views, gives the 60 ps tolerance and its
-reasons). `doc/integration.rst` is written for the chip team.
+LEF and Liberty and compares the port slacks with the block's flat figures.
+No port may read better than flat, and no port group more than 15 ps below
+it. `make test-abstract` routes the same pair's ring link, clocks, resets and
+write-notify ports to the abstract's pins (`doc/flow.rst`, section Hand-off
+views). `doc/integration.rst` is written for the chip team.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
-model's tests, the unit benches and their failing input, the timing
-triage's failing inputs, the flow through global placement with the
+model's tests, the unit benches and their failing input, the mutant proof,
+the timing triage's and the path excerpts' failing inputs, the flow through global placement with the
 placed-design checks, `signoff run --early` on the placed database, the
 floorplan check with its failing inputs, and the sign-off command's lock,
 design, bench, coverage and mutant checks.
@@ -143,8 +183,9 @@ design, bench, coverage and mutant checks.
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs |
-| `make unit-benches`, `make test-unit-benches` | the thirteen unit benches, and the same on an RTL copy with a planted SRAM fault, which must fail |
-| `make views`, `make test-views` | hand-off views and their two-instance test |
+| `make unit-benches`, `make test-unit-benches` | the fourteen unit benches, and the same on an RTL copy with a planted SRAM fault, which must fail |
+| `make views`, `make test-views`, `make test-abstract` | hand-off views, their two-instance timing test and the route to the abstract's pins |
+| `make mutant-proofs` | the proof on the RTL that the surviving localizer mutant changes no result, and its two failing inputs |
 | `make accum-paths` | the worst `accum_loop` paths by lane group at SS and FF |
 | `make triage` | sign-off's failing and near-failing endpoints by unit, group, mode and corner |
 | `make bench` | `signoff run --only lock,design,bench` |
@@ -157,13 +198,14 @@ design, bench, coverage and mutant checks.
 The build writes under `build/`. The project needs the installed tools:
 `signoff` (the project's sign-off command: only its SIGNOFF PASS signs the
 design off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its
-built-in slang front end, OpenROAD, Verilator, Icarus Verilog, KLayout and
-Python 3, and `$PYTHON_EXE` must name a Python with the klayout module for
+built-in slang front end, OpenROAD, Verilator, Icarus Verilog, SymbiYosys
+with Z3, KLayout and Python 3, and `$PYTHON_EXE` must name a Python with the klayout module for
 the routed layout picture. `make model` needs Debian's `rumur`. From an
-empty folder `make signoff` took 2 h 19 min on 8 cores in r15, 44 min of it
-in detailed routing and 25 min in sign-off. `signoff run signoff/scrb.toml
---release` then takes about 48 minutes, and it needs the locked limits
-beside the checkout for its lock check.
+empty folder `make signoff` took 2 h 13 min on 8 cores in r17, 41 min of it
+in detailed routing and 20 min in sign-off. `signoff run signoff/scrb.toml
+--release` then took 42 minutes, and it needs the locked limits beside the
+checkout for its lock check. `make views` and both view tests need OpenSTA's
+`sta` as well.
 
 ## Layout of the repository
 
