@@ -28,7 +28,7 @@ CHECK_FLOORPLAN = $(PYTHON_DB) flow/check_floorplan.py --config flow/config.mk \
 SIGNOFF := signoff run signoff/scrb.toml -j $(SIGNOFF_CORES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth floorplan global-place place picture timing cts route eco final final-views
+.PHONY: all synth floorplan global-place place picture timing breakdown test-breakdown cts route eco final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
 .PHONY: test-model unit-benches test-unit-benches counter-proof test-counter-proof test-window-timer
 .PHONY: mutant-proofs ci signoff signoff-scripts model clean
@@ -65,6 +65,42 @@ timing:
 	mkdir -p $(BUILD)/place
 	grep -v -e '^read_liberty' -e '^\[WARNING STA-1' -e '^\[INFO ODB' \
 	  $(ORFS_WORK)/logs/asap7/scrb/base/timing.log > $(BUILD)/place/timing.rpt
+
+# Power and area of a final layout by group, on sign-off's workload at TT.
+# The register power with the clocks alone comes from an own timer session.
+BREAKDOWN_OUT = $(or $(OUT),$(BUILD)/breakdown)
+
+breakdown:
+	@test -n "$(LAYOUT)" -a -n "$(SIGNOFF_DIR)" || \
+	  { echo "make breakdown: give LAYOUT=<final .odb> SIGNOFF_DIR=<sign-off output folder> OUT=<folder>" >&2; exit 1; }
+	mkdir -p $(BREAKDOWN_OUT)
+	LAYOUT=$(abspath $(LAYOUT)) SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) OUT=$(abspath $(BREAKDOWN_OUT)) \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -exit -threads 1 flow/breakdown_power.tcl \
+	  > $(BREAKDOWN_OUT)/breakdown_power.log 2>&1 || \
+	  { grep -v 'STA-1212' $(BREAKDOWN_OUT)/breakdown_power.log | tail -3 >&2; exit 1; }
+	grep -q '^breakdown_power: .* registers' $(BREAKDOWN_OUT)/breakdown_power.log || \
+	  { echo "make breakdown: the power session did not finish, see $(BREAKDOWN_OUT)/breakdown_power.log" >&2; exit 1; }
+	$(PYTHON_DB) flow/breakdown.py --layout $(LAYOUT) --signoff-dir $(SIGNOFF_DIR) \
+	  --registers $(BREAKDOWN_OUT)/register_power.tsv --out $(BREAKDOWN_OUT)
+
+# The breakdown must stop on a missing input and on a damaged line of the
+# instance power table
+test-breakdown:
+	@test -n "$(SIGNOFF_DIR)" || { echo "make test-breakdown: give SIGNOFF_DIR=<sign-off output folder>" >&2; exit 1; }
+	@bad=$(BUILD)/breakdown_bad; rm -rf $$bad && mkdir -p $$bad/signoff/power; \
+	for item in report.json activity parasitics; do ln -s $(abspath $(SIGNOFF_DIR))/$$item $$bad/signoff/$$item; done; \
+	for case in tests/cases/breakdown_*.sed; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); log=$$bad/$$(basename $$case .sed).log; \
+	  rm -f $$bad/signoff/power/instances.tsv; \
+	  sed -f $$case $(SIGNOFF_DIR)/power/instances.tsv > $$bad/damaged.tsv; \
+	  if [ -s $$bad/damaged.tsv ]; then cp $$bad/damaged.tsv $$bad/signoff/power/instances.tsv; fi; \
+	  if $(PYTHON_DB) flow/breakdown.py --layout $(RESULTS)/6_final.odb --signoff-dir $$bad/signoff \
+	      --registers $$bad/register_power.tsv --out $$bad/out > $$log 2>&1; then \
+	    echo "$$case: the breakdown passed a bad input" >&2; exit 1; \
+	  fi; \
+	  grep -qF "$$expected" $$log || { echo "$$case: no line '$$expected' in $$log" >&2; exit 1; }; \
+	  echo "$$case: failed as expected"; \
+	done
 
 cts: place
 	$(ORFS) cts
