@@ -1,0 +1,2 @@
+# expect: breakdown: missing input
+d

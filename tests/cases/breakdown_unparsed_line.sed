@@ -1,0 +1,2 @@
+# expect: line 1000: unparsed line
+1000s/\t/ /2
