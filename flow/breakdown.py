@@ -497,6 +497,7 @@ def main():
                 [[feeds, *values] for feeds, values in sorted(ends.items(), key=lambda item: -item[1][0])])
 
     with open(os.path.join(args.out, "reconcile.txt"), "w") as summary:
+        summary.write("# written by flow/breakdown.py\n")
         summary.write("\n".join(lines) + "\n")
         summary.write(f"clock dummy loads {len(loads)}, clock tree buffers {len(tree)}, "
                       f"registers {len(register_names)}, gated {len(register_names) - len(behind.get(None, []))}\n")
