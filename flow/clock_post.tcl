@@ -240,14 +240,17 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN CHAINS BY CLOCK LEAF
-# The chains were stitched by location before the tree existed, so neighbours
-# on a chain often hang on different leaf buffers, and the shift path between
-# them needed hold buffers (9,365 in r2). Inside each chain the registers are
-# now grouped by the net that clocks them, groups in order of their mean
-# height, climbing and descending in turn, so that a shift path crosses
-# leaves only between groups. Each
-# chain keeps its registers, its first register and its last one, which is
-# never a synchronizer's first stage.
+# The chains were stitched in strips before the tree existed. In r17 each of
+# the 40 chains crossed about 60 leaf nets, 2,446 shift hops joined two
+# leaves, and 2,779 hold buffers sat on the scan inputs. The registers between
+# each chain's first and last one are now dealt out again by leaf: leaves in
+# order of their centre from west to east, whole leaves to a chain, so that a
+# chain keeps to the strip of its old first and last register. Inside a chain
+# the leaves follow from the latest clock arrival to the earliest, so that a
+# hop between leaves never captures later than it launches, and the registers
+# of a leaf follow their nearest neighbour. The first and last register of
+# each chain stay, so the scan ports keep their nets and no chain ends on a
+# synchronizer's first stage.
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -289,7 +292,22 @@ proc remove_unloaded_buffers {net} {
   }
 }
 
-set reordered 0
+# The register of a group nearest to a point
+proc nearest_register {members x y} {
+  set best ""
+  set best_distance ""
+  foreach member $members {
+    lassign $member register member_x member_y
+    set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $member
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set chains {}
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
   set chain {}
   set register [scan_successor [[$block findBTerm "scan_in\[$index\]"] getNet]]
@@ -300,58 +318,110 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   if {[llength $chain] < 4 || [llength $chain] > $::env(SCAN_CHAIN_MAX)} {
     error "scan chain $index: [llength $chain] registers found from scan_in\[$index\]"
   }
-
-  set groups {}
-  foreach register [lrange $chain 1 end-1] {
-    lassign [$register getLocation] x y
-    dict lappend groups [[[$register findITerm CLK] getNet] getName] [list $register $y]
-  }
-  set ordered {}
-  dict for {leaf members} $groups {
-    set heights [lmap member $members {lindex $member 1}]
-    lappend ordered [list [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}] \
-      [lmap member [lsort -integer -index 1 $members] {lindex $member 0}]]
-  }
-  set order [list [lindex $chain 0]]
-  set rising 1
-  foreach group [lsort -real -index 0 $ordered] {
-    set members [lindex $group 1]
-    lappend order {*}[expr {$rising ? $members : [lreverse $members]}]
-    set rising [expr {!$rising}]
-  }
-  lappend order [lindex $chain end]
-
-  for {set position 1} {$position < [llength $order] - 1} {incr position} {
-    set shift_in [[lindex $order $position] findITerm SI]
-    set old_net [$shift_in getNet]
-    $shift_in disconnect
-    $shift_in connect [[[lindex $order [expr {$position - 1}]] findITerm QN] getNet]
-    remove_unloaded_buffers $old_net
-  }
-  set shift_in [[lindex $order end] findITerm SI]
-  set old_net [$shift_in getNet]
-  $shift_in disconnect
-  $shift_in connect [[[lindex $order end-1] findITerm QN] getNet]
-  remove_unloaded_buffers $old_net
-  puts "scan chain $index: [llength $order] registers in [dict size $groups] clock groups"
-  incr reordered
+  lappend chains $chain
 }
-puts "scan chains regrouped by clock leaf: $reordered"
+
+set ring_first [expr {[llength $chains] - $::env(SCAN_RING_CHAINS)}]
+set restitched {}
+foreach {first last} [list 0 [expr {$ring_first - 1}] $ring_first [expr {[llength $chains] - 1}]] {
+  # Leaves of the chains' inner registers
+  set leaves {}
+  set total 0
+  foreach chain [lrange $chains $first $last] {
+    foreach register [lrange $chain 1 end-1] {
+      lassign [$register getLocation] x y
+      dict lappend leaves [[[$register findITerm CLK] getNet] getName] [list $register $x $y]
+      incr total
+    }
+  }
+  set order {}
+  dict for {leaf members} $leaves {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set arrival [slow_arrival [[lindex $members 0 0] getName]/CLK max]
+    lappend order [list $leaf [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $arrival]
+  }
+
+  # Whole leaves to each chain, west to east
+  set count [expr {$last - $first + 1}]
+  set target [expr {double($total) / $count}]
+  set placed 0
+  set chain_leaves [lrepeat $count {}]
+  foreach entry [lsort -real -index 1 $order] {
+    set size [llength [dict get $leaves [lindex $entry 0]]]
+    set slot [expr {min($count - 1, int(($placed + $size / 2.0) / $target))}]
+    lset chain_leaves $slot [concat [lindex $chain_leaves $slot] [list $entry]]
+    incr placed $size
+  }
+
+  # Leaves from the latest arrival, registers by nearest neighbour
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set chain [lindex $chains [expr {$first + $slot}]]
+    set head [lindex $chain 0]
+    set tail [lindex $chain end]
+    set sequence [list $head]
+    lassign [$head getLocation] x y
+    foreach entry [lsort -real -decreasing -index 2 [lindex $chain_leaves $slot]] {
+      set members [dict get $leaves [lindex $entry 0]]
+      while {[llength $members]} {
+        set next [nearest_register $members $x $y]
+        lappend sequence [lindex $next 0]
+        lassign [lrange $next 1 2] x y
+        set members [lsearch -all -inline -not -exact $members $next]
+      }
+    }
+    lappend sequence $tail
+    if {[llength $sequence] > $::env(SCAN_CHAIN_MAX)} {
+      error "scan chain [expr {$first + $slot}]: [llength $sequence] registers after restitching"
+    }
+    lappend restitched $sequence
+  }
+}
+
+set crossings 0
+foreach sequence $restitched {
+  for {set position 1} {$position < [llength $sequence]} {incr position} {
+    set register [lindex $sequence $position]
+    set previous [lindex $sequence [expr {$position - 1}]]
+    set shift_in [$register findITerm SI]
+    set old_net [$shift_in getNet]
+    set new_net [[$previous findITerm QN] getNet]
+    if {$old_net ne $new_net} {
+      $shift_in disconnect
+      $shift_in connect $new_net
+      remove_unloaded_buffers $old_net
+    }
+    if {[[$register findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+      incr crossings
+    }
+  }
+}
+puts "scan chains restitched by clock leaf: [llength $restitched], lengths\
+  [lsort -integer -unique [lmap sequence $restitched {llength $sequence}]], hops between leaves: $crossings"
+estimate_parasitics -placement
 
 # REPAIR
-# The hold margin covers what routing changes, and most of that is in the
-# clock nets and long data wires. A shift path between neighbours on one leaf
-# net is repaired to 5 ps, and every other path to HOLD_SLACK_MARGIN. With
-# 20 ps everywhere, 2,495 such shift paths needed buffers on estimates of
-# r4's tree, for slack that they mostly had already.
+# Hold margins follow the path class. On r17's routed layout, hold at FF on
+# placement estimates read better than extracted by at most 3.1 ps for 99%
+# of shift paths within one leaf net, 7.5 ps for 95% of other shift paths,
+# 10.0 ps for 95% of register inputs and 11.3 ps for 95% of SRAM inputs,
+# but up to 32 ps on scan_in paths. Ports and SRAM inputs are repaired to
+# PORT_HOLD_MARGIN, paths between registers to HOLD_SLACK_MARGIN and shift
+# paths within one leaf to 5 ps. Global routing repairs again.
 source $::env(SCRB_FLOW)/shift_pairs.tcl
 estimate_parasitics -placement
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+allow_hold_cells
+lassign [register_path_pins] register_clocks register_inputs
+set_false_path -hold -from $register_clocks -to $register_inputs
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(PORT_HOLD_MARGIN) -verbose
+unset_path_exceptions -hold -from $register_clocks -to $register_inputs
 set shift_pins [same_leaf_shift_pins]
 puts "shift paths within one leaf net: [llength $shift_pins]"
 set_false_path -hold -to $shift_pins
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_path_exceptions -hold -to $shift_pins
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

@@ -102,15 +102,17 @@ export SCAN_CHAIN_MAX = 320
 export SCAN_RING_CHAINS = 1
 
 # CLOCK TREE
-# LVT BUFx16f and BUFx12, in leaf clusters of 25 registers within 50 um and
-# clusters of up to 10 clock gates within 100 um. Against r2's BUFx12 and
-# BUFx8, and with the delay-buffer limit of clock_post.tcl lowered to 315 ps,
-# they took 23 ps off the mean arrival and 27 ps off the latest register on
-# placement estimates. The tree gets no rule of its
-# own, because that stops repair_timing (ODB-0445). clock_post.tcl gives its
-# root nets one.
+# LVT BUFx16f at the root and BUFx12 or BUFx16f above the leaves, in leaf
+# clusters of 25 registers within 50 um and clusters of up to 10 clock gates
+# within 100 um. Leaves are BUFx6f: in r17 every one of the 551 leaf buffers
+# was BUFx16f, driving 15 clock pins and 19 fF of wire at most, for 3.5 mW
+# of the 18.2 mW of logic. The tree builder's dummy loads (318 cells, 33 um2)
+# are left out. The tree gets no rule of its own, because that stops
+# repair_timing (ODB-0445). clock_post.tcl gives its root nets one.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -dont_use_dummy_load -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
   -sink_clustering_size 25 -sink_clustering_max_diameter 50 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 100
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
@@ -122,10 +124,15 @@ export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRB_FLOW)/clock_post.tcl
 
-# Every SRAM input needs 50 ps of hold at both corners, and the repair works
-# on estimated wires, so hold is repaired to 20 ps beyond the limit. Shift
-# paths within one leaf net get 5 ps (clock_post.tcl, route_hold.tcl).
-export HOLD_SLACK_MARGIN = 20
+# Hold margins by path class, from the difference between estimated and
+# extracted hold on r17's layout (clock_post.tcl, route_hold.tcl). Ports and
+# SRAM inputs keep more, since the scan_in paths read up to 32 ps better on
+# placement estimates than extracted, and every SRAM input needs 50 ps at
+# both corners.
+export HOLD_SLACK_MARGIN = 10
+export PORT_HOLD_MARGIN = 25
+export HOLD_SLACK_MARGIN_ROUTED = 8
+export PORT_HOLD_MARGIN_ROUTED = 18
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SCRB_FLOW)/route_layers.tcl

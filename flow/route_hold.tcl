@@ -1,8 +1,21 @@
-# SHIFT PATHS WITHIN ONE LEAF NET
-unset_path_exceptions -hold -to $::shift_pins
+# HOLD BY PATH CLASS
+# On global-route estimates, ports and SRAM inputs are repaired to
+# PORT_HOLD_MARGIN_ROUTED, paths between registers to HOLD_SLACK_MARGIN_ROUTED
+# and shift paths within one leaf net to 5 ps.
+unset_path_exceptions -hold -from [all_clocks] -to [all_clocks]
 estimate_parasitics -global_routing
+allow_hold_cells
+lassign [register_path_pins] register_clocks register_inputs
+set_false_path -hold -from $register_clocks -to $register_inputs
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(PORT_HOLD_MARGIN_ROUTED) -verbose
+unset_path_exceptions -hold -from $register_clocks -to $register_inputs
+set shift_pins [same_leaf_shift_pins]
+puts "shift paths within one leaf net: [llength $shift_pins]"
+set_false_path -hold -to $shift_pins
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN_ROUTED) -verbose
+unset_path_exceptions -hold -to $shift_pins
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 5 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -global_routing

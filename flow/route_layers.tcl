@@ -12,9 +12,7 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0
 
 # HOLD MARGIN BY PATH
-# The stage's repair works to HOLD_SLACK_MARGIN on every path but the shift
-# paths within one leaf net, which route_hold.tcl repairs to 5 ps afterwards.
+# The stage's own repair, which bars the delay cells again, is left to setup
+# and slew. route_hold.tcl repairs hold afterwards by path class.
 source $::env(SCRB_FLOW)/shift_pairs.tcl
-set ::shift_pins [same_leaf_shift_pins]
-puts "shift paths within one leaf net: [llength $::shift_pins]"
-set_false_path -hold -to $::shift_pins
+set_false_path -hold -from [all_clocks] -to [all_clocks]

@@ -27,3 +27,30 @@ proc same_leaf_shift_pins {} {
   }
   return $pins
 }
+
+# Clock pins and timed inputs of the registers and clock gates. Hold between
+# them is one path class, and ports and SRAM inputs are the other.
+proc register_path_pins {} {
+  set clocks {}
+  set inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend clocks [get_pins [$inst getName]/CLK]
+      foreach pin {D SI SE} {
+        lappend inputs [get_pins [$inst getName]/$pin]
+      }
+    } elseif {[string match ICG* $master]} {
+      lappend inputs [get_pins [$inst getName]/ENA]
+    }
+  }
+  return [list $clocks $inputs]
+}
+
+# HOLD CELLS
+# The platform bars every *xp* cell, the kit's delay cells among them. At FF
+# HB4xp67 delays 34 ps in 0.102 um2 and BUFx2 13 ps in 0.073 um2, so hold
+# repair may use the RVT delay cells.
+proc allow_hold_cells {} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+}
