@@ -125,14 +125,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRB_FLOW)/clock_post.tcl
 
 # Hold margins by path class, from the difference between estimated and
-# extracted hold on r17's layout (clock_post.tcl, route_hold.tcl). Ports and
-# SRAM inputs keep more, since the scan_in paths read up to 32 ps better on
-# placement estimates than extracted, and every SRAM input needs 50 ps at
-# both corners.
+# extracted hold at FF on r17's layout (clock_post.tcl, route_hold.tcl). On
+# global-route estimates, 95% of register inputs read at most 7.3 ps better
+# than extracted, SRAM inputs 22.2 ps and scan_in paths 16.9 ps, so ports and
+# SRAM inputs keep more.
 export HOLD_SLACK_MARGIN = 10
 export PORT_HOLD_MARGIN = 25
 export HOLD_SLACK_MARGIN_ROUTED = 8
-export PORT_HOLD_MARGIN_ROUTED = 18
+export PORT_HOLD_MARGIN_ROUTED = 22
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SCRB_FLOW)/route_layers.tcl

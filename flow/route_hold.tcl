@@ -5,10 +5,11 @@
 unset_path_exceptions -hold -from [all_clocks] -to [all_clocks]
 estimate_parasitics -global_routing
 allow_hold_cells
-lassign [register_path_pins] register_clocks register_inputs
-set_false_path -hold -from $register_clocks -to $register_inputs
+set register_pins [register_only_pins]
+puts "register inputs that no port reaches: [llength $register_pins]"
+set_false_path -hold -to $register_pins
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(PORT_HOLD_MARGIN_ROUTED) -verbose
-unset_path_exceptions -hold -from $register_clocks -to $register_inputs
+unset_path_exceptions -hold -to $register_pins
 set shift_pins [same_leaf_shift_pins]
 puts "shift paths within one leaf net: [llength $shift_pins]"
 set_false_path -hold -to $shift_pins

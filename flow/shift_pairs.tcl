@@ -28,23 +28,39 @@ proc same_leaf_shift_pins {} {
   return $pins
 }
 
-# Clock pins and timed inputs of the registers and clock gates. Hold between
-# them is one path class, and ports and SRAM inputs are the other.
-proc register_path_pins {} {
-  set clocks {}
-  set inputs {}
+# Inputs of the registers and clock gates that no data input port reaches.
+# Hold on these pins is one path class, and ports and SRAM inputs are the
+# other. An exception from every register to every register input took
+# 48 GB in the timer, so the class is named by endpoint alone.
+proc register_only_pins {} {
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk ring_clk scan_en}} {
+      lappend ports $port
+    }
+  }
+  set from_ports {}
+  foreach pin [all_fanout -from $ports -endpoints_only -flat] {
+    dict set from_ports [get_full_name $pin] 1
+  }
+  set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      lappend clocks [get_pins [$inst getName]/CLK]
-      foreach pin {D SI SE} {
-        lappend inputs [get_pins [$inst getName]/$pin]
-      }
+      set names {D SI SE}
     } elseif {[string match ICG* $master]} {
-      lappend inputs [get_pins [$inst getName]/ENA]
+      set names {ENA}
+    } else {
+      continue
+    }
+    foreach name $names {
+      set pin [get_pins [$inst getName]/$name]
+      if {![dict exists $from_ports [get_full_name $pin]]} {
+        lappend pins $pin
+      }
     }
   }
-  return [list $clocks $inputs]
+  return $pins
 }
 
 # HOLD CELLS
