@@ -33,18 +33,43 @@ proc same_leaf_shift_pins {} {
 # other. An exception from every register to every register input took
 # 48 GB in the timer, so the class is named by endpoint alone.
 proc register_only_pins {} {
-  set ports {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {core_clk ring_clk scan_en}} {
-      lappend ports $port
+  set block [ord::get_db_block]
+  set reached {}
+  set seen {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {core_clk ring_clk scan_en}} {
+      lappend nets [$bterm getNet]
     }
   }
-  set from_ports {}
-  foreach pin [all_fanout -from $ports -endpoints_only -flat] {
-    dict set from_ports [get_full_name $pin] 1
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] || [string match ICG* $master]} {
+          dict set reached "[$inst getName]/[[$iterm getMTerm] getName]" 1
+        } elseif {![$inst isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
   }
   set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       set names {D SI SE}
@@ -54,9 +79,8 @@ proc register_only_pins {} {
       continue
     }
     foreach name $names {
-      set pin [get_pins [$inst getName]/$name]
-      if {![dict exists $from_ports [get_full_name $pin]]} {
-        lappend pins $pin
+      if {![dict exists $reached "[$inst getName]/$name"]} {
+        lappend pins [get_pins [$inst getName]/$name]
       }
     }
   }
