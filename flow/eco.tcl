@@ -34,6 +34,11 @@ proc slew_violators {} {
   return $pins
 }
 
+# SLEW BAR
+# Pins within 5 ps of Liberty's 320 ps are taken as misses, so that routing's
+# last changes leave that much room.
+set_max_transition 315 [current_design]
+
 # BEFORE
 report_state before
 report_check_types -max_slew -max_capacitance -violators -digits 1
@@ -80,9 +85,14 @@ foreach name [slew_violators] {
 # buffer. This session times both corners at once and read that path 5.6 ps
 # better than sign-off, which times one corner at a time, so every endpoint
 # within 8 ps is taken.
-set hold_misses [find_timing_paths -path_delay min -slack_max 8.0 -group_path_count 200 -endpoint_path_count 1]
+# Port paths are taken within 14 ps, since a port keeps 10 ps of hold.
+set hold_misses [find_timing_paths -path_delay min -slack_max 14.0 -group_path_count 400 -endpoint_path_count 1]
 foreach path $hold_misses {
   set endpoint [get_property $path endpoint]
+  set port_path [expr {[[get_property $path startpoint] is_top_level_port] || [$endpoint is_top_level_port]}]
+  if {!$port_path && [get_property $path slack] > 8.0} {
+    continue
+  }
   set net [get_nets -of_objects $endpoint]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {

@@ -13,6 +13,8 @@ set_global_routing_layer_adjustment M6-M7 0
 
 # HOLD MARGIN BY PATH
 # The stage's own repair, which bars the delay cells again, is left to setup
-# and slew. route_hold.tcl repairs hold afterwards by path class.
+# and slew: its hold margin is -1 ns. route_hold.tcl repairs hold afterwards
+# by path class. A hold exception from every clock would also drop the
+# scan_en multicycle hold when it is unset.
 source $::env(SCRB_FLOW)/shift_pairs.tcl
-set_false_path -hold -from [all_clocks] -to [all_clocks]
+set ::env(HOLD_SLACK_MARGIN) -1000
