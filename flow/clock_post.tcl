@@ -116,6 +116,42 @@ puts "leaf buffers moved to their registers: $moved"
 detailed_placement
 estimate_parasitics -placement
 
+# LEAF BUFFER SIZE
+# The tree builder takes its leaf cell only for its own sink clusters. The
+# branches that it splits near the registers keep BUFx16f, which in r17
+# drove 25 clock pins and 19 fF of wire at most. Every buffer that drives
+# registers alone becomes CLOCK_LEAF_BUFFER.
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getMaster] eq $leaf_master} {
+    continue
+  }
+  set registers 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    } else {
+      incr others
+    }
+  }
+  if {$registers > 0 && $others == 0} {
+    $driver swapMaster $leaf_master
+    incr resized
+  }
+}
+puts "leaf buffers resized to $::env(CLOCK_LEAF_BUFFER): $resized"
+detailed_placement
+estimate_parasitics -placement
+
 # DELAY BUFFERS
 # The tree builder balances the gated branches against the register tree with
 # delay buffers, and overshoots: in r2, 157 registers behind clock gates
