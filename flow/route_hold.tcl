@@ -4,13 +4,6 @@
 # and shift paths within one leaf net to 5 ps.
 estimate_parasitics -global_routing
 
-# POWER RECOVERY
-# Cells off the critical paths are downsized or moved to a slower flavour
-# while setup keeps SETUP_SLACK_MARGIN. The stage's own recovery would work
-# to no margin at all.
-repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-estimate_parasitics -global_routing
-
 allow_hold_cells
 set register_pins [register_only_pins]
 puts "register inputs that no port reaches: [llength $register_pins]"
