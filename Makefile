@@ -31,7 +31,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: all synth floorplan global-place place picture timing breakdown test-breakdown cts route eco final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
 .PHONY: test-model unit-benches test-unit-benches counter-proof test-counter-proof test-window-timer
-.PHONY: mutant-proofs ci signoff signoff-scripts model clean
+.PHONY: mutant-proofs ci signoff signoff-scripts model clean ir-sram-workload
 
 all: place
 
@@ -258,6 +258,7 @@ signoff: final
 	$(MAKE) --no-print-directory views test-views test-abstract || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory accum-paths || status=1; \
+	$(MAKE) --no-print-directory ir-sram-workload || status=1; \
 	exit $$status
 
 # The project's own sign-off scripts (target signoff-scripts) live in
@@ -291,3 +292,8 @@ endif
 
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/place $(BUILD)/*.log
+
+# Static IR drop with the SRAMs at their workload power (6.8 mW each)
+ir-sram-workload:
+	signoff run signoff/scrb_sram_workload.toml --only ir -j $(SIGNOFF_CORES) \
+	  -D build=$(BUILD) --out build/signoff/ir_sram_workload
