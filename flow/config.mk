@@ -127,12 +127,15 @@ export POST_CTS_TCL = $(SCRB_FLOW)/clock_post.tcl
 
 # Hold margins by path class, from the difference between estimated and
 # extracted hold at FF on r17's layout (clock_post.tcl, route_hold.tcl). On
-# global-route estimates, 95% of register inputs read at most 7.3 ps better
-# than extracted, SRAM inputs 22.2 ps and scan_in paths 16.9 ps, so ports and
-# SRAM inputs keep more.
+# placement estimates after the tree, 95% of register inputs read at most
+# 10.0 ps better than extracted, other shift paths 7.5 ps and SRAM inputs
+# 11.3 ps, but scan_in paths up to 32 ps. On global-route estimates 99% of
+# register inputs read at most 12.5 ps better, shift paths within one leaf
+# net 3.4 ps, and 95% of SRAM inputs and scan_in paths 22.2 and 16.9 ps.
 export HOLD_SLACK_MARGIN = 10
 export PORT_HOLD_MARGIN = 25
-export HOLD_SLACK_MARGIN_ROUTED = 8
+export HOLD_SLACK_MARGIN_ROUTED = 12
+export SHIFT_HOLD_MARGIN_ROUTED = 8
 export PORT_HOLD_MARGIN_ROUTED = 22
 
 # ROUTING

@@ -1,7 +1,8 @@
 # HOLD BY PATH CLASS
 # On global-route estimates, ports and SRAM inputs are repaired to
 # PORT_HOLD_MARGIN_ROUTED, paths between registers to HOLD_SLACK_MARGIN_ROUTED
-# and shift paths within one leaf net to 5 ps.
+# and shift paths within one leaf net to SHIFT_HOLD_MARGIN_ROUTED. Hold
+# buffers are delay cells of RVT already, so the ECO cannot slow them further.
 estimate_parasitics -global_routing
 
 allow_hold_cells
@@ -15,7 +16,7 @@ puts "shift paths within one leaf net: [llength $shift_pins]"
 set_false_path -hold -to $shift_pins
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN_ROUTED) -verbose
 unset_path_exceptions -hold -to $shift_pins
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 5 -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(SHIFT_HOLD_MARGIN_ROUTED) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt

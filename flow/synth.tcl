@@ -17,17 +17,6 @@ renames -wire t:*DFF*
 opt -purge
 
 # CLOCK GATES
-# A register whose synchronous reset overrides its enable holds its value
-# only while both are low. Such registers become reset-with-enable types whose
-# enable is the OR of the two, merged across each group, so that they can
-# share a gate too. In r17, 478 of them ran ungated, and this gates about 400
-# of them behind 11 more gates.
-dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_DFFE_PN_} 01 \
-  -cell {$_SDFF_PP?_} 01 -cell {$_SDFF_PN?_} 01 -cell {$_SDFFCE_PP?P_} 01 \
-  -cell {$_SDFFCE_PN?P_} 01 -cell {$_SDFFCE_PP?N_} 01 -cell {$_SDFFCE_PN?N_} 01
-opt_merge
-opt_clean
-
 # Groups of enabled registers get an ICG. Its test enable is tied low by the
 # pass and then joined to scan_en, so that shift mode opens every gate.
 set kept_gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
