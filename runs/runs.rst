@@ -428,3 +428,43 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,578
      - ``release_1.0.1.rst``, ``worst_paths_r13.rst``
+   * - r18
+     - frozen RTL, depth 9, commit 98f61d8 to 4109619
+     - tree and global route from r17's placement: scan chains restitched by leaf, hold margins by path class with delay cells, ``BUFx6f`` sink clusters, no dummy loads, power recovery at global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 8,120
+     - ``recovery_r18.rst``
+   * - r19
+     - frozen RTL, depth 9, commit 3ade725
+     - tree and global route from r17's placement, as r18 with every register-driving clock buffer ``BUFx6f``; global route again at ab4b56c without power recovery
+     - +40.2
+     - not read
+     - +7.5
+     - not read
+     - n/a
+     - 8,096
+     - ``recovery_r18.rst``
+   * - r20
+     - frozen RTL, depth 9, commit 4109619 to ab4b56c
+     - synthesis to global route, as r18 with reset-with-enable registers gated
+     - +0.5
+     - not read
+     - +1.1
+     - not read
+     - n/a
+     - 8,087
+     - ``recovery_r18.rst``
+   * - r21
+     - frozen RTL, depth 9, commit ab4b56c
+     - tree and global route from r20's placement, as r19
+     - +0.5
+     - not read
+     - +8.0
+     - not read
+     - n/a
+     - 8,034
+     - ``recovery_r18.rst``
