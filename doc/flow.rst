@@ -63,13 +63,16 @@ cores.
    * - ``make model``
      - the protocol models, outside CI
    * - ``make cts``
-     - clock tree, SRAM clock leaves, timing repair at both corners and the
-       root nets' rule (``flow/clock_pre.tcl``, ``flow/clock_post.tcl``)
+     - clock tree, leaf buffer sizes, SRAM clock leaves, scan chains by
+       leaf, timing repair at both corners and the root nets' rule
+       (``flow/clock_pre.tcl``, ``flow/clock_post.tcl``)
    * - ``make route``
-     - global route with repair, antenna check, detailed route and fill cells
+     - global route with repair, hold repair by path class, antenna check,
+       detailed route and fill cells (``flow/route_layers.tcl``,
+       ``flow/route_hold.tcl``)
    * - ``make eco``
-     - SLVT swaps on the extracted routed database (``flow/eco.tcl``,
-       ``flow/eco_apply.tcl``)
+     - SLVT swaps for slew and RVT swaps for hold on the extracted routed
+       database (``flow/eco.tcl``, ``flow/eco_apply.tcl``)
    * - ``make final``
      - final database, DEF, netlist, SPEF and GDS, copied to
        ``build/scrb/final`` with two pictures (``layout.png``, cells by
@@ -86,10 +89,22 @@ cores.
      - failing and near-failing endpoints of a sign-off run grouped by unit,
        path group, mode, corner and kind (``signoff/scripts/triage.py``,
        ``build/scripts/triage``), and its bad inputs
+   * - ``make breakdown``
+     - power and area of a final layout by group and kind on sign-off's
+       workload, given ``LAYOUT``, ``SIGNOFF_DIR`` and ``OUT`` (section
+       Power and area)
+   * - ``make test-breakdown``
+     - the breakdown on the damaged power tables of ``tests/cases``, which
+       must fail, given ``SIGNOFF_DIR``
+   * - ``make ir-sram-workload``
+     - the static IR drop with each SRAM at its workload power
+       (``signoff/scrb_sram_workload.toml``), written to
+       ``build/signoff/ir_sram_workload``
    * - ``make signoff``
      - everything above from a clean folder: the views, every check of
-       ``signoff run`` (``build/signoff/full``), the views' test,
-       ``make signoff-scripts`` and the accumulate paths
+       ``signoff run`` (``build/signoff/full``), the views' test, the
+       abstract's routing test, ``make signoff-scripts``, the accumulate
+       paths and the IR drop at the SRAMs' workload power
    * - ``make signoff-scripts``
      - the project's own sign-off scripts, from
        ``signoff/scripts/Makefile.inc``
@@ -156,6 +171,14 @@ DFFHQx4 has no scan twin. Registers of 16 bits or more that share an enable
 get an ``ICGx1_ASAP7_75t_R`` from Yosys's ``clockgate``, with its test enable
 joined to ``scan_en``. SLVT is left to timing repair.
 
+Registers whose synchronous reset overrides their enable (``$_SDFFE``) get
+no gate. In r20 and r21 we legalized the 478 such registers of r17 to
+reset-with-enable types with the OR of both as the enable, which gave 11
+more gates. The new netlist moved the placement, and the window's
+``entry_map`` paths came to +0.5 ps of setup at global routing against
++40.2 ps in r19, so synthesis stays as it was for r17. The power breakdown
+of r17 bounds the gain of that gating at 0.41 mW.
+
 Scan
 ----
 
@@ -166,7 +189,8 @@ After the first global placement, ``flow/scan_stitch.tcl`` cuts each clock
 domain into vertical strips of equal flop count, one strip a chain. A chain
 climbs the west half of its strip and comes down the east half, so both ends
 lie near the scan pins on the south edge. No chain ends on a register that
-samples the other clock.
+samples the other clock. Once the clock tree exists, the registers inside
+each chain are ordered again by clock leaf (section Clock tree).
 
 Floorplan
 ---------
@@ -228,10 +252,12 @@ because the platform's via arrays are denser than the DRC deck allows.
 Clock tree
 ----------
 
-Both clocks get a tree of LVT ``BUFx16f`` (root and leaves) and ``BUFx12``.
-Against r2's ``BUFx12`` and ``BUFx8``, and with the lower delay-buffer limit
-below, they take 23 ps off the mean arrival and 27 ps off the latest
-register on placement estimates (``runs/clock_tree_r5.rst``, run r9).
+Both clocks get a tree of LVT buffers: ``BUFx16f`` at the root, ``BUFx12``
+and ``BUFx16f`` on the upper levels, and ``CLOCK_LEAF_BUFFER`` (``BUFx6f``)
+at the leaves. Against r2's ``BUFx12`` and ``BUFx8``, and with the lower
+delay-buffer limit below, the ``BUFx16f`` and ``BUFx12`` tree took 23 ps off
+the mean arrival and 27 ps off the latest register on placement estimates
+(``runs/clock_tree_r5.rst``, run r9).
 The insertion limit is 350 ps at every register and SRAM clock pin at SS.
 Before the tree is built, ``flow/clock_pre.tcl`` prepares the design:
 
@@ -249,6 +275,16 @@ within 100 um, were the first settings that kept every register within
 350 ps (``runs/clock_tree.rst``). The tree gets no rule of its own, because
 that stops ``repair_timing`` (ODB-0445).
 
+The leaves were ``BUFx16f`` up to r17. There the 551 leaf buffers drove at
+most 25 clock pins and 19.3 fF of wire, and they took 3.5 mW of the 18.2 mW
+of logic power at sign-off. A ``BUFx6f`` spends 0.55 fJ on each edge against
+1.47 fJ, and its load table reaches 184 fF. The tree builder's dummy loads
+(318 cells and 33 um2 in r17) are left out (``-dont_use_dummy_load``).
+With these changes and the scan chains and hold margins below, the clock
+buffers and gates took 3.40 mW after the tree in r19 against 4.94 mW in r17,
+and the hold buffers 0.31 mW against 0.83 mW (placement estimates, section
+Power and area).
+
 After the tree, ``flow/clock_post.tcl`` does the following:
 
 * It reads the flow's constraints again with ``::clock_tree_built`` set, so
@@ -256,51 +292,143 @@ After the tree, ``flow/clock_post.tcl`` does the following:
   ``scan_en`` is then left out, because it is constant in functional mode and
   the shift constraints time it at sign-off.
 * Leaf buffers that stand more than 20 um from the centre of their
-  registers move there, with the tree builder's dummy loads on their nets.
-  The builder places buffers on a grid of branch points, and below a clock
-  gate it left some leaf buffers by the gate, up to 90 um from their
-  registers and across an SRAM. Those leaf nets detoured on M3 and M4 to
-  145 ps of slew at TT in r1. The longer wire then lies on the level above,
-  which is routed on M5 to M7. Leaf buffers in the SRAM channels that serve
-  registers spread along a channel stay, and they carry r2's clock misses
-  (``runs/route_r2.rst``). Moving more buffers broke hold in global routing
-  (``runs/clock_tree_r3.rst``).
+  registers move there. The builder places buffers on a grid of branch
+  points, and below a clock gate it left some leaf buffers by the gate, up
+  to 90 um from their registers and across an SRAM. Those leaf nets detoured
+  on M3 and M4 to 145 ps of slew at TT in r1. The longer wire then lies on
+  the level above, which is routed on M5 to M7. Leaf buffers in the SRAM
+  channels that serve registers spread along a channel stay, and they carry
+  r2's clock misses (``runs/route_r2.rst``). Moving more buffers broke hold
+  in global routing (``runs/clock_tree_r3.rst``).
+* Every clock buffer that drives registers alone becomes
+  ``CLOCK_LEAF_BUFFER``. The tree builder takes that cell only for its own
+  sink clusters, and in r18 it kept ``BUFx16f`` on the 310 branches that it
+  split near the registers.
 * While a register arrives later than 315 ps at SS, the tree builder's delay
   buffer nearest to it on its clock path is taken out. The builder balances
   the gated branches against the register tree with delay buffers and
   overshoots, and in r2 three of them put 157 registers up to 10 ps over the
   limit. The 35 ps under the limit are left for the routed wires and the 5%
   late derate, since r2's latest register grew by 6 ps from the estimate to
-  sign-off and the derate adds 5%.
+  sign-off and the derate adds 5%. The loop runs at most four rounds and
+  removes only delay buffers, and it does not hold the slower ``BUFx6f``
+  leaves to 315 ps. In r19 the latest clock pin came to 329.6 ps after the
+  tree (310.2 ps in r17), which leaves about 20 ps for the routed wires and
+  the derate. r17's latest register grew by 6 ps from the tree's estimate to
+  sign-off.
 * Each SRAM clock pin gets a ``BUFx8`` of its own. It is fed from the tree
   level above the leaf buffer that clocks most of the SRAM's request
   registers, and stands beside the driver of that level, so that its wire to
   the SRAM does not load the tree. It moves up a level while the SRAM clock
   comes later than the mean of its request registers, so that the SRAM
   samples slightly before they launch.
-* Inside each scan chain the registers are grouped by the leaf net that
-  clocks them, groups in order of their mean height, climbing and descending
-  in turn. A chain keeps its registers and its two ends, so the chain limits
-  and the rule that no chain ends on a synchronizer's first stage still hold.
-  Neighbours on a chain then share a leaf except between groups.
-* Setup and hold are repaired at both corners, and the cells are legalized.
-  Hold is repaired in two passes, first to 5 ps on every path, then to
-  ``HOLD_SLACK_MARGIN`` on every path but the shift paths within one leaf
-  net (``flow/shift_pairs.tcl``), which carry a hold exception for the time
-  of that pass only.
+* The scan chains are dealt out again by clock leaf. They were stitched in
+  strips before the tree existed, and in r17 each of the 40 chains crossed
+  about 60 leaf nets, 2,446 of the 8,445 shift hops joined two leaves and
+  2,779 hold buffers sat on scan inputs. In each clock domain the registers
+  between every chain's first and last register are grouped by the leaf net
+  that clocks them. The leaves are taken from west to east by their centre
+  and given whole to the chains in turn, so a chain keeps to the strip of
+  its old ends. Inside a chain the leaves follow from the latest clock
+  arrival to the earliest, so that a hop between two leaves never captures
+  later than it launches, and the registers of a leaf follow their nearest
+  neighbour. Every chain keeps its first and last register, so the scan
+  ports keep their nets and no chain ends on a synchronizer's first stage.
+  The step stops when a chain would exceed ``SCAN_CHAIN_MAX``. In r18 the
+  chains held 198 to 236 registers, 591 hops joined two leaves, and the
+  shift wires were 38.7 mm long against 83.0 mm.
+* Setup is repaired at both corners, then hold by path class
+  (``flow/shift_pairs.tcl``), and the cells are legalized. Hold repair may
+  use the kit's RVT delay cells ``HB1xp67`` to ``HB4xp67``, which the
+  platform bars with every ``*xp*`` cell. At FF ``HB4xp67`` delays 34 ps in
+  0.102 um2, against 13 ps in 0.073 um2 for ``BUFx2``. Each pass puts the
+  classes that it leaves out under a hold exception for that pass only:
+
+  #. ports and SRAM inputs to ``PORT_HOLD_MARGIN``,
+  #. every path but the shift paths within one leaf net to
+     ``HOLD_SLACK_MARGIN``,
+  #. every path to 5 ps.
 * The nets that drive only clock buffers and gates, from the ports down to
   the leaf buffers, get double spacing on M2 to M7 (``clock_root``). Double
   width was tried and left out. The kit's width table allows no wire between
   one and five times the minimum width, and the router could not clear the
   RECTONLY markers on such wires (``runs/route_r1.rst``).
 
-Hold is repaired with a margin of 20 ps. Each SRAM input needs 50 ps of hold
-in the SRAM's only, typical view, and the repair works on estimated wires,
-which the routed and extracted ones do not match exactly. A shift path
-within one leaf net has both clock pins on one net and a data hop of a few
-microns, so it changes little in routing and gets 5 ps. With 20 ps on every
-path the tree stage inserted 9,365 hold buffers in r2, with the two margins
-and the regrouped chains 5,531 in r11 (``runs/clock_tree_r11.rst``).
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired on estimated wires, which the routed and extracted ones do
+not match exactly, so each path class gets a margin above sign-off's need.
+We timed r17's routed database at FF once on the flow's estimates and once
+with sign-off's extraction, and took the difference at every endpoint
+within 40 ps of failing. r17 had been repaired to 20 ps on every path but
+the shift paths within one leaf net. The difference depends on the path
+class far more than on anything else. The table gives how much better the
+estimate reads than the extraction for 95% of a class's endpoints (99% in
+parentheses), and the margin that each stage repairs to. The figures are
+those of the run record *Power and area recovery at the tree and global
+routing (r18 to r21)*.
+
+.. list-table:: Estimated hold optimism at FF on r17's layout, and margins (ps)
+   :header-rows: 1
+
+   * - class
+     - after the tree
+     - margin
+     - after global routing
+     - margin
+   * - register inputs
+     - 10.0 (23.1)
+     - 10
+     - 7.3 (12.5)
+     - 12
+   * - shift paths between leaves
+     - 7.5 (19.0)
+     - 10
+     - 6.1 (11.1)
+     - 12
+   * - shift paths within one leaf net
+     - 1.5 (3.1)
+     - 5
+     - 1.8 (3.4)
+     - 8
+   * - SRAM inputs
+     - 11.3 (19.7)
+     - 25
+     - 22.2 (27.9)
+     - 22
+   * - ``scan_in`` paths
+     - 32.4 at most
+     - 25
+     - 16.9 (20.9)
+     - 22
+
+A shift path within one leaf net has both clock pins on one net and a data
+hop of a few microns, so it changes little in routing. After global routing
+the register and shift margins lie above the measured difference, because
+the hold buffers are RVT delay cells already and the ECO cannot swap them to
+a slower twin. The ``scan_in`` paths read up to 32.4 ps better after the
+tree than extracted, more than the port margin, and they are repaired again
+on the global-route estimates, which are closer.
+
+The register class holds the data, scan and enable inputs of registers and
+clock gates that no input port reaches, the clocks and ``scan_en`` aside
+(``register_only_pins``). They are found by walking the netlist forward from
+the ports, because the flow's timer has no ``all_fanout``. Every other
+endpoint, the SRAM inputs and output ports among them, is in the port
+class, so a register input that a port reaches gets the port margin on
+every path into it. The class is named by endpoint alone, because an
+exception from every register to every register input grew the timer to
+48 GB in the first attempt at r18.
+
+With 20 ps on every path the tree stage inserted 9,365 hold buffers in r2,
+with two margins and chains grouped by leaf inside their strips 5,531 in r11
+(``runs/clock_tree_r11.rst``) and 5,534 in r17. With the margins by class,
+the delay cells and the chains dealt out by leaf, r19 had 1,335 hold cells
+after the tree, and the cell area after global routing was 8,096 um2
+against 8,576 um2 in r17 (tap cells aside). After global routing 173 hold cells of r19 sat on
+scan inputs, where r17's layout had 2,779, and 578 on register data inputs
+against 1,446.
 
 Routing
 -------
@@ -310,28 +438,57 @@ and the clock M5 to M7. M2 to M5 keep the platform's adjustment of 0.25, and
 M6 and M7 keep their full capacity, because M6 is the only layer that
 crosses the SRAM row, and with a quarter of it taken the router sent clock
 nets between the channels and the east column over the top of the row
-(``runs/clock_tree_r11.rst``). The stage's hold repair leaves out the shift
-paths within one leaf net, and ``flow/route_hold.tcl`` repairs them to 5 ps
-afterwards. M8 and M9 carry only the supply straps, which are the block's supply
-pins. The global route stage repairs slew, capacitance, setup and hold again
-on the routed estimate. Slew is repaired with a margin of 20%
-(``SLEW_MARGIN``), because 46 pins of r1 came out of detailed routing up to
-23% over the 320 ps limit. ASAP7 has no antenna rules, so the antenna repair
-finds nothing to do. Detailed routing follows the global routes, and fill
-cells then close every row.
+(``runs/clock_tree_r11.rst``). M8 and M9 carry only the supply straps,
+which are the block's supply pins.
+
+The global route stage repairs slew, capacitance and setup again on the
+routed estimate. Slew is repaired with a margin of 20% (``SLEW_MARGIN``),
+because 46 pins of r1 came out of detailed routing up to 23% over the
+320 ps limit. The stage's own repair bars the delay cells again, so it is
+given a hold margin of -1 ns and leaves hold alone. A hold exception from
+every clock, unset after the stage's repair, was tried first in r18. It
+also removed the ``scan_en`` multicycle hold, and scan enable hold then
+read -78 ns.
+
+``flow/route_hold.tcl`` then repairs hold on the global-route estimates, by
+the same three passes as after the tree and with the delay cells allowed:
+ports and SRAM inputs to ``PORT_HOLD_MARGIN_ROUTED``, register paths to
+``HOLD_SLACK_MARGIN_ROUTED`` and shift paths within one leaf net to
+``SHIFT_HOLD_MARGIN_ROUTED`` (section Hold margins). The global routes are
+updated incrementally and the cells legalized. Power recovery
+(``repair_timing -recover_power`` with the setup margin kept) also ran at
+this point in r18. It took 17,500 iterations in 25 minutes and changed
+0.1% of the area, so it was taken out.
+
+ASAP7 has no antenna rules, so the antenna repair finds nothing to do.
+Detailed routing follows the global routes, and fill cells then close every
+row.
 
 ECO
 ---
 
 ``make eco`` works on the routed database with fill cells. ``flow/eco.tcl``
 extracts parasitics with the platform's rules, reads them at both corners and
-reports slack and the slew and capacitance misses. The driver of each net
-over its slew limit becomes its SLVT twin, which has the same footprint and
-pin shapes, so that placement, routing and the extraction all stand. Scan
-flops stay LVT, so a net that a flop drives is left as a listed miss. The
-extraction drops the router's patches from the database, so this session only
-writes the changes, and ``flow/eco_apply.tcl`` makes them on the routed
-database as it was. The result replaces ``5_route.odb``, from which ``make
+reports slack and the slew and capacitance misses. A pin within 5 ps of the
+320 ps slew limit counts as a miss (``set_max_transition 315``), so that
+every pin keeps that much room. Each swap keeps the cell's footprint and pin
+shapes, so placement, routing and the extraction all stand:
+
+* The driver of each slew miss becomes its SLVT twin. This includes scan
+  flops, which are LVT everywhere else, because in r2 both slew misses hung
+  on one scan flop's output, routed 90 um across the SRAM row.
+* A hold miss is mended at its endpoint, where the buffer that drives the
+  endpoint's net becomes its RVT twin. The session times both corners at
+  once and read a scan input of r13 5.6 ps better than sign-off, so every
+  endpoint within 8 ps of failing is taken. Port paths are taken within
+  14 ps. The delay cells of hold repair are RVT already and cannot be
+  swapped.
+
+The ECO stops with an error when the swaps take the worst setup or hold
+slack below zero and below its value before them. The extraction drops the
+router's patches from the database, so this session only writes the
+changes, and ``flow/eco_apply.tcl`` makes them on the routed database as it
+was. The result replaces ``5_route.odb``, from which ``make
 final`` starts, and the log gives the figures before and after
 (``logs/asap7/scrb/base/5_4_eco.log`` in the variant's work folder).
 
@@ -360,6 +517,49 @@ is ``build/scrb`` unless ``-D build=`` names another variant's folder.
 ``make signoff`` passes the variant's own folder, so a clean checkout is
 built and judged as the base variant. The items that still fail stand in
 ``signoff/pending``.
+
+The specification's IR drop limit assumes 4 mW for each SRAM, while the
+SRAM's typical view gives about 6.8 mW on the workload, an estimate that
+rests on that view alone.
+``signoff/scrb_sram_workload.toml`` is a second sign-off configuration with
+each SRAM at 6.8 mW and the same 2.5% limit, of which only the IR check is
+run (``make ir-sram-workload``, part of ``make signoff``). Limit files that
+are included cannot override one another, so it repeats the block's kind,
+kit and limits instead of including them.
+
+Power and area
+--------------
+
+``make breakdown`` splits the power of a final layout by group and kind,
+from sign-off's instance power table on the workload at TT. It takes the
+layout (``LAYOUT``), the output folder of a sign-off run (``SIGNOFF_DIR``)
+and a folder for its tables (``OUT``). ``flow/breakdown_power.tcl`` opens a
+timer session of its own with one thread and reads the registers' power
+once with the full activity and once with the clock network alone, which
+gives the power of the register clock pins. ``flow/breakdown.py`` then
+writes the tables: power by group, cell area by kind, Vt flavour and drive,
+clock gating by unit, SRAM selection, the clock tree's leaf loads and the
+pins that the hold buffers feed. It stops on a missing input, a line of
+sign-off's table that it cannot parse, or group totals that differ from
+sign-off's by more than 1%. ``make test-breakdown`` damages the instance
+power table with the two scripts ``tests/cases/breakdown_*.sed`` (a missing
+table and an unparsed line), and each must fail with the line that it
+names. The 1% reconciliation has no bad input. On r17's layout the target
+took 1 min 7 s, and every logic figure agreed with sign-off's to the fourth
+decimal (run record *Power and area of the layout of record by group
+(r17)*).
+
+``flow/stage_power.tcl`` gives the logic power of an earlier stage's
+database (``DATABASE``) on the workload of a sign-off run (``SIGNOFF_DIR``),
+so that a change can be judged before detailed routing. It has no make
+target. Its
+wires are placement estimates, and cells that the activity file does not
+name get the timer's propagated activity, so its figures compare stages of
+one flow and are not sign-off figures. On r17's own databases it read
+18.07 mW after the tree and 18.17 mW after global routing, against
+sign-off's 18.23 mW. When synthesis changes, the instance names no longer
+match the activity file and the figure does not apply, as in r20 and r21.
+The script stops on a missing input.
 
 Checks
 ------
