@@ -155,3 +155,15 @@ Not checked here
   run r22 (``runs.rst``).
 - r18's global-route timing was not read, and neither were r20 and r21's
   power figures, for the reasons above.
+
+IR drop with the SRAMs at their workload power
+----------------------------------------------
+
+The specification's IR figure takes 4 mW for each SRAM, while its typical
+view gives about 6.8 mW on the workload. ``make ir-sram-workload`` runs
+sign-off's ``ir`` check alone with ``signoff/scrb_sram_workload.toml``,
+which sets 6.8 mW. On r17's layout it read 1.14% (8.0 mV) against 1.12%
+(7.8 mV) at 4 mW, within the 2.5% limit::
+
+    PASS  ir           2 of 2 items passed, 429 s
+            note: static, with ideal supplies: VDD over its 21 pin shapes on M9; VSS over its 21 pin shapes on M9
