@@ -85,7 +85,8 @@ foreach name [slew_violators] {
 # buffer. This session times both corners at once and read that path 5.6 ps
 # better than sign-off, which times one corner at a time, so every endpoint
 # within 8 ps is taken.
-# Port paths are taken within 14 ps, since a port keeps 10 ps of hold.
+# A port path must keep 10 ps of hold at sign-off, so port paths are taken
+# within 14 ps.
 set hold_misses [find_timing_paths -path_delay min -slack_max 14.0 -group_path_count 400 -endpoint_path_count 1]
 foreach path $hold_misses {
   set endpoint [get_property $path endpoint]
