@@ -79,14 +79,15 @@ foreach name [slew_violators] {
 }
 
 # HOLD SWAPS
-# A hold miss left by routing is mended at its endpoint: a buffer that drives
-# the endpoint's net becomes its RVT twin, which is slower at the same
-# footprint. In r13 one scan input missed by 0.2 ps at FF behind its port
+# A hold miss left by routing is mended at its endpoint: the buffer or gate
+# that drives the endpoint's net becomes its RVT twin, which is slower at the
+# same footprint. Registers and clock gates keep their cells, and hold
+# buffers are RVT delay cells already, so a miss behind one of them is left
+# to the report. In r13 one scan input missed by 0.2 ps at FF behind its port
 # buffer. This session times both corners at once and read that path 5.6 ps
 # better than sign-off, which times one corner at a time, so every endpoint
-# within 8 ps is taken.
-# A port path must keep 10 ps of hold at sign-off, so port paths are taken
-# within 14 ps.
+# within 8 ps is taken, and every port path within 14 ps, since a port must
+# keep 10 ps.
 set hold_misses [find_timing_paths -path_delay min -slack_max 14.0 -group_path_count 400 -endpoint_path_count 1]
 foreach path $hold_misses {
   set endpoint [get_property $path endpoint]
@@ -102,11 +103,16 @@ foreach path $hold_misses {
   }
   set inst [sta::sta_to_db_inst [$driver instance]]
   set master [[$inst getMaster] getName]
-  if {[dict exists $swapped [$inst getName]] || ![regexp {^(BUF.*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+  if {[dict exists $swapped [$inst getName]] || [regexp {^(SDFH|ICG)} $master] ||
+      ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
     puts "ECO: the hold miss at [get_full_name $endpoint] is driven by [$inst getName] ($master), which has no RVT swap"
     continue
   }
   set twin [[ord::get_db] findMaster ${stem}R]
+  if {$twin eq "NULL"} {
+    puts "ECO: $master has no RVT twin"
+    continue
+  }
   $inst swapMaster $twin
   dict set swapped [$inst getName] [$twin getName]
 }
