@@ -120,35 +120,55 @@ estimate_parasitics -placement
 # The tree builder takes its leaf cell only for its own sink clusters. The
 # branches that it splits near the registers keep BUFx16f, which in r17
 # drove 25 clock pins and 19 fF of wire at most. Every buffer that drives
-# registers alone becomes CLOCK_LEAF_BUFFER.
+# registers alone becomes CLOCK_LEAF_BUFFER, except below the accumulator's
+# entry gates, whose leaves keep CLOCK_LEAF_BUFFER_ACCUM. In r19 five BUFx6f
+# leaves there reached 63 to 85 ps of clock-pin slew at TT against sign-off's
+# 60 ps, while no other leaf passed 53 ps.
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+set accum_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER_ACCUM)]
 set resized 0
+set accum_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver [clock_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getMaster] eq $leaf_master} {
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
   set registers 0
+  set accum 0
   set others 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    set load [$iterm getInst]
+    if {[string match SDFH* [[$load getMaster] getName]]} {
       incr registers
+      if {[string match u_accum.g_entry* [$load getName]]} {
+        incr accum
+      }
     } else {
       incr others
     }
   }
-  if {$registers > 0 && $others == 0} {
-    $driver swapMaster $leaf_master
+  if {$registers == 0 || $others > 0} {
+    continue
+  }
+  if {$accum * 2 > $registers} {
+    set master $accum_master
+    incr accum_leaves
+  } else {
+    set master $leaf_master
+  }
+  if {[$driver getMaster] ne $master} {
+    $driver swapMaster $master
     incr resized
   }
 }
-puts "leaf buffers resized to $::env(CLOCK_LEAF_BUFFER): $resized"
+puts "leaf buffers below the accumulator's entry gates: $accum_leaves"
+puts "clock buffers resized at the leaves: $resized"
 detailed_placement
 estimate_parasitics -placement
 

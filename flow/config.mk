@@ -116,6 +116,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_size 25 -sink_clustering_max_diameter 50 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 100
 export CLOCK_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER_ACCUM = BUFx16f_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(SCRB_FLOW)/clock_pre.tcl
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
