@@ -8,6 +8,8 @@ import sys
 import odb
 
 CLOCK_TREE_PREFIXES = ("clkbuf_", "delaybuf_", "sram_clock_")
+# Buffers that the tree builder or repair put on clock nets under other names
+CLOCK_REPEATERS = set()
 REPAIR_PREFIXES = ("input", "output", "place", "wire", "load_slew", "rebuffer", "split")
 MIN_GATE_BITS = 16
 TOLERANCE = 0.01
@@ -43,7 +45,7 @@ def kind_of(name, cell):
         return "tie"
     if name.startswith("clkload"):
         return "clock dummy load"
-    if name.startswith(CLOCK_TREE_PREFIXES):
+    if name.startswith(CLOCK_TREE_PREFIXES) or name in CLOCK_REPEATERS:
         return "clock buffer"
     if cell.startswith("ICG"):
         return "clock gate"
@@ -249,6 +251,11 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     lines = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("BUF"):
+            source = inst.findITerm("A")
+            if source is not None and source.getNet() is not None and source.getNet().getSigType() == "CLOCK":
+                CLOCK_REPEATERS.add(plain(inst.getName()))
 
     # POWER BY GROUP
     groups = collections.OrderedDict()
