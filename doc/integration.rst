@@ -366,8 +366,10 @@ Run r13 gives 45.5 mW on the sustained workload, of which the four SRAMs
 take 27.3 mW. Its static IR drop is 1.12% (7.8 mV) on VDD and 1.05%
 (7.3 mV) on VSS, against a limit of 2.5% for each rail, with ideal supplies
 on the 21 M9 pin shapes of each rail. The IR analysis counts each SRAM at
-4 mW, as the specification assumes, while the SRAM's typical view gives about 6.8 mW for each on the
-workload. The drop at the higher SRAM power has not been computed. Because
+4 mW, as the specification assumes, while the SRAM's typical view gives
+about 6.8 mW for each on the workload. With each SRAM at 6.8 mW the drop of
+the same layout is 1.14% (8.0 mV), still within the limit (``make
+ir-sram-workload``, ``runs/recovery_r18.rst``). Because
 the drops of the block and the chip grid add, the chip must hold its own
 drop at the block's M8 and M9 pins within its share of the rail.
 
@@ -383,8 +385,8 @@ and hold 50 ps). These figures therefore rest on it and are estimates:
 * the timing of the Liberty models where it passes through those paths,
 * the SRAMs' 27.3 mW of the workload power.
 
-The static IR figure rests on the 4 mW assumption above rather than on the
-view.
+The static IR figures rest on SRAM powers of 4 and 6.8 mW rather than on a
+view at each corner.
 
 Fetch engine
 ------------

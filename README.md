@@ -60,6 +60,34 @@ below are those of r17 and its release run.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable (frozen, antenna, levels) | `make signoff` of r17 | 4906cd3 |
 | release | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks passed, 3 not applicable, faults 16 of 16, record 16 of 16, in 42 min | `signoff run --release` on r17 | 92c81bf |
 
+### Release 1.1 in progress
+
+Release 1.1 recovers power and area on the same RTL, outline, targets and
+locked bench. The breakdown of r17's layout (`runs/power_area_r17.rst`) put
+10.3 of the 18.2 mW of logic power in the clock network and 447 um2 of cell
+area in 6,133 hold buffers, 2,779 of them on scan inputs. The flow on main
+now restitches the scan chains by clock leaf after the tree, repairs hold
+by path class with margins measured on r17 and with the kit's RVT delay
+cells, puts `BUFx6f` at the leaves (`BUFx16f` below the accumulator's entry
+gates) without dummy loads, and gives the ECO a 315 ps slew bar and hold
+swaps of any gate (`runs/recovery_r18.rst`, `doc/flow.rst`).
+
+Release 1.1 is not signed off yet. Run r22, the first routed layout of the
+new flow, passed 28 of sign-off's checks and failed the clock-pin slew at
+TT below the accumulator's gates (84.97 ps against 60 ps), besides the
+committed views and record figures, which are still r13's
+(`runs/route_r22.rst`). Run r23 builds the corrected flow (commit
+e77417e) from r22's placement.
+
+R23_TABLE
+
+Open for release 1.1: the views and record figures of the new layout must
+be committed, a clean `make signoff` must rebuild it with SIGNOFF PASS, and
+`signoff run --release` must pass with nothing open in the same clone.
+Releases 1.0 and 1.0.1 stay buildable from their tags (v1.0, v1.0.1). The
+lock check of such a build compares with the locked limits and bench of its
+own time, so it needs the lock of that release beside the checkout.
+
 ### Changes from release 1.0
 
 Release 1.0.1 changes no RTL, floorplan or flow setting, and its layout is
@@ -113,7 +141,8 @@ Known limits, which sign-off passes but which integration should know
 
 - The SRAM has a typical view only, so its paths, its power (27.3 mW of the
   45.5 mW) and the IR drop are estimates. The IR analysis takes each SRAM
-  at 4 mW, and the drop at the workload's 6.8 mW each has not been computed.
+  at 4 mW. With each at the workload's 6.8 mW the drop is 1.14% on r17's
+  layout and 1.23% on r22's (`make ir-sram-workload`).
 - Thin margins: hold at FF is +3.5 ps (`scan_in[27]` to an accumulator
   entry's scan input), the worst cell slew is 319.2 ps against 320 ps, and
   the die is 7 um2 inside its goal.
