@@ -21,6 +21,23 @@ had nothing to judge, and all sixteen project faults were caught
 (``runs/release_1.0.1.rst``). The locked limits stood beside the clone, and
 the lock check passed.
 
+Release 1.1, in progress
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps the RTL, outline, targets and bench of 1.0.1 and recovers
+power and area in the flow. The scan chains are restitched by clock leaf
+after the tree, hold is repaired by path class with margins measured on
+r17 and with the kit's RVT delay cells, the clock leaves are ``BUFx6f``
+(``BUFx16f`` below the accumulator's entry gates) without dummy loads, and
+the ECO keeps 5 ps inside the slew limit and slows any gate that drives a
+hold miss. On run r22 the logic power fell from 18.2 to 15.9 mW, the cell
+area from 8,578 to 8,106 um2 and the hold cells from 6,133 to 1,496, with
+setup at +38.2 ps and hold at +8.3 ps at FF (``runs/route_r22.rst``). r22
+missed sign-off's clock-pin slew below the accumulator's gates, which the
+flow of run r23 corrects. The release needs the new views and record
+figures committed, a clean rebuild with ``SIGNOFF PASS`` and a release run
+with nothing open.
+
 Release 1.0.1
 ~~~~~~~~~~~~~
 
