@@ -468,3 +468,13 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - n/a
      - 8,034
      - ``recovery_r18.rst``
+   * - r22
+     - frozen RTL, depth 9, commit 2c097ea, ECO from 3621fe8
+     - ``make signoff`` in a clean clone: the recovery flow of r19 with hold margins of 12 and 8 ps after global routing; 28 sign-off checks passed, clock-pin slew missed below the accumulator's gates
+     - +38.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,106
+     - ``route_r22.rst``
