@@ -33,8 +33,10 @@ the ECO keeps 5 ps inside the slew limit and slows any gate that drives a
 hold miss. On run r22 the logic power fell from 18.2 to 15.9 mW, the cell
 area from 8,578 to 8,106 um2 and the hold cells from 6,133 to 1,496, with
 setup at +38.2 ps and hold at +8.3 ps at FF (``runs/route_r22.rst``). r22
-missed sign-off's clock-pin slew below the accumulator's gates, which the
-flow of run r23 corrects. The release needs the new views and record
+missed sign-off's clock-pin slew below the accumulator's gates. Run r23
+corrects it and passes 29 checks, with logic power 15.97 mW, cell area
+8,123 um2, setup +20.5 ps and hold +2.55 ps at FF, which misses the
+release's +3.5 ps on one shift hop. The release needs the new views and record
 figures committed, a clean rebuild with ``SIGNOFF PASS`` and a release run
 with nothing open.
 

@@ -84,3 +84,81 @@ buffers, and the hold cells are now RVT delay cells that it cannot slow.
 The hand-off views, their two-instance and routing tests, the scan shift,
 xcheck and targets scripts ran as part of ``make signoff`` and passed; the
 views differ from the committed ones, as above.
+
+Sign-off of r23
+---------------
+
+Run r23 is ``make signoff`` in a clean clone of commit e77417e, started
+from r22's placed database (the same synthesis and placement, copied and
+touched so that only the tree onwards was built), with an empty HOME and 8
+threads. 99 leaves below the accumulator's entry gates are ``BUFx16f`` and
+147 others ``BUFx6f``. Sign-off passed 29 checks, and failed only on the
+committed views and recorded figures, which are still r13's::
+
+    PASS  clocks       16 of 16 items passed, 674 s
+    PASS  slack        36 of 36 items passed, 166 s
+    PASS  drc          3 of 3 items passed, 1112 s
+    PASS  faults       13 of 13 items passed, 394 s
+    FAIL  record       13 of 16 items passed, 0 s
+    SIGNOFF FAIL scrb (not signed off): 29 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target of release 1.1
+     - r17 (release 1.0.1)
+     - r23
+   * - logic power on the workload (total, SRAMs)
+     - at most 16.4 mW
+     - 18.2 mW (45.5, 27.3)
+     - 15.97 mW (43.27, 27.30)
+   * - ``cell_area_um2``
+     - at most 8,148 um2
+     - 8,577.6 um2
+     - 8,123.1 um2
+   * - hold cells
+     - at most 2,525
+     - 6,133
+     - 1,495
+   * - setup at SS
+     - at least +20 ps
+     - +23.9 ps
+     - +20.5 ps
+   * - hold at SS and FF
+     - at least +3.5 ps
+     - +12.0 and +3.5 ps
+     - +11.8 and **+2.55 ps**
+   * - output hold at FF
+     - at least +10 ps
+     - n/a
+     - +43.1 ps
+   * - worst cell slew
+     - at most 315 ps
+     - 319.2 ps
+     - 307.6 ps
+   * - clock-pin slew at TT
+     - at most 60 ps
+     - 53.3 ps
+     - 58.2 ps
+   * - port-register skew at SS
+     - within 50 ps
+     - 33.3 ps
+     - 38.0 ps
+   * - static IR drop at 4 mW a SRAM
+     - at most 2.5%
+     - 1.12%
+     - 1.21%
+   * - routed wire
+     - n/a
+     - 468,356 um
+     - 415,660 um
+
+Hold at FF misses the release's +3.5 ps by 0.95 ps on one shift hop,
+``u_window.drained[1][61]`` to ``u_queue.desc_place[5][22]/SI``, which
+crosses leaves and is driven by the register itself. The ECO slows only
+gates and buffers, so it left that hop alone (its own session read +2.5
+ps before and after). Setup lost 18 ps against r22 on the window's
+``entry_map`` paths, whose capture registers sit under the faster leaves.
+The targets script, the views and their tests of r23 had not finished
+when this record was written.

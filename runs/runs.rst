@@ -478,3 +478,13 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,106
      - ``route_r22.rst``
+   * - r23
+     - frozen RTL, depth 9, commit e77417e
+     - ``make signoff`` in a clean clone from r22's placement, with ``BUFx16f`` leaves below the accumulator's entry gates; 29 sign-off checks passed, views and record not yet renewed
+     - +20.5
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 8,123
+     - ``route_r22.rst``

@@ -76,10 +76,23 @@ Release 1.1 is not signed off yet. Run r22, the first routed layout of the
 new flow, passed 28 of sign-off's checks and failed the clock-pin slew at
 TT below the accumulator's gates (84.97 ps against 60 ps), besides the
 committed views and record figures, which are still r13's
-(`runs/route_r22.rst`). Run r23 builds the corrected flow (commit
-e77417e) from r22's placement.
+(`runs/route_r22.rst`). Run r23 built the corrected flow (commit
+e77417e) from r22's placement and passed every check but those two.
 
-R23_TABLE
+| figure | target of release 1.1 | release 1.0.1 (r17, 4906cd3) | run r23 (e77417e) |
+|---|---|---|---|
+| logic power on the workload (total, SRAMs) | at most 16.4 mW | 18.2 mW (45.5, 27.3) | 15.97 mW (43.27, 27.30) |
+| `cell_area_um2` | at most 8,148 um2 | 8,577.6 um2 | 8,123.1 um2 |
+| hold cells | at most 2,525 | 6,133 | 1,495 |
+| setup at SS | at least +20 ps | +23.9 ps | +20.5 ps |
+| hold at SS and FF | at least +3.5 ps | +12.0, +3.5 ps | +11.8, +2.55 ps (missed) |
+| worst cell slew | at most 315 ps | 319.2 ps | 307.6 ps |
+| clock-pin slew at TT | at most 60 ps | 53.3 ps | 58.2 ps |
+| static IR drop, SRAMs at 4 mW | at most 2.5% | 1.12% | 1.21% |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | 29 passed; views and record still r13's |
+
+Hold at FF misses the release's +3.5 ps on one shift hop driven by its
+register, which the ECO cannot slow (`runs/route_r22.rst`).
 
 Open for release 1.1: the views and record figures of the new layout must
 be committed, a clean `make signoff` must rebuild it with SIGNOFF PASS, and
