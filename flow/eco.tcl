@@ -81,13 +81,39 @@ foreach name [slew_violators] {
 # HOLD SWAPS
 # A hold miss left by routing is mended at its endpoint: the buffer or gate
 # that drives the endpoint's net becomes its RVT twin, which is slower at the
-# same footprint. Registers and clock gates keep their cells, and hold
-# buffers are RVT delay cells already, so a miss behind one of them is left
-# to the report. In r13 one scan input missed by 0.2 ps at FF behind its port
-# buffer. This session times both corners at once and read that path 5.6 ps
-# better than sign-off, which times one corner at a time, so every endpoint
-# within 8 ps is taken, and every port path within 14 ps, since a port must
-# keep 10 ps.
+# same footprint. Clock gates keep their cells, and hold buffers are RVT delay
+# cells already, so a miss behind one of them is left to the report. In r13
+# one scan input missed by 0.2 ps at FF behind its port buffer. This session
+# times both corners at once and read that path 5.6 ps better than sign-off,
+# which times one corner at a time, so every endpoint within 8 ps is taken,
+# and every port path within 14 ps, since a port must keep 10 ps.
+#
+# A scan hop between two clock leaves has no gate of its own: in r23 the
+# register u_window.drained[1][61] drove u_queue.desc_place[5][22]/SI
+# directly and kept 2.55 ps of hold at FF. Such a register becomes its RVT
+# twin, whose clock to output is slower, when every path that it launches
+# keeps REGISTER_SWAP_SETUP ps of setup after the swap and the endpoint
+# gains; otherwise the swap is undone and the miss is left to the report.
+set REGISTER_SWAP_SETUP 30.0
+
+proc endpoint_hold {pin} {
+  set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  set slack 1e30
+  foreach path $paths {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
+proc launch_setup {inst} {
+  set paths [find_timing_paths -from $inst -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set slack 1e30
+  foreach path $paths {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
 set hold_misses [find_timing_paths -path_delay min -slack_max 14.0 -group_path_count 400 -endpoint_path_count 1]
 foreach path $hold_misses {
   set endpoint [get_property $path endpoint]
@@ -103,8 +129,34 @@ foreach path $hold_misses {
   }
   set inst [sta::sta_to_db_inst [$driver instance]]
   set master [[$inst getMaster] getName]
-  if {[dict exists $swapped [$inst getName]] || [regexp {^(SDFH|ICG)} $master] ||
-      ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+  if {[dict exists $swapped [$inst getName]]} {
+    puts "ECO: the hold miss at [get_full_name $endpoint] is driven by [$inst getName], swapped already"
+    continue
+  }
+  if {[regexp {^(SDFH.*_ASAP7_75t_)L$} $master -> stem]} {
+    set twin [[ord::get_db] findMaster ${stem}R]
+    if {$twin eq "NULL"} {
+      puts "ECO: $master has no RVT twin"
+      continue
+    }
+    set hold_pre [endpoint_hold $endpoint]
+    set master_pre [$inst getMaster]
+    $inst swapMaster $twin
+    set setup_post [launch_setup [$driver instance]]
+    set hold_post [endpoint_hold $endpoint]
+    if {$setup_post < $REGISTER_SWAP_SETUP || $hold_post <= $hold_pre} {
+      $inst swapMaster $master_pre
+      puts "ECO: the hold miss at [get_full_name $endpoint] is driven by the register [$inst getName],\
+        kept at $master: as RVT its paths would keep [format %.1f $setup_post] ps of setup\
+        and the endpoint [format %.1f $hold_post] ps of hold against [format %.1f $hold_pre]"
+      continue
+    }
+    puts "ECO: register [$inst getName] to [$twin getName]: hold at [get_full_name $endpoint]\
+      [format %.1f $hold_pre] to [format %.1f $hold_post] ps, setup of its paths [format %.1f $setup_post] ps"
+    dict set swapped [$inst getName] [$twin getName]
+    continue
+  }
+  if {[regexp {^(SDFH|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
     puts "ECO: the hold miss at [get_full_name $endpoint] is driven by [$inst getName] ($master), which has no RVT swap"
     continue
   }

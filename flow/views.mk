@@ -3,7 +3,7 @@
 # views are committed under views/ and compared with these by sign-off's
 # rebuilt check. VIEWS_RUN names the run of the final layout in their headers.
 VIEWS_OUT ?= $(BUILD)/views
-VIEWS_RUN ?= r13
+VIEWS_RUN ?= r24
 VIEWS_THREADS ?= 2
 VIEWS_FINAL ?= $(BUILD)/final
 VIEWS_ODB := $(VIEWS_FINAL)/6_final.odb
