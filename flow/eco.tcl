@@ -114,13 +114,17 @@ proc launch_setup {inst} {
   return $slack
 }
 
-set hold_misses [find_timing_paths -path_delay min -slack_max 14.0 -group_path_count 400 -endpoint_path_count 1]
-foreach path $hold_misses {
+# The paths are read into a list first, since each later timing query
+# invalidates the path objects of an earlier one.
+set hold_misses {}
+foreach path [find_timing_paths -path_delay min -slack_max 14.0 -group_path_count 400 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
   set port_path [expr {[[get_property $path startpoint] is_top_level_port] || [$endpoint is_top_level_port]}]
-  if {!$port_path && [get_property $path slack] > 8.0} {
-    continue
+  if {$port_path || [get_property $path slack] <= 8.0} {
+    lappend hold_misses $endpoint
   }
+}
+foreach endpoint $hold_misses {
   set net [get_nets -of_objects $endpoint]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
