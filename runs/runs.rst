@@ -488,3 +488,13 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,123
      - ``route_r22.rst``
+   * - r24
+     - frozen RTL, depth 9, commit 00e6800
+     - ``make signoff`` in a clean clone from r23's routed database, with the ECO's swap of a register that drives a hold miss; 29 sign-off checks passed, failed only the views and record before they were committed; layout of record of release 1.1
+     - +20.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,123
+     - ``route_r24.rst``

@@ -1,15 +1,15 @@
 name,figure,value
 scrb,bench_stripe_cycles,2048
-scrb,cell_area_um2,8577.62
+scrb,cell_area_um2,8123.09
 scrb,core_area_um2,25964.6
 scrb,die_area_um2,27973.1
 scrb,excepted_endpoints,344
 scrb,exceptions,10
-scrb,hold_slack_ns,0.00348
+scrb,hold_slack_ns,0.008309
 scrb,max_delays_ns,1
 scrb,period_ns,1
-scrb,power_mw,45.5328
-scrb,setup_slack_ns,0.023911
+scrb,power_mw,43.2718
+scrb,setup_slack_ns,0.020526
 scrb,synth_cells,55461
 scrb,timed_endpoints,35640
-scrb,wire_length_um,468356
+scrb,wire_length_um,415665
