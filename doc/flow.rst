@@ -332,7 +332,10 @@ After the tree, ``flow/clock_post.tcl`` does the following:
   its old ends. Inside a chain the leaves follow from the latest clock
   arrival to the earliest, so that a hop between two leaves never captures
   later than it launches, and the registers of a leaf follow their nearest
-  neighbour. Every chain keeps its first and last register, so the scan
+  neighbour. Since no hop crosses to a later leaf, the skew of every hop
+  between leaves works for its hold, and no chain needs a lock-up latch;
+  those hops take hold cells where the repair finds them short, and the
+  ECO's register swap below where a register drives one directly. Every chain keeps its first and last register, so the scan
   ports keep their nets and no chain ends on a synchronizer's first stage.
   The step stops when a chain would exceed ``SCAN_CHAIN_MAX``. In r18 the
   chains held 198 to 236 registers, 591 hops joined two leaves, and the
@@ -482,7 +485,20 @@ shapes, so placement, routing and the extraction all stand:
   once and read a scan input of r13 5.6 ps better than sign-off, so every
   endpoint within 8 ps of failing is taken. Port paths are taken within
   14 ps. The delay cells of hold repair are RVT already and cannot be
-  swapped.
+  swapped, and clock gates keep their cells.
+* A hold miss driven straight by a scan register, as on a shift hop between
+  two leaves, is mended at the register, which becomes its RVT twin with
+  a slower clock to output. The swap stands only if every path that the
+  register launches keeps 30 ps of setup at the session's timing and the
+  endpoint gains; otherwise it is undone and the miss is left to the
+  report. In r23 such a hop, ``u_window.drained[1][61]`` to
+  ``u_queue.desc_place[5][22]/SI``, kept 2.55 ps of hold at FF; in r24 the
+  swap took it to 14.4 ps in the ECO's timing, with 88.0 ps of setup left
+  on the register's paths, and sign-off's worst hold at FF became +8.3 ps
+  (``runs/route_r24.rst``).
+
+The hold misses are read into a list of endpoints before the first swap,
+since each later timing query frees the path objects of an earlier one.
 
 The ECO stops with an error when the swaps take the worst setup or hold
 slack below zero and below its value before them. The extraction drops the
@@ -726,7 +742,7 @@ flat one or more than 15 ps below it (``VIEWS_BELOW``), or when the ring
 link misses setup or hold. The flat figures are the views build's own timing
 of the extracted layout.
 
-.. list-table:: Worst slack by port group, layout of run r13 (views of run r17), top against flat (ps)
+.. list-table:: Worst slack by port group, layout of run r24, top against flat (ps)
    :header-rows: 1
 
    * - group
@@ -735,34 +751,36 @@ of the extracted layout.
      - FF setup
      - FF hold
    * - ingress
-     - 58.1 / 60.0
-     - 47.9 / 49.8
-     - 274.9 / 276.4
-     - 16.5 / 17.9
+     - 65.2 / 67.0
+     - 63.4 / 65.3
+     - 288.2 / 289.6
+     - 27.5 / 28.9
    * - write notify
-     - 176.5 / 178.4
-     - 27.3 / 29.2
-     - 286.4 / 287.9
-     - 8.3 / 9.8
+     - 104.0 / 105.8
+     - 50.1 / 52.0
+     - 237.9 / 239.3
+     - 25.3 / 26.7
    * - hit
-     - 167.2 / 173.7
-     - 181.4 / 192.2
-     - 294.3 / 299.2
-     - 97.3 / 104.9
+     - 173.7 / 181.3
+     - 122.4 / 133.9
+     - 299.7 / 304.2
+     - 63.5 / 70.1
    * - egress
-     - 76.2 / 78.1
-     - 55.5 / 57.4
-     - 210.7 / 212.1
-     - 6.4 / 7.9
+     - 69.4 / 71.3
+     - 91.3 / 101.1
+     - 257.1 / 258.5
+     - 37.1 / 42.4
    * - ring
-     - 5613.8 / 5615.2
-     - 36.7 / 38.1
-     - 5769.9 / 5771.1
-     - 18.8 / 20.0
+     - 5513.9 / 5515.3
+     - 63.2 / 64.6
+     - 5725.9 / 5727.2
+     - 28.0 / 29.2
 
-The ring link between the instances has +9466.7 ps of setup and +147.0 ps
-of hold at SS, and +9687.7 ps and +71.8 ps at FF. Two bad inputs must fail
-with the lines that they name. ``tests/cases/views_dropped_arc.py`` removes
+The ring link between the instances has +9364.4 ps of setup and +198.9 ps
+of hold at SS, and +9640.1 ps and +94.8 ps at FF (``make signoff`` of r24;
+release 1.0.1's layout, r13 with the views of r17, read 1.2 to 10.8 ps below
+flat in every group). Two bad inputs must fail with the lines that they
+name. ``tests/cases/views_dropped_arc.py`` removes
 the setup arc of ``wn0_stripe[3]`` from the SS model, and
 ``tests/cases/views_uncorrected.py`` passes the nominal SS model, which
 reads every port group but the hit outputs better than flat.
@@ -873,7 +891,9 @@ inside the obstruction, and the router still reports a clean route.
      - 0 (passes)
 
 The good route took 77 s and the whole target 1 min 44 s, bad inputs
-included. The bad inputs are ``tests/cases/abstract_covered_pins.py``, which
+included. On run r24's abstract the good route gave the same figures (186
+of 186 nets, 9,493 um, 198 vias, 0 violations, 432 planar and 254 via access
+points), and both bad inputs failed as expected. The bad inputs are ``tests/cases/abstract_covered_pins.py``, which
 writes the abstract with M1 to M7 obstructed over the whole outline, and
 ``tests/cases/abstract_damaged_route.py``, which takes the wires of
 ``link_data[0]`` and the vias of ``g0_wn0_hit`` out of the good route and

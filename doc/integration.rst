@@ -7,8 +7,10 @@ ports, and the two share the register ring. Ports, registers and their cycle
 rules are in the interface specification, and the outline, pin sides and
 clocking are derived in the design plan.
 
-Figures in these notes come from run r13, the layout of record of the
-frozen RTL (``runs/route_r13.rst``).
+Figures in these notes come from run r24, the layout of record of release
+1.1 (``runs/route_r24.rst``), unless they name another run. Release 1.1 has
+the RTL, outline, pins and port budgets of release 1.0.1 (layout of record
+r13), with a new clock tree, scan chain order, hold repair and ECO.
 
 Instances and the register ring
 -------------------------------
@@ -81,47 +83,50 @@ reset pin goes high.
 
 The clock insertion delay is limited to 350 ps at SS at every register and
 SRAM clock pin, so that the chip can balance the block against the fetch
-engine and the controller fabric. The figures of run r13 to balance against
+engine and the controller fabric. The figures of run r24 to balance against
 are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r13)
+   * - figure (run r24)
      - SS
      - TT
      - FF
    * - ``core_clk`` mean arrival at the registers (sign-off)
-     - 244.2 ps
-     - 185.0 ps
-     - 152.6 ps
-   * - ``core_clk`` skew at the registers (sign-off)
-     - 61.5 ps
-     - 56.1 ps
-     - 52.9 ps
+     - 241.3 ps
+     - 180.3 ps
+     - 146.7 ps
+   * - ``core_clk`` skew at the registers
+     - 84.6 ps (sign-off), 99.2 ps (targets script)
+     - 71.5 ps (targets script)
+     - 61.7 ps (targets script)
    * - ``core_clk`` at registers and SRAM clock pins, mean and max, with
        the 5% late derate (targets script)
-     - 260.9 ps, 304.5 ps
-     - 197.4 ps, 239.2 ps
-     - 162.5 ps, 203.1 ps
+     - 257.8 ps, 312.5 ps
+     - 192.1 ps, 234.9 ps
+     - 156.1 ps, 193.8 ps
    * - ``core_clk`` at the four SRAM clock pins, mean and max, with the
        derate (targets script)
-     - 233.6 ps, 240.4 ps
-     - 180.2 ps, 183.3 ps
-     - 150.4 ps, 154.7 ps
+     - 220.1 ps, 228.6 ps
+     - 167.9 ps, 172.8 ps
+     - 138.9 ps, 141.9 ps
    * - ``ring_clk`` mean arrival at the registers (sign-off)
-     - 115.6 ps
-     - 86.4 ps
-     - 70.1 ps
+     - 107.3 ps
+     - 79.7 ps
+     - 64.1 ps
 
-On the placement estimates after the tree was built, r13's ``core_clk``
-tree gave a mean of 272.2 ps and a maximum of 310.2 ps.
+On the placement estimates after the tree was built, r24's ``core_clk``
+tree gave a mean of 277.1 ps and a maximum of 329.6 ps. Release 1.0.1's
+layout (r13) gave a mean arrival of 244.2 ps at SS and 260.9 ps and
+304.5 ps at registers and SRAM pins with the derate.
 
 Pins
 ----
 
 West and east pins are on M4, north and south pins on M5. Positions are the
-placed pins of run r13, measured from the die's south-west corner along the
+placed pins of run r13, which r24 keeps (its placement is r17's, which
+rebuilt r13's), measured from the die's south-west corner along the
 edge. The die is 236.53 x 118.27 um.
 
 .. list-table::
@@ -234,7 +239,7 @@ M5) and, on the layer above, a via's landing pad and that layer's clearance
 (0.119 um on M5, 0.087 um on M6). Windows of neighbouring pins merge, and a
 window can hold the block's own wire to its pin beyond the pin shape, so the
 chip must route only the pin's own net into a window. We have routed the two
-instances from pins on the die edge on run r13's abstract: the ring link,
+instances from pins on the die edge on the abstracts of runs r13 and r24: the ring link,
 each instance's clocks and resets, and ``wn0_*`` and ``wn1_*`` of both, 186
 nets in all. The router found an access point at every pin and left no
 violation and no open net (``make test-abstract``, see Physical flow, section
@@ -302,8 +307,8 @@ and in ps, before it reads ``scrb_func.sdc``, and keep the SDC's 5% derates,
 which the models' clock-to-output arcs need. The models are brought to the
 block's flat timing at every port, so a top reads no port better than the
 block's own sign-off timing. In the two-instance test on the layout of run
-r13 (views of run r17), the worst slack of each port group reads as below
-(ps, top against flat).
+r24 (``make signoff`` of r24), the worst slack of each port group reads as
+below (ps, top against flat).
 
 .. list-table::
    :header-rows: 1
@@ -314,32 +319,32 @@ r13 (views of run r17), the worst slack of each port group reads as below
      - FF setup
      - FF hold
    * - ingress
-     - 58.1 / 60.0
-     - 47.9 / 49.8
-     - 274.9 / 276.4
-     - 16.5 / 17.9
+     - 65.2 / 67.0
+     - 63.4 / 65.3
+     - 288.2 / 289.6
+     - 27.5 / 28.9
    * - write notify
-     - 176.5 / 178.4
-     - 27.3 / 29.2
-     - 286.4 / 287.9
-     - 8.3 / 9.8
+     - 104.0 / 105.8
+     - 50.1 / 52.0
+     - 237.9 / 239.3
+     - 25.3 / 26.7
    * - hit
-     - 167.2 / 173.7
-     - 181.4 / 192.2
-     - 294.3 / 299.2
-     - 97.3 / 104.9
+     - 173.7 / 181.3
+     - 122.4 / 133.9
+     - 299.7 / 304.2
+     - 63.5 / 70.1
    * - egress
-     - 76.2 / 78.1
-     - 55.5 / 57.4
-     - 210.7 / 212.1
-     - 6.4 / 7.9
+     - 69.4 / 71.3
+     - 91.3 / 101.1
+     - 257.1 / 258.5
+     - 37.1 / 42.4
    * - ring
-     - 5613.8 / 5615.2
-     - 36.7 / 38.1
-     - 5769.9 / 5771.1
-     - 18.8 / 20.0
+     - 5513.9 / 5515.3
+     - 63.2 / 64.6
+     - 5725.9 / 5727.2
+     - 28.0 / 29.2
 
-Inputs read 1 to 2 ps below the flat slack and outputs up to 11 ps below, so
+Inputs read 1 to 2 ps below the flat slack and outputs up to 11.5 ps below, so
 the top needs no margin of its own on the block's ports. The hit outputs
 carry the widest gap, because the flat timing credits the clock path that the
 launching register shares with its reference register.
@@ -349,10 +354,13 @@ Test
 
 Every flop is a scan flop on one of 40 chains (``scan_in[39:0]`` to
 ``scan_out[39:0]``), each of at most 320 flops (``SCAN_CHAIN_MAX``). Chains
-0 to 38 hold the ``core_clk`` flops, 211 or 212 each, and chain 39
+0 to 38 hold the ``core_clk`` flops, 198 to 229 each in r24, and chain 39
 holds the 236 ``ring_clk`` flops. The chains are stitched by location after
-global placement and regrouped by clock leaf after the tree, so their order
-comes from the final netlist.
+global placement and dealt out again by clock leaf after the tree, each
+chain keeping its first and last flop, so their order comes from the final
+netlist. Inside a chain the leaves follow from the latest clock arrival to
+the earliest, so no shift hop captures later than it launches, and the
+chains need no lock-up latch.
 
 * ``scan_en`` high selects shift, with both clocks at 100 MHz, and it must be
   low in functional operation.
@@ -362,14 +370,19 @@ comes from the final netlist.
 Power and IR drop
 -----------------
 
-Run r13 gives 45.5 mW on the sustained workload, of which the four SRAMs
-take 27.3 mW. Its static IR drop is 1.12% (7.8 mV) on VDD and 1.05%
-(7.3 mV) on VSS, against a limit of 2.5% for each rail, with ideal supplies
-on the 21 M9 pin shapes of each rail. The IR analysis counts each SRAM at
-4 mW, as the specification assumes, while the SRAM's typical view gives
-about 6.8 mW for each on the workload. With each SRAM at 6.8 mW the drop of
-the same layout is 1.14% (8.0 mV), still within the limit (``make
-ir-sram-workload``, ``runs/recovery_r18.rst``). Because
+Run r24 gives 43.27 mW on the sustained workload at TT, of which the four
+SRAMs take 27.30 mW and the logic 15.97 mW (release 1.0.1's r13: 45.5, 27.3
+and 18.2 mW). Of the logic power, the clock network (tree buffers, clock
+gates and register clock pins) takes 8.87 mW, and the registers' own
+power, logic, hold cells and other buffers the rest (``runs/power_area_r24.rst``).
+Its static IR drop is 1.21% (8.5 mV) on VDD and 1.10% (7.7 mV) on VSS,
+against a limit of 2.5% for each rail, with ideal supplies on the 21 M9
+pin shapes of each rail. The IR analysis counts each SRAM at 4 mW, as the
+specification assumes, while the SRAM's typical view gives about 6.8 mW for
+each on the workload. With each SRAM at 6.8 mW the drop of the same layout
+is 1.24% (8.7 mV) on VDD and 1.12% (7.9 mV) on VSS, still within the limit
+(``make ir-sram-workload``, run in ``make signoff``; r13's layout gave
+1.14%, ``runs/recovery_r18.rst``). Because
 the drops of the block and the chip grid add, the chip must hold its own
 drop at the block's M8 and M9 pins within its share of the rail.
 
@@ -383,7 +396,7 @@ and hold 50 ps). These figures therefore rest on it and are estimates:
 * setup and hold of the paths into and out of the four SRAMs, including the
   hold buffers in the SRAM channels,
 * the timing of the Liberty models where it passes through those paths,
-* the SRAMs' 27.3 mW of the workload power.
+* the SRAMs' 27.30 mW of the workload power.
 
 The static IR figures rest on SRAM powers of 4 and 6.8 mW rather than on a
 view at each corner.
@@ -481,4 +494,8 @@ Hand-off views
 
 All of them are built by ``make views`` from the final database into
 ``build/scrb/views``, and the committed ones are copied to ``views/``. The
-committed views are those of run r13.
+committed views are those of run r24 (release 1.1); release 1.0.1's, of run
+r13, stay at its tag. Each Liberty model is written in a timer session of
+its own corner, so the fast model carries the fast clock to output, and
+from the functional constraints without ``set_driving_cell``, so that the
+arcs leave out the clock port's driver, which the chip provides.

@@ -3,42 +3,85 @@ Release notes
 
 ``scrb`` is the RAID 6 parity-verify scrub engine, one flat ASAP7 macro with
 four 256x128 SRAMs at 1.0 GHz at SS. These notes go with the hand-off views
-of the layout of record, run r13 (``runs/route_r13.rst``), which r17 rebuilt
-from a clean clone of commit 4906cd3 with the same figures.
+of the layout of record of release 1.1, run r24 (``runs/route_r24.rst``).
 
 Status
 ------
 
-Release 1.0.1 is commit 92c81bf. We built the layout with ``make
-signoff`` in a clean clone of commit 4906cd3, with an empty HOME and 8
-threads (run r17, the same layout and figures as r13), and moved the clone
-to 92c81bf. That commit adds the new collision steps of the bench, the
-window timer unit bench, the counter proof, their faults, r17's record and
-documents, and changes no input of the layout or the views. There
-``signoff run signoff/scrb.toml --release`` gave ``SIGNOFF PASS`` with
-nothing open in 42 minutes. 31 checks passed, frozen, antenna and levels
-had nothing to judge, and all sixteen project faults were caught
-(``runs/release_1.0.1.rst``). The locked limits stood beside the clone, and
-the lock check passed.
+Release 1.1 keeps the RTL (frozen at c1c9487), outline, pins, port budgets,
+targets and bench of release 1.0.1 and recovers power and area in the flow.
+Run r24, built by the flow of commit 00e6800, is its layout of record; its
+views and sign-off's record figures are committed at b637b8d, where the
+record run on r24 gave ``SIGNOFF PASS`` (30 checks passed, frozen, antenna
+and levels with nothing to judge). Run r25 is ``make signoff`` in a clean
+clone of b637b8d, and the release run ``signoff run signoff/scrb.toml
+--release`` follows it in the same clone; ``runs/route_r24.rst`` records
+both with the tool's own lines.
 
-Release 1.1, in progress
-~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.0.1 is commit 92c81bf (tag v1.0.1). We built its layout with
+``make signoff`` in a clean clone of commit 4906cd3 (run r17, the same
+layout and figures as r13) and ran ``signoff run signoff/scrb.toml
+--release`` at 92c81bf, which gave ``SIGNOFF PASS`` with nothing open in 42
+minutes, with all sixteen project faults caught
+(``runs/release_1.0.1.rst``). Releases 1.0 and 1.0.1 stay buildable from
+their tags; their lock check compares with the locked limits and bench of
+their own time.
 
-Release 1.1 keeps the RTL, outline, targets and bench of 1.0.1 and recovers
-power and area in the flow. The scan chains are restitched by clock leaf
-after the tree, hold is repaired by path class with margins measured on
-r17 and with the kit's RVT delay cells, the clock leaves are ``BUFx6f``
-(``BUFx16f`` below the accumulator's entry gates) without dummy loads, and
-the ECO keeps 5 ps inside the slew limit and slows any gate that drives a
-hold miss. On run r22 the logic power fell from 18.2 to 15.9 mW, the cell
-area from 8,578 to 8,106 um2 and the hold cells from 6,133 to 1,496, with
-setup at +38.2 ps and hold at +8.3 ps at FF (``runs/route_r22.rst``). r22
-missed sign-off's clock-pin slew below the accumulator's gates. Run r23
-corrects it and passes 29 checks, with logic power 15.97 mW, cell area
-8,123 um2, setup +20.5 ps and hold +2.55 ps at FF, which misses the
-release's +3.5 ps on one shift hop. The release needs the new views and record
-figures committed, a clean rebuild with ``SIGNOFF PASS`` and a release run
-with nothing open.
+Release 1.1
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target of release 1.1
+     - release 1.0.1 (r17)
+     - release 1.1 (r24)
+   * - logic power on the workload (total, SRAMs)
+     - at most 16.4 mW
+     - 18.2 mW (45.5, 27.3)
+     - 15.97 mW (43.27, 27.30)
+   * - ``cell_area_um2``
+     - at most 8,148 um2
+     - 8,577.6 um2
+     - 8,123.1 um2
+   * - hold cells
+     - at most 2,525
+     - 6,133
+     - 1,495
+   * - setup at SS
+     - at least +20 ps
+     - +23.9 ps
+     - +20.5 ps
+   * - hold at SS and FF
+     - at least +3.5 ps
+     - +12.0 and +3.5 ps
+     - +24.4 and +8.3 ps
+   * - hold on port paths
+     - at least +10 ps
+     - +3.5 ps
+     - +23.9 ps
+   * - worst cell slew
+     - at most 315 ps
+     - 319.2 ps
+     - 307.6 ps
+
+* Scan chains are dealt out by clock leaf after the tree, each keeping its
+  end flops, with the leaves of a chain ordered from the latest clock
+  arrival to the earliest, so no hop needs a lock-up latch.
+* Hold is repaired by path class with margins measured on r17, and with the
+  kit's RVT delay cells.
+* Clock leaves that drive registers alone are ``BUFx6f``, ``BUFx16f`` below
+  the accumulator's entry gates; the tree has no dummy loads.
+* The ECO keeps 5 ps inside the slew limit, slows any gate that drives a
+  hold miss, and makes a scan register that drives one directly RVT.
+* The static IR drop with each SRAM at 6.8 mW is computed in ``make
+  signoff`` (1.24% on r24) and is no longer a known limit.
+
+The power and area breakdowns of both layouts are ``runs/power_area_r17.rst``
+and ``runs/power_area_r24.rst``; the levers and the runs that judged them
+are in ``runs/recovery_r18.rst``, ``runs/route_r22.rst`` and
+``runs/route_r24.rst``.
 
 Release 1.0.1
 ~~~~~~~~~~~~~
@@ -116,48 +159,65 @@ sign-off's ``rebuilt`` check compares them with a fresh build.
 Figures
 -------
 
-All figures are from r17's sign-off and the project's scripts on its final
-layout, which is r13's.
+Release 1.1's figures are from r24's sign-off in ``make signoff`` and the
+project's scripts on its final layout; release 1.0.1's from r17's, whose
+layout is r13's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - r17
+     - r17 (1.0.1)
+     - r24 (1.1)
    * - setup at SS, extracted, 5% OCV
      - slack >= 0 at 1.0 GHz
      - +23.9 ps
+     - +20.5 ps
    * - hold at FF and SS
      - slack >= 0
      - +12.0 ps at SS, +3.5 ps at FF
+     - +24.4 ps at SS, +8.3 ps at FF
    * - ``accum_loop``, every path into an entry
      - slack >= 0 at SS
      - +208.0 ps
+     - +219.3 ps
    * - clock insertion at SS, with the late derate
      - <= 350 ps
      - mean 260.9 ps, latest 304.5 ps
+     - mean 257.8 ps, latest 312.5 ps
    * - clock-pin slew at TT, port-register skew
      - 60 ps, 50 ps
-     - none over
+     - 53.3 ps, 33.3 ps
+     - 58.2 ps, 37.9 ps
    * - static IR drop, 4 mW per SRAM
      - <= 2.5% per rail
      - 1.12% on VDD, 1.05% on VSS
+     - 1.21% on VDD, 1.10% on VSS
+   * - static IR drop, 6.8 mW per SRAM
+     - reported
+     - 1.14% (r17)
+     - 1.24% on VDD, 1.12% on VSS
    * - power on the sustained workload
      - reported
      - 45.5 mW, of which the SRAMs 27.3 mW
+     - 43.27 mW, of which the SRAMs 27.30 mW
    * - die
      - <= 27,980 um2, 2:1
      - 236.5 x 118.3 um, 27,973 um2
+     - the same
    * - 16-member stripe
      - <= 2,100 cycles
+     - 2,048
      - 2,048
    * - write-notify answer
      - 3 cycles
      - 3 on all 75,039 answers
+     - 3 on all 75,039 answers
    * - SLVT share
      - <= 28%
      - 0.3%
+     - 0.2%
 
 Known limits
 ------------
@@ -167,8 +227,8 @@ Known limits
   that rests on it is an estimate: the SRAM read and write paths, the hold
   at its inputs, its share of the power (4 mW each in the specification's
   IR budget, about 6.8 mW each on the sustained workload) and the static IR
-  drop.
-* The models' output arcs read 3 to 11 ps below the block's flat slack,
+  drop, which ``make signoff`` computes at both SRAM powers.
+* The models' output arcs read up to 11.5 ps below the block's flat slack,
   because the flat timing credits the clock path that the launching
   register shares with its reference register, which one arc cannot carry.
   A top must set ``scrb_clock_pin`` to its own clock arrival at the block's
@@ -178,9 +238,9 @@ Known limits
   scan ports, and the routed pair is not checked against the block's GDS.
 * ASAP7 has no antenna rules and no LVS deck. LVS traces the GDS's metal and
   vias to the cells' pins, and extracts no device.
-* Some margins are thin: hold at FF is +3.5 ps on a scan input behind
-  ``scan_in[27]``, the worst cell slew is 319.2 ps against the limit of
-  320 ps, and the die is 7 um2 inside its goal. Flat timing of a top with
+* Some margins are thin: setup at SS is +20.5 ps against release 1.1's
+  +20 ps (the window's ``entry_map`` paths), and the die is 7 um2 inside
+  its goal. Flat timing of a top with
   two instances can read hold inside a block a few picoseconds worse than the
   block alone, so the top should check the scan input ports' hold with its
   own input delays.
@@ -192,10 +252,9 @@ Known limits
   term of the localizer's group compare (``u_localizer.z_zeros``).
   ``make mutant-proofs`` proves it equivalent on ``rtl/scrb_localizer.sv``
   (``runs/mutants.rst``).
-* Chain membership is fixed when the chains are stitched after global
-  placement, and the regrouping by clock leaf after the tree only reorders
-  within a chain, so some scan hops are long (100 um from
-  ``eg_tdata[29]`` to ``mem_wdata_q[76]``).
+* The chains are dealt out by clock leaf after the tree, but 591 shift hops
+  still join two leaves. Their hold rests on the order of the leaves and
+  on hold cells, with no lock-up latch.
 * Parts of three collision checks rest on what the ports cannot show. The
   bench's step for a push as a stripe leaves a full queue assumes that the
   core takes a push at the edge at which it would take a read. A stripe

@@ -10,93 +10,110 @@ four-entry lock table answers host write notifies in exactly three cycles and
 requeues stripes that a write made stale. The block is one flat ASAP7 macro,
 `scrb`, with four 256x128 SRAMs, at 1.0 GHz at the SS corner.
 
-![Cells of the layout of record by unit, with the four SRAMs](runs/layout_r13_units.png)
+![Cells of the layout of record by unit, with the four SRAMs](runs/layout_r24_units.png)
 
 The SRAM row is on the south edge of the east half (P0, channel, Q0, P1,
 channel, Q1), the ingress ports and lane groups on the west, the accumulator
 between them, and the localizer, egress and lock table by their east pins.
-The clock tree of the same layout is in `runs/clock_tree_r13.png`.
+The clock tree of the same layout is in `runs/clock_tree_r24.png`.
 
 ## Status
 
-Release 1.0.1 of `scrb` is commit 92c81bf, and it is signed off. There
-`signoff run --release` gave SIGNOFF PASS with nothing open
-(`runs/release_1.0.1.rst`), in a clean clone with the locked limits
-beside it, on the layout that `make signoff` had built in the same clone
-(run r17). The RTL is frozen at commit c1c9487 (WINDOW_DEPTH 9), and the
-layout is that of release 1.0.
+Release 1.1 of `scrb` recovers power and area on the RTL, outline, pins,
+targets and locked bench of release 1.0.1. Its layout of record is run r24
+(`runs/route_r24.rst`), built by the flow of commit 00e6800, and its views
+and record figures are committed at b637b8d. Run r25 is `make signoff` in a
+clean clone of b637b8d with an empty HOME and 8 threads; the release run
+`signoff run signoff/scrb.toml --release` in the same clone follows it
+(`runs/route_r24.rst`, sections Clean rebuild r25 and Release run). The RTL
+is frozen at commit c1c9487 (WINDOW_DEPTH 9).
 
-The layout of record is run r13 (`runs/route_r13.rst`). Run r17 rebuilt it
-with `make signoff` from a clean clone of commit 4906cd3, with an empty HOME
-and 8 threads, in 2 h 13 min. It gave the same buffer counts and wire length
-as r13 and r15, and every sign-off figure equal to r13's record. The figures
-below are those of r17 and its release run.
+Release 1.0.1 is commit 92c81bf (tag v1.0.1), signed off by
+`signoff run --release` with nothing open (`runs/release_1.0.1.rst`) on r17,
+the clean rebuild of its layout of record r13 at commit 4906cd3.
 
-| target | limit | measured | run | commit |
+The two releases side by side. Release 1.1's figures are r24's sign-off in
+`make signoff` at commit 00e6800 and the record run of the same layout
+(`runs/route_r24.rst`), unless the row names another run.
+
+| target | limit | release 1.0.1: r17 at 4906cd3 | release 1.1: r24 at 00e6800 | from |
 |---|---|---|---|---|
-| setup at SS, routed, extracted, 5% OCV | 1.0 GHz, slack >= 0 | +23.9 ps (func SS) | sign-off of r17 | 4906cd3 |
-| hold at SS and FF | slack >= 0 | +12.0 ps SS, +3.5 ps FF | sign-off of r17 | 4906cd3 |
-| `accum_loop` path group (every path into an entry) | slack >= 0 | +208.0 ps setup at SS, +3.5 ps hold at FF | `make accum-paths` on r17 | 4906cd3 |
-| clock insertion | <= 350 ps at every flop and SRAM clock pin at SS | mean 260.9 ps, max 304.5 ps | targets script on r17 | 4906cd3 |
-| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 53.3 ps, none over | sign-off of r17 | 4906cd3 |
-| port-register skew (sign-off's ASAP7 bar) | within 50 ps of the mean arrival | 33.3 ps at SS, none over | sign-off of r17 | 4906cd3 |
-| cell slew | Liberty's 320 ps | 319.2 ps, none over | sign-off of r17 | 4906cd3 |
-| static IR drop | <= 2.5% per rail | 1.12% VDD (7.8 mV), 1.05% VSS | sign-off of r17 | 4906cd3 |
-| DRC, LVS, routing | clean | clean, no signal above M7 (DRC on sign-off's sampled windows, see below) | sign-off of r17 | 4906cd3 |
-| die area (goal) | <= 27,980 um2 | 27,973 um2 (236.5 x 118.3 um) | sign-off of r17 | 4906cd3 |
-| power on the workload | reported | 45.5 mW (27.3 mW of it the SRAMs, typical view only) | sign-off of r17 | 4906cd3 |
-| 16-member stripe (goal) | <= 2,100 cycles | 2,048 (workload), 2,065 in the worst order | sign-off of r17 | 4906cd3 |
-| write-notify answer | 3 cycles | exactly 3 on all 75,039 answers | targets script on r17 | 4906cd3 |
-| gate-level runs | all pass | 24 of 24 on both netlists, random starts | release run on r17 | 92c81bf |
-| coverage | 90% of lines and branches | 98.0% lines, 97.1% branches | release run on r17 | 92c81bf |
-| mutants | 85% and 70% | 96.7% (29 of 30), 100% control; the survivor is proved equivalent on the RTL | release run on r17; `make mutant-proofs` | 92c81bf |
-| project faults | each caught | 16 of 16 (10 of 10 in `make signoff` of r17 at 4906cd3, before the three collision faults) | release run on r17 | 92c81bf |
-| hand-off views | equal to a fresh build, never better than flat timing | 5 of 5 (`rebuilt`); at the top every port reads at or below its flat slack, port groups 1.2 to 10.8 ps below | `make signoff` of r17 | 4906cd3 |
-| abstract routed to | no pin-access error, no open net, no violation | 186 of 186 nets routed, 0 violations | `make signoff` of r17 | 4906cd3 |
-| scan | at most 320 flops a chain, shift through every chain | 40 chains of 211 to 236 flops, all shift | scan shift script on r17 | 4906cd3 |
-| size | about 50,000 cells | 55,461 at synthesis, 61,162 placed | sign-off and targets script of r17 | 4906cd3 |
-| utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 54.7% routed | targets script on r17 | 4906cd3 |
-| SLVT share | <= 28% of cells | 0.3% (194 cells) | targets script on r17 | 4906cd3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable (frozen, antenna, levels) | `make signoff` of r17 | 4906cd3 |
-| release | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks passed, 3 not applicable, faults 16 of 16, record 16 of 16, in 42 min | `signoff run --release` on r17 | 92c81bf |
+| setup at SS, routed, extracted, 5% OCV | 1.0 GHz, slack >= 0; release 1.1: >= +20 ps | +23.9 ps | +20.5 ps | sign-off |
+| hold at SS, TT and FF | slack >= 0; release 1.1: >= +3.5 ps | +12.0, +10.6, +3.5 ps | +24.4, +15.8, +8.3 ps | sign-off |
+| hold on port paths | release 1.1: >= +10 ps | +3.5 ps at FF (`scan_in[27]`) | +23.9 ps at FF (`scan_in[9]`) | sign-off's timing tables |
+| `accum_loop` path group (every path into an entry) | slack >= 0 | +208.0 ps setup at SS, +3.5 ps hold at FF | +219.3 ps setup at SS, +11.6 ps hold at FF | `make accum-paths`, sign-off |
+| clock insertion | <= 350 ps at every flop and SRAM clock pin at SS | mean 260.9 ps, max 304.5 ps | mean 257.8 ps, max 312.5 ps | targets script |
+| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 53.3 ps | 58.2 ps | sign-off |
+| port-register skew (sign-off's ASAP7 bar) | within 50 ps of the mean arrival | 33.3 ps at SS | 37.9 ps at SS | sign-off |
+| cell slew | Liberty's 320 ps; release 1.1: <= 315 ps | 319.2 ps | 307.6 ps | sign-off |
+| static IR drop, SRAMs at 4 mW | <= 2.5% per rail | 1.12% VDD (7.8 mV), 1.05% VSS | 1.21% VDD (8.5 mV), 1.10% VSS | sign-off |
+| static IR drop, SRAMs at 6.8 mW (their view's workload power) | reported | 1.14% (r17) | 1.24% VDD (8.7 mV), 1.12% VSS | `make ir-sram-workload` |
+| DRC, LVS, routing | clean | clean, no signal above M7 | clean, no signal above M7 | sign-off (DRC on its sampled windows, see below) |
+| die area (goal) | <= 27,980 um2 | 27,973 um2 (236.5 x 118.3 um) | 27,973 um2, the same outline | sign-off |
+| power on the workload | reported | 45.5 mW (SRAMs 27.3) | 43.27 mW (SRAMs 27.30) | sign-off |
+| logic power (power less the SRAMs' share) | release 1.1: <= 16.4 mW | 18.2 mW | 15.97 mW | sign-off, `make breakdown` |
+| standard-cell area (`cell_area_um2`) | release 1.1: <= 8,148 um2 | 8,577.6 um2 | 8,123.1 um2 | sign-off |
+| hold cells (cells of hold repair, by name) | release 1.1: <= 2,525 | 6,133 | 1,495 | `make breakdown` |
+| clock buffers, clock gates | reported | 737 (`BUFx16f`, `BUFx12`) and 318 dummy loads, 50 | 738 (leaves `BUFx6f`, `BUFx16f` below the accumulator's gates), 50 | `make breakdown` |
+| routed wire | reported | 468,356 um | 415,665 um | sign-off |
+| 16-member stripe (goal) | <= 2,100 cycles | 2,048 (workload), 2,065 in the worst order | the same (RTL unchanged) | sign-off |
+| write-notify answer | 3 cycles | exactly 3 on all 75,039 answers | the same | targets script |
+| gate-level runs | all pass | 24 of 24 on both netlists | 24 of 24 | sign-off |
+| coverage | 90% of lines and branches | 98.0% lines, 97.1% branches | the same | sign-off |
+| mutants | 85% and 70% | 96.7% (29 of 30), 100% control | the same; the survivor is proved equivalent on the RTL | sign-off, `make mutant-proofs` |
+| project faults | each caught | 16 of 16 (release run) | 13 of 13 (`make signoff`; 3 more only at a release) | sign-off |
+| hand-off views | equal to a fresh build, never better than flat timing | 5 of 5 (`rebuilt`); port groups 1.2 to 10.8 ps below flat | 5 of 5 in the record run; port groups 1.2 to 11.5 ps below flat | sign-off, `make test-views` |
+| abstract routed to | no pin-access error, no open net, no violation | 186 of 186 nets, 0 violations | 186 of 186 nets, 0 violations | `make test-abstract` |
+| scan | at most 320 flops a chain, shift through every chain | 40 chains of 211 to 236 flops, all shift | 40 chains of 198 to 236 flops, all shift | scan shift script |
+| size | about 50,000 cells | 55,461 at synthesis, 61,162 placed | 55,461 at synthesis, 56,009 placed | sign-off |
+| utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 54.7% routed | 52.0% at floorplan, 52.9% routed | targets script |
+| SLVT share | <= 28% of cells | 0.3% (194 cells) | 0.2% (87 cells) | targets script |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of r17 and in the release run | SIGNOFF PASS in the record run on r24 (30 passed; frozen, antenna, levels n/a; record written) | sign-off |
 
-### Release 1.1 in progress
+The hold on port paths is the worst minimum slack over the paths that start
+or end at a port in sign-off's own timing tables of each mode and corner.
+Release 1.0.1's gate-level, coverage, mutant and fault figures are those of
+its release run at 92c81bf; release 1.1's are those of r24's `make signoff`.
 
-Release 1.1 recovers power and area on the same RTL, outline, targets and
-locked bench. The breakdown of r17's layout (`runs/power_area_r17.rst`) put
-10.3 of the 18.2 mW of logic power in the clock network and 447 um2 of cell
-area in 6,133 hold buffers, 2,779 of them on scan inputs. The flow on main
-now restitches the scan chains by clock leaf after the tree, repairs hold
-by path class with margins measured on r17 and with the kit's RVT delay
-cells, puts `BUFx6f` at the leaves (`BUFx16f` below the accumulator's entry
-gates) without dummy loads, and gives the ECO a 315 ps slew bar and hold
-swaps of any gate (`runs/recovery_r18.rst`, `doc/flow.rst`).
+### Changes from release 1.0.1
 
-Release 1.1 is not signed off yet. Run r22, the first routed layout of the
-new flow, passed 28 of sign-off's checks and failed the clock-pin slew at
-TT below the accumulator's gates (84.97 ps against 60 ps), besides the
-committed views and record figures, which are still r13's
-(`runs/route_r22.rst`). Run r23 built the corrected flow (commit
-e77417e) from r22's placement and passed every check but those two.
+The RTL, synthesis, floorplan, pins, placement and port budgets are those
+of release 1.0.1. The breakdown of its layout (`runs/power_area_r17.rst`)
+put 10.3 of the 18.2 mW of logic power in the clock network and 447 um2 of
+cell area in 6,133 hold cells, 2,779 of them on scan inputs, and each lever
+was judged after the tree or at global routing (`runs/recovery_r18.rst`).
 
-| figure | target of release 1.1 | release 1.0.1 (r17, 4906cd3) | run r23 (e77417e) |
-|---|---|---|---|
-| logic power on the workload (total, SRAMs) | at most 16.4 mW | 18.2 mW (45.5, 27.3) | 15.97 mW (43.27, 27.30) |
-| `cell_area_um2` | at most 8,148 um2 | 8,577.6 um2 | 8,123.1 um2 |
-| hold cells | at most 2,525 | 6,133 | 1,495 |
-| setup at SS | at least +20 ps | +23.9 ps | +20.5 ps |
-| hold at SS and FF | at least +3.5 ps | +12.0, +3.5 ps | +11.8, +2.55 ps (missed) |
-| worst cell slew | at most 315 ps | 319.2 ps | 307.6 ps |
-| clock-pin slew at TT | at most 60 ps | 53.3 ps | 58.2 ps |
-| static IR drop, SRAMs at 4 mW | at most 2.5% | 1.12% | 1.21% |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | 29 passed; views and record still r13's |
+- Scan chains are dealt out again by clock leaf after the tree. Each chain
+  keeps its first and last flop, takes whole leaves, west to east, and
+  orders them from the latest clock arrival to the earliest, so that no
+  shift hop captures later than it launches and no lock-up latch is needed.
+  Hops between leaves fell from 2,446 to 591 and shift wire from 83.0 to
+  38.7 mm.
+- Hold is repaired by path class (ports and SRAMs, registers, scan hops
+  within a leaf) with margins measured on r17's estimate against sign-off's
+  extraction, and with the kit's RVT delay cells `HB1xp67` to `HB4xp67`.
+  Hold cells fell from 6,133 to 1,495.
+- Clock leaves driving registers alone are `BUFx6f` (`BUFx16f` below the
+  accumulator's entry gates, where `BUFx6f` leaves broke the 60 ps
+  clock-pin slew bar in r22), and the tree has no dummy loads. Clock
+  buffer power fell from 4.70 to 3.40 mW.
+- The ECO keeps every pin 5 ps inside the 320 ps slew limit, slows any gate
+  that drives a hold miss to its RVT twin, and makes a scan register that
+  drives a hold miss directly RVT when its paths keep 30 ps of setup. In
+  r23 one such shift hop kept 2.55 ps at FF; in r24 the swap took sign-off's
+  worst hold at FF to +8.3 ps.
+- The static IR drop with each SRAM at its view's workload power (6.8 mW)
+  is computed in `make signoff` (`make ir-sram-workload`) and is no longer a
+  known limit.
 
-Hold at FF misses the release's +3.5 ps on one shift hop driven by its
-register, which the ECO cannot slow (`runs/route_r22.rst`).
+Tried and dropped: power recovery at global routing (25 minutes for 0.1% of
+area) and gating of the reset-over-enable registers in synthesis (a new
+placement with setup +0.5 ps at global routing against +40.2 ps), both in
+`runs/recovery_r18.rst`. The setup margin at SS fell from +23.9 to
++20.5 ps on the window's `entry_map` paths, whose capture registers sit under
+faster leaves in r23 and r24; it meets the release's +20 ps with 0.5 ps to
+spare.
 
-Open for release 1.1: the views and record figures of the new layout must
-be committed, a clean `make signoff` must rebuild it with SIGNOFF PASS, and
-`signoff run --release` must pass with nothing open in the same clone.
 Releases 1.0 and 1.0.1 stay buildable from their tags (v1.0, v1.0.1). The
 lock check of such a build compares with the locked limits and bench of its
 own time, so it needs the lock of that release beside the checkout.
@@ -136,6 +153,7 @@ team would find them short.
   first three as project faults of sign-off.
 - `runs/worst_paths_r13.rst` gives the worst setup and hold paths of each
   mode, corner, port group and the `accum_loop` group, from r17's sign-off.
+  Release 1.1's are in `runs/worst_paths_r24.rst`.
 
 Release 1.0 is commit e72e33a (tag v1.0), signed off by its release run on
 r15's build of the same layout (`runs/signoff_release.rst`).
@@ -152,13 +170,14 @@ tests, the integration notes, sixteen project faults and the release notes
 Known limits, which sign-off passes but which integration should know
 (`doc/release.rst`, section Known limits):
 
-- The SRAM has a typical view only, so its paths, its power (27.3 mW of the
-  45.5 mW) and the IR drop are estimates. The IR analysis takes each SRAM
-  at 4 mW. With each at the workload's 6.8 mW the drop is 1.14% on r17's
-  layout and 1.23% on r22's (`make ir-sram-workload`).
-- Thin margins: hold at FF is +3.5 ps (`scan_in[27]` to an accumulator
-  entry's scan input), the worst cell slew is 319.2 ps against 320 ps, and
-  the die is 7 um2 inside its goal.
+- The SRAM has a typical view only, so its paths and its power (27.30 mW of
+  the 43.27 mW in r24) are estimates. The IR drop with each SRAM at its
+  view's workload power (6.8 mW) is now computed in `make signoff`, 1.24% on
+  r24, beside the required figure at 4 mW.
+- Thin margins in release 1.1: setup at SS is +20.5 ps against the
+  release's +20 ps (the window's `entry_map` paths), and the die is 7 um2
+  inside its goal. Release 1.0.1's thin hold (+3.5 ps at FF) and slew
+  (319.2 ps) margins are gone (+8.3 ps and 307.6 ps).
 - Sign-off's DRC deck ran on 58 of the die's 288 windows in the release run
   and leaves 41,078 markers in 16 rules that stock blocks break too. Two
   more draws (`signoff run --only drc --seed 1` and `--seed 2`, 58 windows
@@ -170,12 +189,12 @@ Known limits, which sign-off passes but which integration should know
 - The routing test covers the ring link, clocks, resets and write-notify
   ports (186 nets), not the ingress, egress, fetch or scan ports, and the
   routed pair is not checked against the block's GDS.
-- The models' output arcs read 3 to 11 ps below the flat slack, because the
+- The models' output arcs read up to 11.5 ps below the flat slack, because the
   flat timing credits the clock path that the launching register shares
   with its reference register, which a single arc cannot carry.
-- Scan chains keep the membership of their stitching after global
-  placement, so some hops are long (100 um from `eg_tdata[29]` to
-  `mem_wdata_q[76]`).
+- Scan chains are dealt out by clock leaf after the tree, but between
+  leaves 591 hops remain, and their hold rests on the ordering of the
+  leaves and on hold cells rather than on lock-up latches.
 - The targets script reads the newest sign-off parasitics under
   `build/signoff/`, so it must run after the sign-off run of the same
   layout, as `make signoff` does.
@@ -232,7 +251,7 @@ design, bench, coverage and mutant checks.
 | `make triage` | sign-off's failing and near-failing endpoints by unit, group, mode and corner |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan swap, floorplan, grid, stitching and placement |
-| `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, SLVT swaps on the extracted routed database, final database and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, SLVT and RVT swaps on the extracted routed database, final database and GDS |
 | `make signoff` | everything from a clean folder to GDS, then `signoff run` and the project's own scripts |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `python3 -m pytest -q model` | the reference model's tests |
