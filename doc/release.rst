@@ -244,10 +244,11 @@ Known limits
   two instances can read hold inside a block a few picoseconds worse than the
   block alone, so the top should check the scan input ports' hold with its
   own input delays.
-* Sign-off's DRC deck runs on a sample of the die's windows (58 of 288 in
-  the release run, and two more draws of 58 passed on 1.0's identical
-  layout) and does not judge
-  41,078 markers in 16 rules that the kit's stock blocks break too.
+* Sign-off's DRC deck runs on a sample of the die's windows (58 of 288; on
+  r24 two more draws of 58, ``--seed 1`` and ``--seed 2``, passed, as two
+  did on 1.0's layout) and does not judge about 40,000 markers in 15 or 16
+  rules that the kit's stock blocks break too (40,076 in r24's ``make
+  signoff``, 39,712 and 40,366 in the two draws).
 * One mutant of sign-off's draw survives the top-level bench, an inverted
   term of the localizer's group compare (``u_localizer.z_zeros``).
   ``make mutant-proofs`` proves it equivalent on ``rtl/scrb_localizer.sv``

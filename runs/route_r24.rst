@@ -172,3 +172,17 @@ figures in ``signoff.csv`` and ended::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     figures: bench_stripe_cycles=2048 synth_cells=55461 die_area_um2=27973 core_area_um2=25965 cell_area_um2=8123.1 wire_length_um=4.1566e+05 power_mw=43.272 period_ns=1 setup_slack_ns=0.020526 hold_slack_ns=0.008309 timed_endpoints=35640 exceptions=10 excepted_endpoints=344 max_delays_ns=1
     SIGNOFF PASS scrb: 30 passed; not applicable: frozen, antenna, levels, record
+
+DRC draws
+---------
+
+Sign-off's DRC deck runs on 58 of the die's 288 windows. Two more draws on
+r24's final layout, ``signoff run signoff/scrb.toml --only drc --seed 1``
+and ``--seed 2`` (4 cores each), passed::
+
+    PASS  drc          3 of 3 items passed, 659 s
+            note: the deck ran on 58 of the die's 288 windows; --seed draws others
+            note: 39712 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 668 s
+            note: the deck ran on 58 of the die's 288 windows; --seed draws others
+            note: 40366 markers lie in 16 rules that stock blocks break too, and are not judged

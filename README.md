@@ -178,11 +178,11 @@ Known limits, which sign-off passes but which integration should know
   release's +20 ps (the window's `entry_map` paths), and the die is 7 um2
   inside its goal. Release 1.0.1's thin hold (+3.5 ps at FF) and slew
   (319.2 ps) margins are gone (+8.3 ps and 307.6 ps).
-- Sign-off's DRC deck ran on 58 of the die's 288 windows in the release run
-  and leaves 41,078 markers in 16 rules that stock blocks break too. Two
-  more draws (`signoff run --only drc --seed 1` and `--seed 2`, 58 windows
-  each) passed on release 1.0's identical layout. The whole die has not been
-  run through the deck.
+- Sign-off's DRC deck runs on 58 of the die's 288 windows and leaves about
+  40,000 markers in 15 or 16 rules that stock blocks break too (40,076 in
+  r24's `make signoff`). Two more draws on r24 (`signoff run --only drc
+  --seed 1` and `--seed 2`, 58 windows each) passed, as two did on release
+  1.0's layout. The whole die has not been run through the deck.
 - Sign-off's equivalence and RTL checks compare with `scan_en` low and leave
   the scan outputs out. The scan shift script shifts a pattern through
   every chain of the final netlist instead.
