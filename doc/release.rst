@@ -13,10 +13,13 @@ targets and bench of release 1.0.1 and recovers power and area in the flow.
 Run r24, built by the flow of commit 00e6800, is its layout of record; its
 views and sign-off's record figures are committed at b637b8d, where the
 record run on r24 gave ``SIGNOFF PASS`` (30 checks passed, frozen, antenna
-and levels with nothing to judge). Run r25 is ``make signoff`` in a clean
-clone of b637b8d, and the release run ``signoff run signoff/scrb.toml
---release`` follows it in the same clone; ``runs/route_r24.rst`` records
-both with the tool's own lines.
+and levels with nothing to judge). Run r25, ``make signoff`` in a clean
+clone of b637b8d with the locked limits beside it, an empty HOME and 8
+threads, rebuilt the same final database in 2 h 26 min and gave ``SIGNOFF
+PASS`` with 31 checks passed. The release run ``signoff run
+signoff/scrb.toml --release`` follows in the same clone, moved to the
+commit of release 1.1; ``runs/release_1.1.rst`` records both with the
+tool's own lines.
 
 Release 1.0.1 is commit 92c81bf (tag v1.0.1). We built its layout with
 ``make signoff`` in a clean clone of commit 4906cd3 (run r17, the same

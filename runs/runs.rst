@@ -498,3 +498,13 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,123
      - ``route_r24.rst``
+   * - r25
+     - frozen RTL, depth 9, commit b637b8d
+     - ``make signoff`` in a clean clone from an empty folder: rebuilt r24's final database, SIGNOFF PASS with 31 checks passed
+     - +20.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,123
+     - ``release_1.1.rst``

@@ -22,11 +22,15 @@ The clock tree of the same layout is in `runs/clock_tree_r24.png`.
 Release 1.1 of `scrb` recovers power and area on the RTL, outline, pins,
 targets and locked bench of release 1.0.1. Its layout of record is run r24
 (`runs/route_r24.rst`), built by the flow of commit 00e6800, and its views
-and record figures are committed at b637b8d. Run r25 is `make signoff` in a
-clean clone of b637b8d with an empty HOME and 8 threads; the release run
-`signoff run signoff/scrb.toml --release` in the same clone follows it
-(`runs/route_r24.rst`, sections Clean rebuild r25 and Release run). The RTL
-is frozen at commit c1c9487 (WINDOW_DEPTH 9).
+and record figures are committed at b637b8d. Run r25, `make signoff` in a
+clean clone of b637b8d with the locked limits beside it, an empty HOME and
+8 threads, rebuilt the same final database in 2 h 26 min and gave SIGNOFF
+PASS: 31 checks passed, frozen, antenna and levels had nothing to judge,
+the views equal a fresh build and every record figure matched
+(`runs/release_1.1.rst`). The release run `signoff run signoff/scrb.toml
+--release` in the same clone, moved to the commit of release 1.1, is
+recorded in the same file. The RTL is frozen at commit c1c9487
+(WINDOW_DEPTH 9).
 
 Release 1.0.1 is commit 92c81bf (tag v1.0.1), signed off by
 `signoff run --release` with nothing open (`runs/release_1.0.1.rst`) on r17,
@@ -68,7 +72,7 @@ The two releases side by side. Release 1.1's figures are r24's sign-off in
 | size | about 50,000 cells | 55,461 at synthesis, 61,162 placed | 55,461 at synthesis, 56,009 placed | sign-off |
 | utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 54.7% routed | 52.0% at floorplan, 52.9% routed | targets script |
 | SLVT share | <= 28% of cells | 0.3% (194 cells) | 0.2% (87 cells) | targets script |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of r17 and in the release run | SIGNOFF PASS in the record run on r24 (30 passed; frozen, antenna, levels n/a; record written) | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of r17 and in the release run | SIGNOFF PASS in the record run on r24 (30 passed, record written) and in `make signoff` of r25 at b637b8d (31 passed); frozen, antenna, levels n/a | sign-off |
 
 The hold on port paths is the worst minimum slack over the paths that start
 or end at a port in sign-off's own timing tables of each mode and corner.
@@ -262,8 +266,8 @@ design off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its
 built-in slang front end, OpenROAD, Verilator, Icarus Verilog, SymbiYosys
 with Z3, KLayout and Python 3, and `$PYTHON_EXE` must name a Python with the klayout module for
 the routed layout picture. `make model` needs Debian's `rumur`. From an
-empty folder `make signoff` took 2 h 13 min on 8 cores in r17, 41 min of it
-in detailed routing and 20 min in sign-off. `signoff run signoff/scrb.toml
+empty folder `make signoff` took 2 h 26 min on 8 cores in r25 (2 h 13 min in r17, 41 min of it
+in detailed routing and 20 min in sign-off). `signoff run signoff/scrb.toml
 --release` then took 42 minutes, and it needs the locked limits beside the
 checkout for its lock check. `make views` and both view tests need OpenSTA's
 `sta` as well.
