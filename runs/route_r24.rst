@@ -1,18 +1,23 @@
 Run r24: the layout of record of release 1.1
 ============================================
 
-Run r24 is ``make signoff`` in a clean clone of commit 00e6800, with an
+Run r24 is ``make signoff`` in a clone of commit 00e6800, with an
 empty HOME and 8 threads, started from run r23's routed database (copied
-and touched in order, so that only the ECO onwards was built). Its flow up
+and touched in order, so that only the ECO onwards was built). The clone
+was made at commit 2710240, whose ECO crashed (below); ``make eco`` was run
+again with the ECO script of 00e6800, and the clone was moved to 00e6800
+before ``make signoff``, which found the ECO's result up to date. Its flow up
 to detailed routing is therefore r23's (commit e77417e), which started from
 r22's placed database, whose synthesis and placement equal r17's
-(``route_r22.rst``). Commit 00e6800 changes only the ECO stage: a hold miss
+(``route_r22.rst``). Commits 2710240 and 00e6800 change only the ECO stage
+and the run named in the views' headers: a hold miss
 driven straight by a scan register's output makes that register its RVT
 twin, when the paths that it launches keep 30 ps of setup at the ECO's own
 timing and the endpoint gains.
 
 The layout picture by unit is ``layout_r24_units.png`` and the clock tree
-picture ``clock_tree_r24.png``; the worst paths and the timing triage are in
+picture ``clock_tree_r24.png``; the worst paths and the timing triage, from
+the sign-off of r25, which rebuilt r24 (``release_1.1.rst``), are in
 ``worst_paths_r24.rst``, and the power and area breakdown in
 ``power_area_r24.rst``.
 

@@ -157,7 +157,7 @@ team would find them short.
   first three as project faults of sign-off.
 - `runs/worst_paths_r13.rst` gives the worst setup and hold paths of each
   mode, corner, port group and the `accum_loop` group, from r17's sign-off.
-  Release 1.1's are in `runs/worst_paths_r24.rst`.
+  Release 1.1's are in `runs/worst_paths_r24.rst`, from r25's sign-off.
 
 Release 1.0 is commit e72e33a (tag v1.0), signed off by its release run on
 r15's build of the same layout (`runs/signoff_release.rst`).
