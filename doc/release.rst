@@ -16,10 +16,11 @@ record run on r24 gave ``SIGNOFF PASS`` (30 checks passed, frozen, antenna
 and levels with nothing to judge). Run r25, ``make signoff`` in a clean
 clone of b637b8d with the locked limits beside it, an empty HOME and 8
 threads, rebuilt the same final database in 2 h 26 min and gave ``SIGNOFF
-PASS`` with 31 checks passed. The release run ``signoff run
-signoff/scrb.toml --release`` follows in the same clone, moved to the
-commit of release 1.1; ``runs/release_1.1.rst`` records both with the
-tool's own lines.
+PASS`` with 31 checks passed. Release 1.1 is commit b35ce5c (tag v1.1):
+in the same clone, moved to b35ce5c, ``signoff run signoff/scrb.toml
+--release`` gave ``SIGNOFF PASS`` with nothing open in 49 minutes, 31 checks
+passed and all sixteen project faults caught. ``runs/release_1.1.rst``
+records both runs with the tool's own lines.
 
 Release 1.0.1 is commit 92c81bf (tag v1.0.1). We built its layout with
 ``make signoff`` in a clean clone of commit 4906cd3 (run r17, the same

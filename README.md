@@ -27,10 +27,11 @@ clean clone of b637b8d with the locked limits beside it, an empty HOME and
 8 threads, rebuilt the same final database in 2 h 26 min and gave SIGNOFF
 PASS: 31 checks passed, frozen, antenna and levels had nothing to judge,
 the views equal a fresh build and every record figure matched
-(`runs/release_1.1.rst`). The release run `signoff run signoff/scrb.toml
---release` in the same clone, moved to the commit of release 1.1, is
-recorded in the same file. The RTL is frozen at commit c1c9487
-(WINDOW_DEPTH 9).
+(`runs/release_1.1.rst`). Release 1.1 is commit b35ce5c (tag v1.1): in
+the same clone, moved to b35ce5c, `signoff run signoff/scrb.toml --release`
+gave SIGNOFF PASS with nothing open in 49 minutes, 31 checks passed and all
+sixteen project faults caught (`runs/release_1.1.rst`). Release 1.1 is
+signed off. The RTL is frozen at commit c1c9487 (WINDOW_DEPTH 9).
 
 Release 1.0.1 is commit 92c81bf (tag v1.0.1), signed off by
 `signoff run --release` with nothing open (`runs/release_1.0.1.rst`) on r17,
@@ -65,7 +66,7 @@ The two releases side by side. Release 1.1's figures are r24's sign-off in
 | gate-level runs | all pass | 24 of 24 on both netlists | 24 of 24 | sign-off |
 | coverage | 90% of lines and branches | 98.0% lines, 97.1% branches | the same | sign-off |
 | mutants | 85% and 70% | 96.7% (29 of 30), 100% control | the same; the survivor is proved equivalent on the RTL | sign-off, `make mutant-proofs` |
-| project faults | each caught | 16 of 16 (release run) | 13 of 13 (`make signoff`; 3 more only at a release) | sign-off |
+| project faults | each caught | 16 of 16 (release run) | 16 of 16 (release run at b35ce5c) | sign-off |
 | hand-off views | equal to a fresh build, never better than flat timing | 5 of 5 (`rebuilt`); port groups 1.2 to 10.8 ps below flat | 5 of 5 in the record run; port groups 1.2 to 11.5 ps below flat | sign-off, `make test-views` |
 | abstract routed to | no pin-access error, no open net, no violation | 186 of 186 nets, 0 violations | 186 of 186 nets, 0 violations | `make test-abstract` |
 | scan | at most 320 flops a chain, shift through every chain | 40 chains of 211 to 236 flops, all shift | 40 chains of 198 to 236 flops, all shift | scan shift script |
@@ -73,11 +74,14 @@ The two releases side by side. Release 1.1's figures are r24's sign-off in
 | utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 54.7% routed | 52.0% at floorplan, 52.9% routed | targets script |
 | SLVT share | <= 28% of cells | 0.3% (194 cells) | 0.2% (87 cells) | targets script |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of r17 and in the release run | SIGNOFF PASS in the record run on r24 (30 passed, record written) and in `make signoff` of r25 at b637b8d (31 passed); frozen, antenna, levels n/a | sign-off |
+| release | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 passed, faults 16 of 16, record 16 of 16, in 42 min (at 92c81bf) | SIGNOFF PASS, 31 passed, faults 16 of 16, record 16 of 16, in 49 min (at b35ce5c) | `signoff run --release` |
 
 The hold on port paths is the worst minimum slack over the paths that start
 or end at a port in sign-off's own timing tables of each mode and corner.
 Release 1.0.1's gate-level, coverage, mutant and fault figures are those of
-its release run at 92c81bf; release 1.1's are those of r24's `make signoff`.
+its release run at 92c81bf; release 1.1's are those of r24's `make signoff`
+and, for the faults, of its release run at b35ce5c, which gave the same
+coverage and mutant figures.
 
 ### Changes from release 1.0.1
 
