@@ -7,14 +7,23 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 SIGNOFF_CORES ?= 8
 
-# The base variant builds where signoff/scrb.toml looks for its files.
-BUILD := build/scrb$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))
+# The level under judgement: scrb, the 1.0 GHz grade, or scrb_1100, the
+# 1.1 GHz grade of the same RTL, pins and outline. Each level has its own
+# configuration (signoff/LEVEL.toml), flow settings, constraints and build
+# folder; scrb keeps the names it was released with.
+LEVEL ?= scrb
+GRADE := $(if $(filter scrb,$(LEVEL)),,$(LEVEL))
+FLOW_CONFIG := flow/$(or $(GRADE),config).mk
+CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
+
+# The base variant builds where signoff/LEVEL.toml looks for its files.
+BUILD := build/$(LEVEL)$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/scrb/base
 # ORFS keeps its own variant name at base, so that a variant given on this
 # make's command line only moves the work folder.
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) \
   WINDOW_DEPTH=$(WINDOW_DEPTH) FLOW_VARIANT=base
 PYTHON_DB := $(OPENROAD) -no_splash -exit -python
 
@@ -22,11 +31,11 @@ PYTHON_DB := $(OPENROAD) -no_splash -exit -python
 # after global placement
 PLACED = $(shell if [ $(RESULTS)/3_place.odb -nt $(RESULTS)/3_3_place_gp.odb ]; \
   then echo $(RESULTS)/3_place.odb; else echo $(RESULTS)/3_3_place_gp.odb; fi)
-CHECK_FLOORPLAN = $(PYTHON_DB) flow/check_floorplan.py --config flow/config.mk \
+CHECK_FLOORPLAN = $(PYTHON_DB) flow/check_floorplan.py --config flow/config.mk $(if $(GRADE),--config $(FLOW_CONFIG)) \
   --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(PLACED)
 
-SIGNOFF := signoff run signoff/scrb.toml -j $(SIGNOFF_CORES)
-SIGNOFF_OUT := build/signoff
+SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES)
+SIGNOFF_OUT := build/signoff$(if $(GRADE),/$(GRADE))
 
 .PHONY: all synth floorplan global-place place picture timing breakdown test-breakdown cts route eco final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
@@ -61,7 +70,7 @@ picture:
 # accumulate loop
 timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing \
-	  REPORT_DATABASE=$(notdir $(PLACED)) REPORT_SDC=$(CURDIR)/constraints/func.sdc
+	  REPORT_DATABASE=$(notdir $(PLACED)) REPORT_SDC=$(CURDIR)/$(CONSTRAINTS)/func.sdc
 	mkdir -p $(BUILD)/place
 	grep -v -e '^read_liberty' -e '^\[WARNING STA-1' -e '^\[INFO ODB' \
 	  $(ORFS_WORK)/logs/asap7/scrb/base/timing.log > $(BUILD)/place/timing.rpt
@@ -158,7 +167,7 @@ CHECK_PLACED = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl CHECK_DATA
 
 check-setup:
 	$(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed \
-	  CHECK_SDC="$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc"
+	  CHECK_SDC="$(CURDIR)/$(CONSTRAINTS)/func.sdc $(CURDIR)/$(CONSTRAINTS)/shift.sdc"
 
 # The bad constraints must fail with each line that they name
 test-setup-check:
