@@ -7,6 +7,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SCRB_SDC = $(SCRB_ROOT)/constraints/scrb_1100/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
+# Seven threads, so that both grades build side by side on 15 cores. The
+# layout repeats exactly only at a fixed count.
+export NUM_CORES = 7
+
 # FLOORPLAN
 # The die and core of the 1.0 GHz grade, which CORE_UTILIZATION = 52 gave from
 # its scan netlist (13,504.5 um2 of cells and SRAMs, 52.0%). The grade sizes
