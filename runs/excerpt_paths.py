@@ -17,6 +17,8 @@ ACCUM_GROUP = "accum_loop"
 PORT_GROUPS = ["ingress", "write_notify", "hit", "egress", "ring"]
 PORT_MODE = "func"
 REPO = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(REPO / "flow"))
+from register_names import Names, Refused as NamesRefused  # noqa: E402
 
 
 class Refused(Exception):
@@ -139,7 +141,7 @@ def read_port_report(views, corner):
     return report, worst, sections
 
 
-def excerpt(heading, path, note):
+def excerpt(heading, path, note, names):
     lines = [heading, "~" * len(heading), ""]
     if "clock source latency" not in path["text"] and re.search(r"\s(max|min)_delay$", path["text"], re.M):
         clocks = "The bound of this crossing ignores clock latency, so the path has no clock arrival."
@@ -149,7 +151,8 @@ def excerpt(heading, path, note):
         clocks = (f"Clock arrival at launch {path['launch'] * 1000:.1f} ps, "
                   f"at capture {path['capture'] * 1000:.1f} ps.")
     lines.append(textwrap.fill(
-        f"Slack {path['slack'] * 1000:+.1f} ps from {path['start']} to {path['end']} ({note}). {clocks}",
+        f"Slack {path['slack'] * 1000:+.1f} ps from {names.pin(path['start'])} to {names.pin(path['end'])} "
+        f"({note}). {clocks}",
         width=78))
     lines += ["", "::", ""]
     lines += ["    " + line if line else "" for line in shorten(path["text"]).splitlines()]
@@ -165,10 +168,10 @@ def same_slack(first, second):
     return abs(first - second) < 0.0001
 
 
-def triage(folder, work):
+def triage(folder, work, names):
     out = work / "triage"
     command = [sys.executable, str(REPO / "signoff/scripts/triage.py"), "--signoff-dir", str(folder),
-               "--out", str(out), "--margin", "20"]
+               "--out", str(out), "--margin", "20"] + (["--names", str(names)] if names else [])
     result = subprocess.run(command, capture_output=True, text=True)
     summary = out / "triage.rst"
     if result.returncode != 0 or not summary.is_file():
@@ -207,10 +210,12 @@ def main():
     parser.add_argument("--layout", help="layout of record that the run rebuilt, if another run")
     parser.add_argument("--work", type=pathlib.Path, default=REPO / "build/excerpt_paths")
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--names", type=pathlib.Path,
+                        help="register name map of the run's synthesized netlist (build/scrb/synth/register_names.tsv)")
     args = parser.parse_args()
     try:
         write(args)
-    except Refused as error:
+    except (Refused, NamesRefused) as error:
         sys.exit(f"excerpt_paths: {error}")
 
 
@@ -219,6 +224,7 @@ def write(args):
     if not (folder / "timing").is_dir():
         raise Refused(f"no timing folder in {folder}")
     layout = args.layout or args.run
+    names = Names(args.names)
     body = []
 
     # MODES AND CORNERS
@@ -235,7 +241,7 @@ def write(args):
                     raise Refused(
                         f"{mode}/{corner}/{check}.rpt lacks the worst {check} path "
                         f"({worst[side] * 1000:+.1f} ps in sta.tsv, {path['slack'] * 1000:+.1f} ps in the report)")
-                body += excerpt(f"{mode}, {corner}, {check}", path, f"``{mode}/{corner}/{check}.rpt``")
+                body += excerpt(f"{mode}, {corner}, {check}", path, f"``{mode}/{corner}/{check}.rpt``", names)
                 group = [candidate for candidate in found if candidate["group"] == ACCUM_GROUP]
                 if not group:
                     raise Refused(f"{mode}/{corner}/{check}.rpt has no path of group {ACCUM_GROUP}")
@@ -247,7 +253,7 @@ def write(args):
     accum_body = []
     for check in CHECKS:
         path, note = accum[check]
-        accum_body += excerpt(f"{ACCUM_GROUP}, {check}", path, f"the worst of the four views, {note}")
+        accum_body += excerpt(f"{ACCUM_GROUP}, {check}", path, f"the worst of the four views, {note}", names)
 
     # PORT GROUPS
     port_body = []
@@ -270,9 +276,9 @@ def write(args):
                     raise Refused(f"{report} gives {path['slack'] * 1000:+.1f} ps at "
                                   f"{end_pin(path)}, below sign-off's {recorded[0] * 1000:+.1f} ps")
                 port_body += excerpt(f"{group}, {corner}, {check}", path,
-                                     f"{PORT_MODE} mode, {path['source']}")
+                                     f"{PORT_MODE} mode, {path['source']}", names)
 
-    verdict, tables = triage(folder, args.work)
+    verdict, tables = triage(folder, args.work, args.names)
     failed = failed_checks(folder)
     write_file(args, layout, verdict, tables, failed, body, accum_body, port_body)
 
@@ -288,7 +294,8 @@ def end_pin(path):
 def write_file(args, layout, verdict, tables, failed, body, accum_body, port_body):
     command = " ".join(shlex.quote(word) for word in [
         "python3", "runs/excerpt_paths.py", "SIGNOFF_DIR", "VIEWS_DIR", "--run", args.run, "--commit", args.commit]
-        + (["--layout", args.layout] if args.layout else []) + ["--out", f"runs/{args.out.name}"])
+        + (["--layout", args.layout] if args.layout else [])
+        + (["--names", "NAMES"] if args.names else []) + ["--out", f"runs/{args.out.name}"])
     if layout != args.run:
         subject = f"Layout of record {layout}, reports of the clean rebuild {args.run} at commit {args.commit}."
     else:
@@ -297,7 +304,8 @@ def write_file(args, layout, verdict, tables, failed, body, accum_body, port_bod
     out = [
         f".. Written by runs/excerpt_paths.py from the sign-off output folder of the run and",
         f"   its views reports (SIGNOFF_DIR and VIEWS_DIR, build/signoff/full and",
-        f"   build/scrb/views/reports in its checkout):",
+        f"   build/scrb/views/reports in its checkout) and the register name map of",
+        f"   its synthesis (NAMES, build/scrb/synth/register_names.tsv):",
         f"   {command}",
         "",
         title, "=" * len(title), ""]
@@ -306,7 +314,9 @@ def write_file(args, layout, verdict, tables, failed, body, accum_body, port_bod
         f"with extracted parasitics, 5% OCV and the committed constraints. Times in the paths are "
         f"in ns, and each clock tree is shortened to its stage count. Clock arrivals are taken at "
         f"the clock pin that launches or captures, and a port path takes the register pin that its "
-        f"budget refers to.", width=78))
+        f"budget refers to. A register or clock gate that keeps a private netlist name is given by "
+        f"its RTL name with the netlist name in parentheses, from the register name map of the "
+        f"run's synthesis.", width=78))
     out.append("")
     out.append(textwrap.fill(
         "The worst setup and hold path of each mode and corner, and the accumulate loop, are read "

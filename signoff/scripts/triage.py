@@ -8,6 +8,9 @@ import sys
 import textwrap
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+from register_names import Names, Refused as NamesRefused  # noqa: E402
+
 NAME = "triage"
 PATH_REPORTS = {"setup.rpt": "max", "hold.rpt": "min"}
 CHECK_REPORTS = {
@@ -27,7 +30,7 @@ RECORD_KINDS = {
 COLUMNS = [
     "kind", "role", "mode", "corner", "unit", "path_group", "endpoint", "startpoint", "launch_clock",
     "capture_clock", "slack_ps", "value", "limit", "launch_arrival_ps", "capture_arrival_ps",
-    "report_launch_arrival_ps", "report_capture_arrival_ps", "source",
+    "report_launch_arrival_ps", "report_capture_arrival_ps", "source", "endpoint_rtl", "startpoint_rtl",
 ]
 
 
@@ -519,7 +522,7 @@ def table(title, header, body):
     return lines
 
 
-def summary(signoff, verdict, margin, rows, summaries, items):
+def summary(signoff, verdict, margin, rows, summaries, items, names):
     title = f"Timing triage of {signoff}"
     text = [title, "-" * len(title), ""]
     text.append(textwrap.fill(
@@ -527,7 +530,9 @@ def summary(signoff, verdict, margin, rows, summaries, items):
         f"unit, path group, mode and corner, with slacks in ps. Launch and capture are the clock arrivals at the "
         f"registers' clock pins in sta.tsv, the mean of early and late latency (ps), and a port takes the arrival "
         f"at its reference pin. The slew and capacitance reports give only the violators and the worst pin, so "
-        f"no other pin near its limit is shown. This summary is written by signoff/scripts/triage.py.", width=100))
+        f"no other pin near its limit is shown. A register or clock gate with a private netlist name is given "
+        f"by its RTL name, with the netlist name in parentheses. This summary is written by "
+        f"signoff/scripts/triage.py.", width=100))
     text.append("")
 
     text += table("Worst slack", ["mode", "corner", "setup", "failing", "near", "hold", "failing", "near"],
@@ -544,7 +549,7 @@ def summary(signoff, verdict, margin, rows, summaries, items):
                                                                   min(row["slack_ps"] for row in entry[1]))):
         worst = min(members, key=lambda row: row["slack_ps"])
         failing = sum(1 for row in members if row["slack_ps"] < 0)
-        body.append(list(key) + [failing, len(members) - failing, f"{worst['slack_ps']:+.1f}", worst["endpoint"],
+        body.append(list(key) + [failing, len(members) - failing, f"{worst['slack_ps']:+.1f}", names.pin(worst["endpoint"]),
                                  arrival(worst["launch_arrival_ps"]), arrival(worst["capture_arrival_ps"])])
     text += table("Setup and hold endpoints", ["kind", "mode", "corner", "unit", "group", "failing", "near", "worst",
                                                "worst endpoint", "launch", "capture"], body)
@@ -559,7 +564,7 @@ def summary(signoff, verdict, margin, rows, summaries, items):
         scale, unit = (1000, "ps") if key[0] == "slew" else (1, "fF" if key[0] == "capacitance" else "")
         failing = sum(1 for row in members if row["value"] > row["limit"])
         body.append(list(key) + [failing, len(members) - failing, f"{worst['value'] * scale:.1f} {unit}".strip(),
-                                 f"{worst['limit'] * scale:.1f} {unit}".strip(), worst["endpoint"]])
+                                 f"{worst['limit'] * scale:.1f} {unit}".strip(), names.pin(worst["endpoint"])])
     text += table("Slew, capacitance and fanout", ["kind", "mode", "corner", "unit", "failing", "near", "worst",
                                                    "limit", "worst pin"], body)
 
@@ -573,7 +578,7 @@ def summary(signoff, verdict, margin, rows, summaries, items):
         value = "-" if worst["value"] is None else f"{worst['value']:.1f}"
         limit = "-" if worst["limit"] is None else f"{worst['limit']:.1f}"
         count = sum(row.get("count", 1) for row in members)
-        body.append(list(key) + [count, value, limit, f"{worst['slack_ps']:+.1f}", worst["endpoint"]])
+        body.append(list(key) + [count, value, limit, f"{worst['slack_ps']:+.1f}", names.pin(worst["endpoint"])])
     text += table("Clocks", ["check", "mode", "corner", "unit", "pins", "worst", "limit", "slack", "worst pin"], body)
 
     body = []
@@ -594,23 +599,27 @@ def main():
     parser.add_argument("--margin", type=float, default=20.0, help="ps of slack under which an endpoint is listed")
     parser.add_argument("--read", nargs=2, metavar=("NAME", "FILE"),
                         help="read one file as the sign-off report NAME (setup.rpt, max_slew.rpt, sta.tsv, ...)")
+    parser.add_argument("--names", help="register name map of the synthesized netlist (make register-names)")
     arguments = parser.parse_args()
 
+    names = Names(arguments.names)
     try:
         if arguments.read:
-            read_one(*arguments.read)
+            read_one(*arguments.read, names)
             return
-        run(arguments)
-    except Unreadable as error:
+        run(arguments, names)
+    except (Unreadable, NamesRefused) as error:
         fail(str(error))
     except OSError as error:
         fail(f"{error.filename}: {error.strerror}")
 
 
-def read_one(name, file):
+def read_one(name, file, names):
     if name in PATH_REPORTS:
         paths = read_paths(file, PATH_REPORTS[name])
-        print(f"{file}: {len(paths)} paths, worst {min(path['slack'] for path in paths) * 1000:+.1f} ps")
+        worst = min(paths, key=lambda path: path["slack"])
+        print(f"{file}: {len(paths)} paths, worst {worst['slack'] * 1000:+.1f} ps "
+              f"from {names.pin(worst['start'])} to {names.pin(worst['end'])}")
     elif name in CHECK_REPORTS:
         sections = read_checks(file)
         print(f"{file}: {len(sections)} tables, {sum(len(section['rows']) for section in sections)} rows")
@@ -621,7 +630,7 @@ def read_one(name, file):
         raise Unreadable(f"{name} is not a sign-off report that this script reads")
 
 
-def run(arguments):
+def run(arguments, names):
     outputs = [os.path.join(arguments.out, name) for name in ("triage.rst", "triage.csv")]
     for output in outputs:
         if os.path.exists(output):
@@ -658,7 +667,11 @@ def run(arguments):
     clock_items(report, items, views, rows)
 
     os.makedirs(arguments.out, exist_ok=True)
-    text = summary(signoff, verdict, arguments.margin, rows, summaries, items)
+    for row in rows:
+        for key in ("endpoint", "startpoint"):
+            if row[key] and names.pin(row[key]) != row[key]:
+                row[f"{key}_rtl"] = names.pin(row[key]).rsplit(" (", 1)[0]
+    text = summary(signoff, verdict, arguments.margin, rows, summaries, items, names)
     with open(outputs[0], "w") as handle:
         handle.write("\n".join(text))
     with open(outputs[1], "w", newline="") as handle:
@@ -671,4 +684,5 @@ def run(arguments):
     print(f"{NAME}: wrote {len(rows)} rows to {outputs[1]}")
 
 
-main()
+if __name__ == "__main__":
+    main()
