@@ -16,20 +16,69 @@ record run on r24 gave ``SIGNOFF PASS`` (30 checks passed, frozen, antenna
 and levels with nothing to judge). Run r25, ``make signoff`` in a clean
 clone of b637b8d with the locked limits beside it, an empty HOME and 8
 threads, rebuilt the same final database in 2 h 26 min and gave ``SIGNOFF
-PASS`` with 31 checks passed. Release 1.1 is commit b35ce5c (tag v1.1):
+PASS`` with 31 checks passed. Release 1.1 is commit b35ce5c:
 in the same clone, moved to b35ce5c, ``signoff run signoff/scrb.toml
 --release`` gave ``SIGNOFF PASS`` with nothing open in 49 minutes, 31 checks
 passed and all sixteen project faults caught. ``runs/release_1.1.rst``
 records both runs with the tool's own lines.
 
-Release 1.0.1 is commit 92c81bf (tag v1.0.1). We built its layout with
+Release 1.0.1 is commit 92c81bf. We built its layout with
 ``make signoff`` in a clean clone of commit 4906cd3 (run r17, the same
 layout and figures as r13) and ran ``signoff run signoff/scrb.toml
 --release`` at 92c81bf, which gave ``SIGNOFF PASS`` with nothing open in 42
 minutes, with all sixteen project faults caught
-(``runs/release_1.0.1.rst``). Releases 1.0 and 1.0.1 stay buildable from
-their tags; their lock check compares with the locked limits and bench of
-their own time.
+(``runs/release_1.0.1.rst``). Every release is built from its commit, as
+the next section describes.
+
+Releases
+--------
+
+Each release is named by its commit. The repository carries no release
+tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - layout of record
+     - runs
+     - configuration
+   * - 1.0
+     - e72e33a
+     - r13
+     - r15, ``make signoff`` at 10f11cf; the release run at e72e33a
+       (``runs/signoff_release.rst``)
+     - ``signoff/scrb.toml``, 1.0 GHz
+   * - 1.0.1
+     - 92c81bf
+     - r13, rebuilt by r17
+     - r17, ``make signoff`` at 4906cd3; the release run at 92c81bf
+       (``runs/release_1.0.1.rst``)
+     - ``signoff/scrb.toml``, 1.0 GHz
+   * - 1.1
+     - b35ce5c
+     - r24, built by the flow of 00e6800, views at b637b8d
+     - r24 (``runs/route_r24.rst``); r25, ``make signoff`` at b637b8d; the
+       release run at b35ce5c (``runs/release_1.1.rst``)
+     - ``signoff/scrb.toml``, 1.0 GHz
+   * - 1.2
+     - not yet released
+     - r24 for ``scrb``; none yet for ``scrb_1100``
+     - none
+     - ``signoff/scrb.toml``, 1.0 GHz, and ``signoff/scrb_1100.toml``,
+       1.1 GHz
+
+A release is built in a clean clone at its commit (``git checkout
+b35ce5c`` for release 1.1), with the lock of that release's time at
+``../shared/lock``. The sign-off command's lock check compares the locked
+limits and bench with that lock, so it needs the lock of the release's own
+time.
+``make signoff`` then builds the layout from an empty folder and signs it
+off, and ``signoff run signoff/scrb.toml --release`` repeats the release
+run. The release commits of 1.0.1 and 1.1 change no input of the layout or
+the views of the commits that their layouts were built at. Release 1.0's
+release run used r15's build of 10f11cf.
 
 Release 1.1
 ~~~~~~~~~~~

@@ -27,13 +27,13 @@ clean clone of b637b8d with the locked limits beside it, an empty HOME and
 8 threads, rebuilt the same final database in 2 h 26 min and gave SIGNOFF
 PASS: 31 checks passed, frozen, antenna and levels had nothing to judge,
 the views equal a fresh build and every record figure matched
-(`runs/release_1.1.rst`). Release 1.1 is commit b35ce5c (tag v1.1): in
+(`runs/release_1.1.rst`). Release 1.1 is commit b35ce5c: in
 the same clone, moved to b35ce5c, `signoff run signoff/scrb.toml --release`
 gave SIGNOFF PASS with nothing open in 49 minutes, 31 checks passed and all
 sixteen project faults caught (`runs/release_1.1.rst`). Release 1.1 is
 signed off. The RTL is frozen at commit c1c9487 (WINDOW_DEPTH 9).
 
-Release 1.0.1 is commit 92c81bf (tag v1.0.1), signed off by
+Release 1.0.1 is commit 92c81bf, signed off by
 `signoff run --release` with nothing open (`runs/release_1.0.1.rst`) on r17,
 the clean rebuild of its layout of record r13 at commit 4906cd3.
 
@@ -122,9 +122,8 @@ placement with setup +0.5 ps at global routing against +40.2 ps), both in
 faster leaves in r23 and r24; it meets the release's +20 ps with 0.5 ps to
 spare.
 
-Releases 1.0 and 1.0.1 stay buildable from their tags (v1.0, v1.0.1). The
-lock check of such a build compares with the locked limits and bench of its
-own time, so it needs the lock of that release beside the checkout.
+Releases 1.0 and 1.0.1 stay buildable from their commits (section
+Releases).
 
 ### Changes from release 1.0
 
@@ -163,7 +162,7 @@ team would find them short.
   mode, corner, port group and the `accum_loop` group, from r17's sign-off.
   Release 1.1's are in `runs/worst_paths_r24.rst`, from r25's sign-off.
 
-Release 1.0 is commit e72e33a (tag v1.0), signed off by its release run on
+Release 1.0 is commit e72e33a, signed off by its release run on
 r15's build of the same layout (`runs/signoff_release.rst`).
 
 Closed: the interface specification with the outcome of every collision at
@@ -216,6 +215,32 @@ Known limits, which sign-off passes but which integration should know
   after the wrap is not checked.
 
 
+## Releases
+
+A release is named by its commit. The repository carries no release tags.
+
+| release | commit | layout of record | runs | configuration |
+|---|---|---|---|---|
+| 1.0 | e72e33a | r13 | r15 (`make signoff` at 10f11cf), release run at e72e33a (`runs/signoff_release.rst`) | `signoff/scrb.toml`, 1.0 GHz |
+| 1.0.1 | 92c81bf | r13, rebuilt by r17 | r17 (`make signoff` at 4906cd3), release run at 92c81bf (`runs/release_1.0.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
+| 1.1 | b35ce5c | r24 (flow of 00e6800, views at b637b8d) | r24 (`runs/route_r24.rst`), r25 (`make signoff` at b637b8d), release run at b35ce5c (`runs/release_1.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
+| 1.2 | not yet released | r24 for `scrb`; none yet for `scrb_1100` | none | `signoff/scrb.toml`, 1.0 GHz, and `signoff/scrb_1100.toml`, 1.1 GHz |
+
+To build a release, check out its commit in a clean clone and put the lock
+of that release's time at `../shared/lock`, where the sign-off command's
+lock check reads the locked limits and bench. Then `make signoff` builds
+the layout and signs it off, and `signoff run signoff/scrb.toml --release`
+repeats the release run.
+
+    git clone <repository> scrb && cd scrb
+    git checkout b35ce5c
+    make signoff
+
+The layouts were built at the commits of the runs column and the release
+runs made at the release commits. For releases 1.0.1 and 1.1 the release
+run records say that the release commit changes no input of the layout or
+the views. Release 1.0's release run used r15's build of 10f11cf.
+
 ## Hand-off views
 
 `make views` builds the views from the final database into
@@ -257,6 +282,7 @@ design, bench, coverage and mutant checks.
 | `make mutant-proofs` | the proof on the RTL that the surviving localizer mutant changes no result, and its two failing inputs |
 | `make accum-paths` | the worst `accum_loop` paths by lane group at SS and FF |
 | `make triage` | sign-off's failing and near-failing endpoints by unit, group, mode and corner |
+| `make register-names` | the RTL names of the registers and clock gates that keep private netlist names (`build/scrb/synth/register_names.tsv`), which the triage and the path excerpts use |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan swap, floorplan, grid, stitching and placement |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, SLVT and RVT swaps on the extracted routed database, final database and GDS |
