@@ -282,7 +282,7 @@ design, bench, coverage and mutant checks.
 | `make mutant-proofs` | the proof on the RTL that the surviving localizer mutant changes no result, and its two failing inputs |
 | `make accum-paths` | the worst `accum_loop` paths by lane group at SS and FF |
 | `make triage` | sign-off's failing and near-failing endpoints by unit, group, mode and corner |
-| `make register-names` | the RTL names of the registers and clock gates that keep private netlist names (`build/scrb/synth/register_names.tsv`), which the triage and the path excerpts use |
+| `make register-names` | the RTL names of the registers and clock gates that keep private netlist names (`build/scrb/synth/register_names.tsv`), which the triage and the path excerpts use, and `make test-register-names`, its failing input |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan swap, floorplan, grid, stitching and placement |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, SLVT and RVT swaps on the extracted routed database, final database and GDS |
