@@ -4,9 +4,9 @@ set out $::env(STUDY_OUT)
 set worst_count $::env(STUDY_WORST)
 
 # LIBRARIES AND DATABASE
+suppress_message STA 1212
 # The two clocks have no common period, and their crossings are bounded by
 # max_delay alone
-suppress_message STA 1212
 suppress_message STA 1010
 foreach library $::env(STUDY_LIBS) {
   read_liberty $library
@@ -98,6 +98,7 @@ if {$worst_count > 0} {
   set worst [find_timing_paths -path_delay $side -group_path_count $worst_count -endpoint_path_count 1 -sort_by_slack]
   set worst [lrange $worst 0 [expr {$worst_count - 1}]]
 }
+
 # Report commands free the path ends of an earlier search, so the pins are
 # taken first.
 set registers {}
@@ -121,12 +122,37 @@ foreach pin $worst_pins {
 
 # PORT PATHS
 # fr_ready into the clock gate _98037_, and eg_tready with its hold cell
+# The failing endpoints behind each hold cell or high-fanout driver on the
+# worst path of a port are listed with their slack.
+proc drivers {end} {
+  set found {}
+  foreach pin [[$end path] pins] {
+    if {[sta::is_clock $pin] || [$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+    set master [[[$pin instance] liberty_cell] name]
+    set loads [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+    if {[string match HB* $master] || $loads > 32} {
+      lappend found [name $pin]
+    }
+  }
+  return $found
+}
 if {$side eq "max"} {
   set report $out.ports.rpt
   close [open $report w]
+  set table [open $out.ports.tsv w]
+  puts $table [join {port driver endpoint slack_ps} \t]
   foreach port {fr_ready eg_tready} {
+    set shared [drivers [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]]
+    foreach driver $shared {
+      foreach end [find_timing_paths -from [get_ports $port] -through [get_pins $driver] -path_delay max \
+          -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        puts $table [join [list $port $driver [name [get_property $end endpoint]] \
+          [format %.3f [expr {[$end slack] * 1e12}]]] \t]
+      }
+    }
     report_checks -from [get_ports $port] -path_delay max -format full_clock_expanded -fields $fields -digits 6 >> $report
   }
+  close $table
 }
 
 # REGISTERS OF THE WORST PATHS
@@ -149,13 +175,28 @@ if {[info exists ::env(STUDY_REGISTERS)]} {
   }
   close $file
 }
+# A register's path to itself keeps its slack under any clock shift, so the
+# paths into it from other startpoints are kept apart.
+proc from_others {paths register} {
+  lmap path $paths {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port] && [name [$start instance]] eq $register} continue
+    set path
+  }
+}
 set table [open $out.registers.tsv w]
-puts $table [join {register role into_ps from_ps} \t]
+puts $table [join {register role into_ps into_others_ps from_ps} \t]
 dict for {register role} $registers {
   set cell [get_cells $register]
   set inputs [lsearch -all -inline -not -regexp [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {name $pin}] {/(CLK|clk)$}]
-  set into [expr {[llength $inputs] ? [find_timing_paths -to [get_pins $inputs] -path_delay $side -group_path_count 1] : {}}]
-  puts $table [join [list $register $role [worst_slack $into] \
+  set into {}
+  if {[llength $inputs]} {
+    set into [find_timing_paths -to [get_pins $inputs] -path_delay $side -group_path_count 50 \
+      -endpoint_path_count 50 -unique_paths_to_endpoint]
+  }
+  set into_worst [worst_slack $into]
+  set others [worst_slack [from_others $into $register]]
+  puts $table [join [list $register $role $into_worst $others \
     [worst_slack [find_timing_paths -from $cell -path_delay $side -group_path_count 1]]] \t]
 }
 close $table
@@ -226,4 +267,12 @@ if {$side eq "max" && [info exists ::env(STUDY_SLVT)]} {
   puts $what_if "failing endpoints [sta::endpoint_violation_count max]"
   puts $what_if [string trim $after]
   close $what_if
+
+  set table [open $out.slvt.tsv w]
+  puts $table [join {endpoint startpoint slack_ps} \t]
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1 -slack_max 0] {
+    puts $table [join [list [name [get_property $end endpoint]] [name [get_property $end startpoint]] \
+      [format %.3f [expr {[$end slack] * 1e12}]]] \t]
+  }
+  close $table
 }

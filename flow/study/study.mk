@@ -28,9 +28,13 @@ study_libs = $(foreach vt,RVT LVT SLVT,\
   $(STUDY_WORK)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(STUDY_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(STUDY_LIB_DIR)/fakeram_256x128.lib
+
+# OpenROAD reads a netlist only over a technology, so the synthesis session
+# takes the kit's LEF files as well
 STUDY_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 study_lefs = $(STUDY_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(STUDY_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(STUDY_LEF_DIR)/fakeram_256x128.lef
+
 study_seq = $(foreach vt,RVT LVT SLVT,$(STUDY_WORK)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 $(STUDY_WORK)/liberty/%.lib: $(STUDY_LIB_DIR)/%.lib

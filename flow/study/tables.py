@@ -128,7 +128,7 @@ def totals(rows, key):
 
 def split_table(tables, label):
     names = sorted(set().union(*[table.keys() for table in tables.values()]),
-                   key=lambda name: min((table[name]["worst"] for table in tables.values() if name in table)))
+                   key=lambda name: (min(table[name]["worst"] for table in tables.values() if name in table), name))
     header = [label]
     for period in tables:
         header += [f"endpoints_{period}", f"wns_ps_{period}", f"tns_ps_{period}", f"failing_{period}"]
@@ -448,6 +448,21 @@ def write(args):
                       f"{max(values):.1f}", sum(value != 0 for value in values)])
     write_tsv(args.tables / "decomposition.tsv", lines, note)
 
+    # PORT PATHS AND THE SLVT SWAP
+    lines = [["port", "driver", "endpoint", "slack_ps"]]
+    for row in read_tsv(work / "layout_SS_0909.ports.tsv"):
+        lines.append([row["port"], row["driver"], row["endpoint"], f"{float(row['slack_ps']):.1f}"])
+    write_tsv(args.tables / "port_drivers.tsv", lines, note)
+    groups = defaultdict(lambda: [0, 0.0])
+    for row in read_tsv(work / "layout_SS_0909.slvt.tsv"):
+        key = tuple(re.sub(r"\[\d+\]", "[*]", pin.rsplit("/", 1)[0]) for pin in (row["startpoint"], row["endpoint"]))
+        groups[key][0] += 1
+        groups[key][1] = min(groups[key][1], float(row["slack_ps"]))
+    lines = [["start", "end", "failing", "wns_ps"]]
+    for key, (count, worst) in sorted(groups.items(), key=lambda item: (item[1][1], item[0])):
+        lines.append([*key, count, f"{worst:.1f}"])
+    write_tsv(args.tables / "slvt_still_failing.tsv", lines, note)
+
     # FIGURES FOR THE RECORD
     print_figures(args, work, out, paths, nets)
 
@@ -477,7 +492,7 @@ def room_earlier(path, ss, ff):
     register = path["startpoint"]
     if register not in ss or register not in ff:
         return None
-    setup_into = value(ss[register]["into_ps"])
+    setup_into = value(ss[register]["into_others_ps"])
     hold_from = value(ff[register]["from_ps"])
     rooms = [setup_into - SETUP_TARGET] if setup_into is not None else [INSERTION_CAP]
     rooms += [hold_from - HOLD_TARGET] if hold_from is not None else []
