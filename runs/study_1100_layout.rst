@@ -349,6 +349,7 @@ in ``study_1100_layout/``. LAYOUT_DIR is the build folder that holds r24
     make -f flow/study/study.mk -j2 STUDY_LAYOUT=LAYOUT_DIR STUDY_SIGNOFF=SIGNOFF_DIR study
     make -f flow/study/study.mk test-study
 
-The six sessions took about 13 minutes with two jobs. ``test-study`` runs
+The six sessions took 6.4 minutes with two jobs, and a second run into an
+empty work folder wrote the same tables. ``test-study`` runs
 the decomposition on ``flow/study/cases/unparsed_row.rpt``, a path with a
 row that it does not know, and passes only when the script stops there.
