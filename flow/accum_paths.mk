@@ -7,7 +7,7 @@ ACCUM_OUT := $(BUILD)/reports
 ACCUM_WORK := $(ACCUM_OUT)/accum_paths
 ACCUM_ODB ?= $(BUILD)/final/6_final.odb
 ACCUM_SPEF ?= $(or $(SIGNOFF_OUT),build/signoff)/full/parasitics/SS.spef
-ACCUM_SDC := constraints/func.sdc
+ACCUM_SDC := $(CONSTRAINTS)/func.sdc
 ACCUM_THREADS ?= 2
 
 # Liberty of a corner (SS or FF): every flavour, the SEQ files from the

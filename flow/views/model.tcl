@@ -22,4 +22,9 @@ set_operating_conditions -analysis_type on_chip_variation
 # MODEL
 # Nominal, as write_timing_model leaves the derates out. flow/views/model_correct.py
 # then brings every port to the flat timing.
-write_timing_model -library_name scrb_$corner $::env(VIEWS_LIB)
+# A grade's library carries the grade's name, while its cell stays scrb.
+set library scrb_$corner
+if {[info exists ::env(VIEWS_LIBRARY)]} {
+  set library $::env(VIEWS_LIBRARY)
+}
+write_timing_model -library_name $library $::env(VIEWS_LIB)
