@@ -3,7 +3,8 @@ import sys
 
 import odb
 
-DATABASE = "build/scrb/final/6_final.odb"
+# LEVEL chooses the grade, as in make
+DATABASE = f"build/{os.environ.get('LEVEL', 'scrb')}/final/6_final.odb"
 CHAIN = 5
 POSITION = 100
 

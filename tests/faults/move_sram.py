@@ -3,7 +3,8 @@ import sys
 
 import odb
 
-DATABASE = "build/scrb/orfs/results/asap7/scrb/base/3_place.odb"
+# LEVEL chooses the grade, as in make
+DATABASE = f"build/{os.environ.get('LEVEL', 'scrb')}/orfs/results/asap7/scrb/base/3_place.odb"
 MACRO = "u_syndrome.u_buf1_q.u_mem"
 RISE_UM = 5.4
 

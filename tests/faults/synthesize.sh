@@ -12,4 +12,7 @@ esac
 # swap, because without scan flops the crossings check also searches the
 # shift mode, where the reset crossing has no entry.
 make floorplan NUM_CORES=2
-cp --remove-destination build/scrb/orfs/results/asap7/scrb/base/2_1_floorplan.odb build/scrb/final/6_final.odb
+
+# LEVEL in the environment chooses the grade, for make too
+level=${LEVEL:-scrb}
+cp --remove-destination build/$level/orfs/results/asap7/scrb/base/2_1_floorplan.odb build/$level/final/6_final.odb

@@ -1,0 +1,45 @@
+# Static IR drop of the 1.1 GHz grade with each SRAM at the power its typical
+# view gives on the grade's workload instead of the specification's 4 mW.
+# Included limit files cannot override one another, so this file repeats the
+# block's kind, kit and limits in place of including them. Run only its ir
+# check (make LEVEL=scrb_1100 ir-sram-workload).
+kind = "block"
+kit = "asap7"
+cells = 100000
+design = "design_1100.json"
+patience = 4
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# The 1.0 GHz grade's 6.8 mW is sign-off's macro_power_mw on its workload
+# (27.30 mW in r24) shared by the four SRAMs. Of each 6.82 mW, 0.13 mW is the
+# view's leakage and the rest access energy, which the grade spends in the same
+# cycles of a period 0.909 times as long: 6.70 / 0.909 + 0.13 = 7.49 mW.
+# The grade's own sign-off gives its macro_power_mw, and this figure follows it.
+[power]
+macro_mw.fakeram_256x128 = 7.5
+
+[vars]
+build = "build/scrb_1100"
+
+[files]
+synth = "$build/synth/1_2_yosys.v"
+odb = "$build/final/6_final.odb"
+gds = "$build/final/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scrb_1100/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scrb_1100/shift.sdc"]
