@@ -30,6 +30,8 @@ parser.add_argument("--config", action="append", required=True,
                     help="flow settings; a later file overrides an earlier one")
 parser.add_argument("--floorplan", required=True, help="the database after the floorplan step")
 parser.add_argument("--placed", required=True, help="the database after global or detailed placement")
+parser.add_argument("--slot", default="views/scrb.lef",
+                    help="the 1.0 GHz grade's abstract, whose outline a grade with a fixed outline keeps")
 arguments = parser.parse_args()
 
 failures = []
@@ -58,7 +60,13 @@ def setting(name):
     return settings[name]
 
 
-check(setting("CORE_UTILIZATION") == f"{UTILIZATION:g}", f"CORE_UTILIZATION is {UTILIZATION:g} ({setting('CORE_UTILIZATION')})")
+# A speed grade fixes DIE_AREA and CORE_AREA to the 1.0 GHz grade's outline
+# instead of sizing the core from its own netlist.
+fixed_outline = "DIE_AREA" in settings or "CORE_AREA" in settings
+if fixed_outline:
+    check(setting("CORE_UTILIZATION") == "", f"CORE_UTILIZATION is empty beside a fixed outline ({setting('CORE_UTILIZATION')})")
+else:
+    check(setting("CORE_UTILIZATION") == f"{UTILIZATION:g}", f"CORE_UTILIZATION is {UTILIZATION:g} ({setting('CORE_UTILIZATION')})")
 check(setting("CORE_ASPECT_RATIO") == f"{1 / ASPECT:g}", f"CORE_ASPECT_RATIO is {1 / ASPECT:g} ({setting('CORE_ASPECT_RATIO')})")
 check(setting("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER, f"MAX_ROUTING_LAYER is {TOP_SIGNAL_LAYER} ({setting('MAX_ROUTING_LAYER')})")
 chain_setting = setting("SCAN_CHAIN_MAX")
@@ -77,6 +85,51 @@ for name, orient in row_orients.items():
 for side, variable in SETTINGS.items():
     for pattern in setting(variable).split():
         check(pattern in SIDES[side], f"{variable} puts {pattern} on the {side} edge")
+
+# SLOT
+# The 1.0 GHz grade's die is the SIZE of its abstract. Its core starts at the
+# left and bottom margins of CORE_MARGIN (bottom, top, left, right) and ends on
+# the last whole site and row inside the right and top margins.
+SITE_UM = 0.054
+ROW_UM = 0.27
+
+
+def numbers(text):
+    try:
+        return [float(value) for value in text.split()]
+    except ValueError:
+        return []
+
+
+def same(first, second):
+    return len(first) == len(second) and all(abs(a - b) < 0.0005 for a, b in zip(first, second))
+
+
+def text_of(values):
+    return " ".join(f"{value:g}" for value in values)
+
+
+if fixed_outline:
+    die_setting = numbers(setting("DIE_AREA"))
+    core_setting = numbers(setting("CORE_AREA"))
+    margin = numbers(setting("CORE_MARGIN"))
+    size = None
+    if os.path.exists(arguments.slot):
+        size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", open(arguments.slot).read(), re.M)
+    check(size is not None, f"{arguments.slot} gives the 1.0 GHz grade's SIZE")
+    check(len(margin) == 4, f"CORE_MARGIN has four margins ({setting('CORE_MARGIN')})")
+    if size is not None and len(margin) == 4:
+        width, height = float(size.group(1)), float(size.group(2))
+        bottom, top, left, right = margin
+        slot_die = [0.0, 0.0, width, height]
+        slot_core = [left, bottom,
+                     left + int((width - left - right) / SITE_UM + 1e-6) * SITE_UM,
+                     bottom + int((height - bottom - top) / ROW_UM + 1e-6) * ROW_UM]
+        check(same(die_setting, slot_die),
+              f"DIE_AREA is the 1.0 GHz grade's die {text_of(slot_die)} ({setting('DIE_AREA')})")
+        check(same(core_setting, slot_core),
+              f"CORE_AREA is the 1.0 GHz grade's core {text_of(slot_core)} ({setting('CORE_AREA')})")
+
 
 # DATABASES
 def load(path):
@@ -98,8 +151,18 @@ if floorplan is not None:
     core = floorplan.getCoreArea()
     used = sum(area(inst) for inst in floorplan.getInsts())
     utilization = 100.0 * used / (core.dx() * core.dy())
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization at floorplan is {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g}% ({utilization:.1f}%)")
+    if fixed_outline:
+        # Judged as printed, so that the 1.0 GHz grade's 52.0% passes in its own outline
+        check(float(f"{utilization:.1f}") <= UTILIZATION,
+              f"utilization at floorplan is at most {UTILIZATION:.1f}% ({utilization:.1f}%)")
+        dbu = floorplan.getDbUnitsPerMicron()
+        die = floorplan.getDieArea()
+        for name, box, values in (("die", die, die_setting), ("core", core, core_setting)):
+            found = [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
+            check(same(found, values), f"the floorplan's {name} is {text_of(values)} ({text_of(found)})")
+    else:
+        check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"utilization at floorplan is {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g}% ({utilization:.1f}%)")
 
 print(f"placed database: {arguments.placed}")
 block = load(arguments.placed)

@@ -1,0 +1,4 @@
+# expect: FAIL  CORE_AREA is the 1.0 GHz grade's core 4.32 2.16 232.2 116.1 (4.32 2.16 232.2 116.37)
+export CORE_UTILIZATION =
+export DIE_AREA = 0 0 236.529 118.265
+export CORE_AREA = 4.32 2.16 232.2 116.37
