@@ -5,7 +5,6 @@ PYTHON ?= python3
 # A Python with the klayout module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
-SIGNOFF_CORES ?= 8
 
 # The level under judgement: scrb, the 1.0 GHz grade, or scrb_1100, the
 # 1.1 GHz grade of the same RTL, pins and outline. Each level has its own
@@ -34,13 +33,20 @@ PLACED = $(shell if [ $(RESULTS)/3_place.odb -nt $(RESULTS)/3_3_place_gp.odb ]; 
 CHECK_FLOORPLAN = $(PYTHON_DB) flow/check_floorplan.py --config flow/config.mk $(if $(GRADE),--config $(FLOW_CONFIG)) \
   --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(PLACED)
 
+# Sign-off runs at the level's own flow thread count (NUM_CORES), 8 for scrb
+# and 7 for scrb_1100, so that both grades fit the machine's 15 cores side by
+# side.
+SIGNOFF_CORES ?= $(lastword $(shell sed -n 's/^export NUM_CORES *= *//p' $(FLOW_CONFIG)))
 SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES)
 SIGNOFF_OUT := build/signoff$(if $(GRADE),/$(GRADE))
+
+# The level's design description, as its configuration names it
+DESIGN_JSON := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$(LEVEL).toml)
 
 .PHONY: all synth floorplan global-place place picture timing breakdown test-breakdown cts route eco final final-views
 .PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
 .PHONY: test-model unit-benches test-unit-benches counter-proof test-counter-proof test-window-timer
-.PHONY: mutant-proofs ci signoff signoff-scripts model clean ir-sram-workload
+.PHONY: mutant-proofs ci ci-grade signoff signoff-grades signoff-scripts model clean ir-sram-workload
 
 all: place
 
@@ -183,7 +189,9 @@ test-setup-check:
 check-floorplan:
 	$(CHECK_FLOORPLAN)
 
-# Each bad case overrides one setting and must fail with the line that it names
+# Each bad case overrides one setting and must fail with the line that it
+# names. The overfull floorplan is judged with the 1.1 GHz grade's fixed
+# outline.
 test-floorplan-check:
 	@for case in tests/cases/floorplan_*.mk; do \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
@@ -194,8 +202,27 @@ test-floorplan-check:
 	  grep -qF "$$expected" $$log || { echo "$$case: no line '$$expected' in $$log" >&2; exit 1; }; \
 	  echo "$$case: failed as expected"; \
 	done
+	@case=tests/cases/floorplan_grade_overfull.py; stem=$(BUILD)/floorplan_grade_overfull; \
+	expected=$$(sed -n 's/^# expect: //p' $$case); \
+	$(PYTHON_DB) $$case $(RESULTS)/2_1_floorplan.odb $$stem.odb > $$stem.log 2>&1 || { cat $$stem.log >&2; exit 1; }; \
+	if $(CHECK_FLOORPLAN) --config flow/scrb_1100.mk --floorplan $$stem.odb >> $$stem.log 2>&1; then \
+	  echo "$$case: the floorplan check passed a bad input" >&2; exit 1; \
+	fi; \
+	grep -qF "$$expected" $$stem.log || { echo "$$case: no line '$$expected' in $$stem.log" >&2; exit 1; }; \
+	echo "$$case: failed as expected"
 
-ci: test-model unit-benches test-unit-benches counter-proof test-counter-proof test-window-timer mutant-proofs test-triage test-excerpt-paths global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants
+ci: test-model unit-benches test-unit-benches counter-proof test-counter-proof test-window-timer mutant-proofs test-triage test-excerpt-paths global-place check-setup test-setup-check early check-floorplan test-floorplan-check mutants ci-grade
+
+# The 1.1 GHz grade's lock, design description and bench at its own period,
+# its constraints held to its limits on this level's placed database (the same
+# RTL, ports and registers), and the slot test on the committed abstracts
+CI_GRADE := scrb_1100
+CI_GRADE_SLOT := $(firstword $(wildcard views/$(CI_GRADE).lef) views/scrb.lef)
+
+ci-grade: global-place
+	signoff run signoff/$(CI_GRADE).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/$(CI_GRADE)/bench
+	signoff run signoff/$(CI_GRADE).toml -j $(SIGNOFF_CORES) --early $(PLACED) --out build/signoff/$(CI_GRADE)/early
+	$(MAKE) --no-print-directory test-slot SLOT_LEF=$(CI_GRADE_SLOT)
 
 # The reference model's own tests
 test-model:
@@ -264,7 +291,7 @@ signoff: final
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) -D build=$(BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
 	rm -f $(BUILD)/views/reports/ir.rpt; \
-	$(MAKE) --no-print-directory views test-views test-abstract || status=1; \
+	$(MAKE) --no-print-directory views test-views test-abstract$(if $(GRADE), test-slot) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory accum-paths || status=1; \
 	$(MAKE) --no-print-directory ir-sram-workload || status=1; \
@@ -302,7 +329,22 @@ endif
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/place $(BUILD)/*.log
 
-# Static IR drop with the SRAMs at their workload power (6.8 mW each)
+# Static IR drop with the SRAMs at their workload power (6.8 mW each in scrb,
+# 7.5 mW in scrb_1100)
 ir-sram-workload:
-	signoff run signoff/scrb_sram_workload.toml --only ir -j $(SIGNOFF_CORES) \
-	  -D build=$(BUILD) --out build/signoff/ir_sram_workload
+	signoff run signoff/$(LEVEL)_sram_workload.toml --only ir -j $(SIGNOFF_CORES) \
+	  -D build=$(BUILD) --out $(SIGNOFF_OUT)/ir_sram_workload
+
+# BOTH GRADES
+# Each grade from its own clean folder to its sign-off, side by side, the flow
+# and sign-off of each at its own thread count. The grade's views need the
+# run of its layout of record (VIEWS_RUN_scrb_1100=<run>) until one is named
+# in flow/views.mk.
+signoff-grades:
+	mkdir -p build
+	$(MAKE) --no-print-directory LEVEL=scrb signoff > build/signoff_scrb.log 2>&1 & scrb=$$!; \
+	$(MAKE) --no-print-directory LEVEL=scrb_1100 signoff > build/signoff_scrb_1100.log 2>&1 & grade=$$!; \
+	status=0; \
+	wait $$scrb || { echo "signoff-grades: make LEVEL=scrb signoff failed (build/signoff_scrb.log)" >&2; status=1; }; \
+	wait $$grade || { echo "signoff-grades: make LEVEL=scrb_1100 signoff failed (build/signoff_scrb_1100.log)" >&2; status=1; }; \
+	exit $$status

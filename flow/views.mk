@@ -48,7 +48,7 @@ views-run-missing:
 	@echo "make views: $(LEVEL) has no layout of record yet; give VIEWS_RUN_$(LEVEL)=<run of $(VIEWS_ODB)>" >&2
 	@false
 
-views: $(VIEWS_TEXT) $(VIEWS_LARGE) $(VIEWS_TIMING) $(VIEWS_REPORTS)/clock.rpt $(VIEWS_REPORTS)/ir.rpt
+views: $(VIEWS_NAMED) $(VIEWS_TEXT) $(VIEWS_LARGE) $(VIEWS_TIMING) $(VIEWS_REPORTS)/clock.rpt $(VIEWS_REPORTS)/ir.rpt
 
 # Copies the small text views to views/ for a commit
 views-commit: $(VIEWS_TEXT)
