@@ -247,11 +247,20 @@ model's tests, the unit benches and their failing input, the mutant proof,
 the timing triage's and the path excerpts' failing inputs, the flow through global placement with the
 placed-design checks, `signoff run --early` on the placed database, the
 floorplan check with its failing inputs, and the sign-off command's lock,
-design, bench, coverage and mutant checks.
+design, bench, coverage and mutant checks. For the 1.1 GHz grade it runs the
+lock, design and bench checks of `signoff/scrb_1100.toml` (the bench at
+0.909 ns), `signoff run --early` of the grade's constraints on the same
+placed database, and the slot test on the committed abstracts.
+
+Every target works on one grade, chosen by `LEVEL` (`scrb` unless given, or
+`scrb_1100`), with its own build folder `build/LEVEL`.
 
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs |
+| `make LEVEL=scrb_1100 ...` | any target below for the 1.1 GHz grade |
+| `make signoff-grades` | `make signoff` of both grades side by side, scrb at 8 threads and scrb_1100 at 7, failing if either fails |
+| `make test-slot` | the grade's abstract against `views/scrb.lef` (outline, pins, straps, obstruction), and a copy with one pin moved, which must fail |
 | `make unit-benches`, `make test-unit-benches` | the fourteen unit benches, and the same on an RTL copy with a planted SRAM fault, which must fail |
 | `make views`, `make test-views`, `make test-abstract` | hand-off views, their two-instance timing test and the route to the abstract's pins |
 | `make mutant-proofs` | the proof on the RTL that the surviving localizer mutant changes no result, and its two failing inputs |
