@@ -330,7 +330,7 @@ clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/place $(BUILD)/*.log
 
 # Static IR drop with the SRAMs at their workload power (6.8 mW each in scrb,
-# 7.5 mW in scrb_1100)
+# 7.1 mW in scrb_1100)
 ir-sram-workload:
 	signoff run signoff/$(LEVEL)_sram_workload.toml --only ir -j $(SIGNOFF_CORES) \
 	  -D build=$(BUILD) --out $(SIGNOFF_OUT)/ir_sram_workload

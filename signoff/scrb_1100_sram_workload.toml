@@ -17,12 +17,14 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # The 1.0 GHz grade's 6.8 mW is sign-off's macro_power_mw on its workload
-# (27.30 mW in r24) shared by the four SRAMs. Of each 6.82 mW, 0.13 mW is the
-# view's leakage and the rest access energy, which the grade spends in the same
-# cycles of a period 0.909 times as long: 6.70 / 0.909 + 0.13 = 7.49 mW.
-# The grade's own sign-off gives its macro_power_mw, and this figure follows it.
+# (27.30 mW in r24) shared by the four SRAMs. The grade's figure is found the
+# same way on its own workload at 0.909 ns: signoff run signoff/scrb_1100.toml
+# --only power on r24's final database gave macro_power_mw = 28.36 mW, so
+# 7.09 mW a SRAM. The SRAM power follows from the bench's activity at the SRAM
+# pins, which the layout barely moves, and the grade's own sign-off replaces
+# the figure once its layout of record exists.
 [power]
-macro_mw.fakeram_256x128 = 7.5
+macro_mw.fakeram_256x128 = 7.1
 
 [vars]
 build = "build/scrb_1100"
