@@ -1,0 +1,3 @@
+# file: utilization.txt
+# expect: missing
+d
