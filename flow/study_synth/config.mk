@@ -1,5 +1,3 @@
-# Synthesis variants of the 1.1 GHz grade. Everything but the logic mapping
-# comes from the grade's own settings.
 include $(dir $(lastword $(MAKEFILE_LIST)))../scrb_1100.mk
 
 export STUDY_DIR := $(SCRB_FLOW)/study_synth
@@ -16,6 +14,7 @@ export KEEP_VARS = 1
 # the registers that end the cone and the cell flavours that it may not use.
 STUDY_VARIANT ?= flow
 include $(STUDY_DIR)/variants.mk
+$(if $(VARIANT_$(STUDY_VARIANT)),,$(error no study variant named $(STUDY_VARIANT)))
 export STUDY_SCRIPT = $(word 1,$(VARIANT_$(STUDY_VARIANT)))
 export STUDY_TARGET_PS = $(word 2,$(VARIANT_$(STUDY_VARIANT)))
 export STUDY_CONE_SCRIPT = $(word 1,$(CONE_$(STUDY_VARIANT)))

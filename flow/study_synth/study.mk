@@ -71,6 +71,13 @@ $(STUDY_BUILD)/%/timing.rpt: $(STUDY_BUILD)/%/utilization.txt
 	grep -v -e '^read_liberty' -e '^\[WARNING STA-1' -e '^\[INFO ODB' \
 	  $(STUDY_BUILD)/$*/orfs/logs/asap7/scrb/base/timing.log > $@
 
+# The entry map cone and the area of the placed database
+$(STUDY_BUILD)/%/placed.rpt: $(STUDY_BUILD)/%/timing.rpt $(STUDY)/placed.tcl
+	$(ORFS) WORK_HOME=$(CURDIR)/$(STUDY_BUILD)/$*/orfs STUDY_VARIANT=$* NUM_CORES=$(PLACE_CORES) \
+	  run RUN_SCRIPT=$(CURDIR)/$(STUDY)/placed.tcl RUN_LOG_NAME_STEM=placed
+	grep -v -e '^read_liberty' -e '^\[WARNING STA-1' -e '^\[INFO ODB' \
+	  $(STUDY_BUILD)/$*/orfs/logs/asap7/scrb/base/placed.log > $@
+
 # CONES
 cones: $(foreach netlist,$(NETLISTS),$(STUDY_BUILD)/$(netlist)/cones_909.tsv $(STUDY_BUILD)/$(netlist)/cones_1000.tsv)
 
