@@ -179,25 +179,29 @@ Placement of the candidate
 
 The synthesis figures have no wires and still hold ABC's buffers, so we
 placed the best candidate, ``cone_600_area``, with the grade's flow through
-detailed placement on one thread, and release 1.1's netlist (``flow``) the
-same way. Both were timed as the flow's timing target times a placed
+detailed placement on one thread, release 1.1's netlist (``flow``) the same
+way, and the area script's netlist (``area``) on two threads. All three were
+timed as the flow's timing target times a placed
 database: placement parasitics, ideal clocks and the grade's constraints at
 SS. Release 1.1's netlist gave the same figures as a placement of it by the
 grade's flow on seven threads.
 
-===============================  ==========================  ==========================
-at placement, 0.909 ns           release 1.1 (``flow``)      ``cone_600_area``
-===============================  ==========================  ==========================
-ABC buffers removed              5,059                       4,431
-timing-driven repair area        +260.6 um2                  +243.2 um2
-design area after placement      13,556 um2                  13,560 um2
-worst setup slack                +20.4 ps                    +7.4 ps
-worst endpoint                   ``u_window.drain_beat[7]``  copy of ``u_ingress0.head_user[12]``
-entry map slack                  +38.4 ps                    +24.7 ps
-failing endpoints                0                           0
-===============================  ==========================  ==========================
+=================================  ==========================  ====================================  ==========================
+at placement, 0.909 ns             release 1.1 (``flow``)      ``cone_600_area``                     ``area``
+=================================  ==========================  ====================================  ==========================
+ABC buffers removed                5,059                       4,431                                 4,782
+timing-driven repair area          +260.6 um2                  +243.2 um2                            +248.5 um2
+design area after placement        13,556 um2                  13,560 um2                            13,482 um2
+worst setup slack                  +20.4 ps                    +7.4 ps                               -6.2 ps
+worst endpoint                     ``u_window.drain_beat[7]``  copy of ``u_ingress0.head_user[12]``  ``u_egress.eg_tdata[36]``
+entry map slack                    +38.4 ps                    +24.7 ps                              +23.2 ps
+failing endpoints                  0                           0                                     1
+=================================  ==========================  ====================================  ==========================
 
-Lines of the timing reports of the two placements (``timing.rpt`` and
+The ``area`` variant was placed last, on two threads. It keeps 74 um2 of its
+saving through placement but fails at 0.909 ns even with ideal clocks.
+
+Lines of the timing reports of the three placements (``timing.rpt`` and
 ``placed.rpt`` in each variant's build folder)::
 
     release 1.1 (flow)
@@ -208,6 +212,10 @@ Lines of the timing reports of the two placements (``timing.rpt`` and
     worst slack max 7.4
     _100406_/D (SDFHx4_ASAP7_75t_L)       847.7  840.3    7.4 (MET)
     u_ingress0.head_user[12]$_DFFE_PP_/D (SDFHx3_ASAP7_75t_L)  854.8  840.3   14.5 (MET)
+
+    area
+    worst slack max -6.2
+    u_egress.eg_tdata[36]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  828.7  834.8   -6.2 (VIOLATED)
 
 The gain does not survive placement. The entry map cone loses 13.7 ps
 against release 1.1's netlist, and the worst paths move to the ingress head
@@ -245,9 +253,9 @@ placement, release 1.1's netlist keeps +20.4 ps with ideal clocks, and its
 worst entry map path starts at an ingress head register that drives a
 43-load buffer, which points at the high-fanout start points as the next
 lever. The area script alone (``area``) frees 79.8 um2 (51.704%) with no
-loss of slack at synthesis, and it was not placed. If a later lever needs area, for
-example for copies of those start points, it is the one mapping worth a
-placement run, with its 18 logic stages on the entry map cone as the risk.
+loss of slack at synthesis, but once placed it fails by 6.2 ps and its entry
+map cone loses 15.2 ps against release 1.1's netlist. It is worth keeping in
+mind only if a later lever needs area more than setup.
 
 ``ABC_CLOCK_PERIOD_IN_PS = 909`` in the grade's settings changes nothing, as
 shown above, and should not be taken for a synthesis lever.
@@ -261,8 +269,8 @@ Not checked
 - Synthesis timing has no wires, and the clock is ideal. Hold, power and
   the SRAM paths at an estimated view were not looked at.
 - The floorplan step was run on the five variants whose utilization has no
-  asterisk, and placement on ``cone_600_area`` and release 1.1's netlist
-  only. Neither went through the clock tree or routing, so clock skew and
+  asterisk, and placement on ``cone_600_area``, ``area`` and release 1.1's
+  netlist only. Neither went through the clock tree or routing, so clock skew and
   routed wire are not in any figure here.
 
 Rerun
@@ -276,6 +284,7 @@ folder (``build/scrb_1100`` after ``make LEVEL=scrb_1100 floorplan``)::
       RELEASE_BUILD=<release clone>/build/scrb GRADE_BUILD=<grade clone>/build/scrb_1100
     make -f flow/study_synth/study.mk build/study_synth/cone_600_area/placed.rpt \
       build/study_synth/flow/placed.rpt
+    make -f flow/study_synth/study.mk build/study_synth/area/placed.rpt PLACE_CORES=2
     make -f flow/study_synth/study.mk test-tables test-cones
 
 Each synthesis takes about 3.5 minutes on one thread, a floorplan 2 minutes,
