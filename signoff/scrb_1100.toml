@@ -1,4 +1,7 @@
 include = "signoff/scrb_1100.limits.toml"
+# The design description gives core_clk exactly 10/11 ns at a time precision
+# of 1 fs, so that the bench runs the core at eleven edges a ring cycle. At 1 ps
+# the half period rounds to 455 ps and the two clocks slide past each other.
 design = "design_1100.json"
 patience = 4
 
