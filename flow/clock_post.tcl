@@ -123,11 +123,14 @@ estimate_parasitics -placement
 # registers alone becomes CLOCK_LEAF_BUFFER, except below the accumulator's
 # entry gates, whose leaves keep CLOCK_LEAF_BUFFER_ACCUM. In r19 five BUFx6f
 # leaves there reached 63 to 85 ps of clock-pin slew at TT against sign-off's
-# 60 ps, while no other leaf passed 53 ps.
+# 60 ps, while no other leaf passed 53 ps. Where CLOCK_LEAF_WIDE_SPAN is set,
+# a leaf whose registers span more than that (um, half-perimeter) keeps
+# CLOCK_LEAF_BUFFER_ACCUM as well.
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
 set accum_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER_ACCUM)]
 set resized 0
 set accum_leaves 0
+set wide_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -139,6 +142,8 @@ foreach net [$block getNets] {
   set registers 0
   set accum 0
   set others 0
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -149,6 +154,9 @@ foreach net [$block getNets] {
       if {[string match u_accum.g_entry* [$load getName]]} {
         incr accum
       }
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
     } else {
       incr others
     }
@@ -156,9 +164,14 @@ foreach net [$block getNets] {
   if {$registers == 0 || $others > 0} {
     continue
   }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
   if {$accum * 2 > $registers} {
     set master $accum_master
     incr accum_leaves
+  } elseif {[info exists ::env(CLOCK_LEAF_WIDE_SPAN)] && $span > $::env(CLOCK_LEAF_WIDE_SPAN)} {
+    set master $accum_master
+    incr wide_leaves
   } else {
     set master $leaf_master
   }
@@ -168,6 +181,7 @@ foreach net [$block getNets] {
   }
 }
 puts "leaf buffers below the accumulator's entry gates: $accum_leaves"
+puts "leaf buffers of wide leaves: $wide_leaves"
 puts "clock buffers resized at the leaves: $resized"
 detailed_placement
 estimate_parasitics -placement

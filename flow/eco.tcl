@@ -173,6 +173,99 @@ foreach endpoint $hold_misses {
   dict set swapped [$inst getName] [$twin getName]
 }
 
+# SETUP SWAPS
+# Set by the 1.1 GHz grade only (ECO_SETUP_SLACK, ECO_SETUP_HOLD_FLOOR, in
+# ps). Port budgets count from the tree's mean arrival, which 5_route.sdc
+# holds as the flow estimated it, so the constraints are read again on the
+# extracted tree first. Each endpoint below ECO_SETUP_SLACK then has the
+# logic cells of its worst path swapped to their SLVT twins, which keep
+# footprint and pins. A swap that brings any endpoint's hold below the floor
+# is undone.
+if {[info exists ::env(ECO_SETUP_SLACK)]} {
+  set ::clock_tree_built 1
+  source $::env(SCRB_SDC)
+  set setup_target $::env(ECO_SETUP_SLACK)
+  set hold_floor $::env(ECO_SETUP_HOLD_FLOOR)
+  report_state "before setup swaps"
+
+  proc hold_below {floor} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $floor -group_path_count 10000 \
+        -endpoint_path_count 1] {
+      lappend pins [get_full_name [get_property $path endpoint]]
+    }
+    return [lsort -unique $pins]
+  }
+
+  set setup_misses {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 2000 \
+      -endpoint_path_count 1] {
+    lappend setup_misses [get_full_name [get_property $path endpoint]]
+  }
+  puts "ECO: [llength $setup_misses] endpoints below $setup_target ps of setup"
+
+  foreach endpoint $setup_misses {
+    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    set slack_pre [get_property $path slack]
+    if {$slack_pre >= $setup_target} {
+      continue
+    }
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $swapped [$inst getName]] || [regexp {^(SDF|DFF|ICG|HB)} $master]} {
+        continue
+      }
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster ${stem}SL]
+      if {$twin ne "NULL"} {
+        lappend cells [list $inst [$inst getMaster] $twin]
+      }
+    }
+    if {![llength $cells]} {
+      puts "ECO: setup at $endpoint [format %.1f $slack_pre] ps, no cell to swap"
+      continue
+    }
+    set hold_pre [hold_below $hold_floor]
+    foreach cell $cells {
+      lassign $cell inst old twin
+      $inst swapMaster $twin
+    }
+    set hold_new {}
+    foreach pin [hold_below $hold_floor] {
+      if {$pin ni $hold_pre} {
+        lappend hold_new $pin
+      }
+    }
+    set slack_post [lindex [lmap path [find_timing_paths -to [get_pins $endpoint] -path_delay max \
+      -group_path_count 1 -endpoint_path_count 1] {get_property $path slack}] 0]
+    if {[llength $hold_new]} {
+      foreach cell $cells {
+        lassign $cell inst old twin
+        $inst swapMaster $old
+      }
+      puts "ECO: setup at $endpoint left at [format %.1f $slack_pre] ps: its swaps would bring hold at\
+        [lindex $hold_new 0] and [expr {[llength $hold_new] - 1}] more below $hold_floor ps"
+      continue
+    }
+    foreach cell $cells {
+      lassign $cell inst old twin
+      dict set swapped [$inst getName] [$twin getName]
+    }
+    puts "ECO: setup at $endpoint [format %.1f $slack_pre] to [format %.1f $slack_post] ps,\
+      [llength $cells] cells to SLVT"
+  }
+  report_state "after setup swaps"
+}
+
 # A swap changes the cell's delay, so it must not cost the block its setup or
 # hold.
 foreach {side before} [list max $setup_before min $hold_before] {

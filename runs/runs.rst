@@ -1,8 +1,10 @@
 Runs
 ====
 
-Every run below is at 1.0 GHz, at WINDOW_DEPTH 8 up to r1 and at 9 from
-the depth 9 placement on. Slack is at SS with 5% OCV and
+Runs named r are the 1.0 GHz grade ``scrb``, at WINDOW_DEPTH 8 up to r1
+and at 9 from the depth 9 placement on. Runs named g are the 1.1 GHz grade
+``scrb_1100`` at a core period of 909 ps, on the same RTL (depth 9), and s and
+b are studies for it. Slack is at SS with 5% OCV and
 30 ps of setup uncertainty, in functional mode. Through detailed placement the
 clocks are ideal, the wires are estimated from placement and hold is at FF.
 From the clock tree on, the clocks are propagated and the figures are the
