@@ -210,6 +210,27 @@ any margin), and a push placed from the capture edge measured in the same
 trial, or an expected verdict that accepts either edge when that is not
 known.
 
-Not checked in this run: sign-off's own ``bench`` check of the grade's
-configuration, gate-level runs, and ring phases other than the four above. The
-exact 11:1 runs used 1 fs precision, which the sign-off bench does not use.
+Not checked in this run: gate-level runs and ring phases other than the
+four above.
+
+The grade's design description
+------------------------------
+
+The grade is 1.1 GHz, so its core period is 10/11 ns and the ring clock
+keeps exactly eleven core edges a cycle. Its design description therefore
+gives ``core_clk`` 0.9090909 ns with a time precision of 1 fs, and sign-off
+runs the bench at that period. The grade's constraints keep the locked
+909 ps, which is 0.09 ps tighter. Sign-off's bench check of the grade's
+configuration then passed 15 of 16 items, ``+test=ring`` among them, and
+failed ``+test=core_reset`` alone:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 134 s
+           fail run/test=core_reset: BENCH FAIL core_reset: the ring accesses outlasted the core reset (core edge 15976, ring edge 1452, 14523000000 ps)
+
+The same run fails in the gate-level runs of both netlists of the grade's
+first layout (g1), and stands in the pending list of the grade. The ring
+run's dependence on a whole ratio of the two clocks stays a limit of the
+bench: at a core period that does not divide 10 ns it passes or fails by the
+ring phase.

@@ -510,3 +510,33 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,123
      - ``release_1.1.rst``
+   * - s1
+     - frozen RTL, depth 9, r24's layout
+     - study: r24 and its synthesis netlist timed at 909 ps; 268 endpoints fail, 223 of them from ``u_window.head0_tag[0]`` (``_98065_``) through its 122-load net
+     - -70.5
+     - -11,253
+     - +8.3
+     - n/a
+     - n/a
+     - 8,123
+     - ``study_1100_layout.rst``
+   * - s2
+     - frozen RTL, depth 9
+     - study: thirteen ABC mappings at 909 ps; the flow's synthesis is release 1.1's netlist, and no mapping under the 52.0% start beats it once placed
+     - +20.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``study_1100_synth.rst``
+   * - b1
+     - frozen RTL, depth 9, bench of release 1.1
+     - study: the locked bench at core periods from 1.0 to 0.909 ns; ``core_reset`` and ``ring`` fail at 0.909 ns on the bench's own 10:1 assumptions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_1100.rst``
