@@ -6,7 +6,8 @@ worked concrete cases through the plan step by step: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Only faults that could be
 shown with a failing case are listed, and the plan was fixed after each pass
-(R for the first pass, S for the second).
+(R for the first pass, S for the second). The plan of the 1.1 GHz grade
+was reviewed against its budgets and limits before its work began (G).
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,50 @@ shown with a failing case are listed, and the plan was fixed after each pass
        unchanged.
      - bench run ring (a behavioural node before the block, whose replies
        pass the block unchanged)
+   * - G1
+     - A new RTL for speed would give the 1.0 GHz grade a new placement, and
+       release 1.1 meets its area, power and setup bars by 25 um2, 0.4 mW and
+       0.5 ps.
+     - serious
+     - The RTL stays frozen for both grades, and the 1.0 GHz grade stays at
+       its layout of record. Shared scripts change only where the grade sets
+       a variable of its own.
+     - run r26 (the 1.0 GHz grade rebuilt with the shared scripts of both
+       grades gives r24's final database)
+   * - G2
+     - With only sign-off's bar, repair would run setup down to zero, while
+       the SRAM paths rest on a typical view.
+     - serious
+     - Setup at SS of at least +10 ps, and +20 ps on every path that starts
+       or ends at an SRAM pin. The grade's ECO swaps every path below 20 ps
+       to SLVT.
+     - the grade's sign-off and its worst SRAM paths at SS (run g3)
+   * - G3
+     - The outline holds 52.0% with the 1.0 GHz netlist, so a synthesis that
+       grows the netlist starts above 52% in the same slot.
+     - serious
+     - The grade keeps the 1.0 GHz grade's die and core, and its floorplan
+       must stay at or below 52.0%. Growth from repair counts against the
+       cell area budget.
+     - ``make LEVEL=scrb_1100 check-floorplan`` and its overfull bad case;
+       synthesis study s2
+   * - G4
+     - The worst path of r24 stands near -70 ps at 0.909 ns, and reconvergence
+       credit takes back 22.3 ps of its 39.7 ps launch-capture difference, so
+       the clock cannot carry it.
+     - serious
+     - Synthesis depth and the 122-load net come first, then the ports into
+       a clock gate enable and through a shared hold cell, and deliberate
+       skew only within the derate and the 350 ps insertion cap.
+     - timing study s1 on r24 by path class; runs g1 and g3
+   * - G5
+     - The crossing bounds of one core period are written as 1,000 ps, and
+       the bench runs at 1.0 ns unless told, so the grade's power and
+       gate-level runs would not see its clock.
+     - serious
+     - Every period-derived constraint follows the grade's period (909 ps
+       crossing bounds, 40% of it for resets and scan), and the grade's
+       design description runs the bench, power and gate-level runs at
+       exactly 10/11 ns.
+     - the grade's ``sdc`` and ``bench`` checks, its power figure (run g3),
+       run b1
