@@ -11,10 +11,13 @@ to the GDS.
 Running
 -------
 
-Every target works from the repository's root and writes under
-``build/scrb``. ``FLOW_VARIANT=name`` builds in ``build/scrb/name`` instead,
-and ``WINDOW_DEPTH`` sets the top's parameter (9 by default). Flow runs use 8
-cores.
+Every target works from the repository's root on one speed grade, chosen by
+``LEVEL``: ``scrb``, the 1.0 GHz grade and the default, or ``scrb_1100``, the
+1.1 GHz grade (section The 1.1 GHz grade). A target writes under
+``build/LEVEL``, and the table names the folders of ``scrb``.
+``FLOW_VARIANT=name`` builds in ``build/LEVEL/name`` instead, and
+``WINDOW_DEPTH`` sets the top's parameter (9 by default). Flow and sign-off
+runs use the level's ``NUM_CORES``, 8 for ``scrb`` and 7 for ``scrb_1100``.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +61,8 @@ cores.
        result, and its two failing inputs
    * - ``make ci``
      - what CI runs (``.ci/run``): the unit benches, the proofs, global
-       placement, every check above, and the bench with coverage and
-       mutants
+       placement, every check above, the bench with coverage and
+       mutants, and the 1.1 GHz grade's own checks (``ci-grade``)
    * - ``make model``
      - the protocol models, outside CI
    * - ``make cts``
@@ -71,8 +74,9 @@ cores.
        detailed route and fill cells (``flow/route_layers.tcl``,
        ``flow/route_hold.tcl``)
    * - ``make eco``
-     - SLVT swaps for slew and RVT swaps for hold on the extracted routed
-       database (``flow/eco.tcl``, ``flow/eco_apply.tcl``)
+     - SLVT swaps for slew, RVT swaps for hold and, in the 1.1 GHz grade,
+       SLVT swaps for setup on the extracted routed database
+       (``flow/eco.tcl``, ``flow/eco_apply.tcl``)
    * - ``make final``
      - final database, DEF, netlist, SPEF and GDS, copied to
        ``build/scrb/final`` with two pictures (``layout.png``, cells by
@@ -89,6 +93,12 @@ cores.
      - failing and near-failing endpoints of a sign-off run grouped by unit,
        path group, mode, corner and kind (``signoff/scripts/triage.py``,
        ``build/scripts/triage``), and its bad inputs
+   * - ``make register-names``, ``make test-register-names``
+     - the RTL name of every register and clock gate that synthesis left
+       with a private name such as ``_98065_``
+       (``build/scrb/synth/register_names.tsv``, ``flow/register_names.py``),
+       which the triage and the path excerpts print beside it, and the same
+       map on a netlist with one register renamed, which must fail
    * - ``make breakdown``
      - power and area of a final layout by group and kind on sign-off's
        workload, given ``LAYOUT``, ``SIGNOFF_DIR`` and ``OUT`` (section
@@ -98,8 +108,8 @@ cores.
        must fail, given ``SIGNOFF_DIR``
    * - ``make ir-sram-workload``
      - the static IR drop with each SRAM at its workload power
-       (``signoff/scrb_sram_workload.toml``), written to
-       ``build/signoff/ir_sram_workload``
+       (``signoff/LEVEL_sram_workload.toml``), written to
+       ``ir_sram_workload`` in the level's sign-off folder
    * - ``make signoff``
      - everything above from a clean folder: the views, every check of
        ``signoff run`` (``build/signoff/full``), the views' test, the
@@ -108,8 +118,15 @@ cores.
    * - ``make signoff-scripts``
      - the project's own sign-off scripts, from
        ``signoff/scripts/Makefile.inc``
+   * - ``make signoff-grades``
+     - ``make signoff`` of both grades side by side, failing if either
+       fails
+   * - ``make test-slot``
+     - the grade's abstract against ``views/scrb.lef``, and a copy with one
+       pin moved, which must fail
 
-Each ``signoff run`` writes to its own folder under ``build/signoff``.
+Each ``signoff run`` writes to its own folder under ``build/signoff``, or
+under ``build/signoff/scrb_1100`` for the 1.1 GHz grade.
 
 Constraints
 -----------
@@ -303,7 +320,9 @@ After the tree, ``flow/clock_post.tcl`` does the following:
 * Every clock buffer that drives registers alone becomes
   ``CLOCK_LEAF_BUFFER``. The tree builder takes that cell only for its own
   sink clusters, and in r18 it kept ``BUFx16f`` on the 310 branches that it
-  split near the registers.
+  split near the registers. Leaves below the accumulator's entry gates keep
+  ``CLOCK_LEAF_BUFFER_ACCUM`` (``BUFx16f``), and so do the wide leaves of
+  the 1.1 GHz grade (section The 1.1 GHz grade).
 * While a register arrives later than 315 ps at SS, the tree builder's delay
   buffer nearest to it on its clock path is taken out. The builder balances
   the gated branches against the register tree with delay buffers and
@@ -499,6 +518,8 @@ shapes, so placement, routing and the extraction all stand:
 
 The hold misses are read into a list of endpoints before the first swap,
 since each later timing query frees the path objects of an earlier one.
+The 1.1 GHz grade adds setup swaps after the hold swaps (section The 1.1 GHz
+grade).
 
 The ECO stops with an error when the swaps take the worst setup or hold
 slack below zero and below its value before them. The extraction drops the
@@ -532,7 +553,8 @@ Sign-off
 is ``build/scrb`` unless ``-D build=`` names another variant's folder.
 ``make signoff`` passes the variant's own folder, so a clean checkout is
 built and judged as the base variant. The items that still fail stand in
-``signoff/pending``.
+``tb/pending``, the project's narrowing of the locked bench's pending list.
+It holds rows of the 1.1 GHz grade only, and none of ``scrb``.
 
 The specification's IR drop limit assumes 4 mW for each SRAM, while the
 SRAM's typical view gives about 6.8 mW on the workload, an estimate that
@@ -1031,3 +1053,246 @@ the targets script, which reads the bench's notify run. When the faults
 were written, that script also failed on r2's clock insertion, so its
 command could not pass on a clean copy. It passes on r13's layout, but the
 bench's ``verdicts`` run already catches the fault.
+
+The 1.1 GHz grade
+-----------------
+
+The block has two speed grades of one RTL (frozen at c1c9487, WINDOW_DEPTH
+9), one set of pins and one outline. ``scrb`` is the 1.0 GHz grade of release
+1.1, whose layout of record stays r24. ``scrb_1100`` runs ``core_clk`` at
+909 ps in the functional mode and must drop into the same slot in the chip.
+``LEVEL`` selects everything that differs between them. ``scrb`` keeps the
+names it was released with, so ``make -n`` of its flow, views and sign-off
+is the same as before the grade was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``LEVEL=scrb``
+     - ``LEVEL=scrb_1100``
+   * - flow settings
+     - ``flow/config.mk``
+     - ``flow/scrb_1100.mk``, which includes ``flow/config.mk``
+   * - constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``constraints/scrb_1100/func.sdc``, ``constraints/scrb_1100/shift.sdc``
+   * - sign-off configuration and locked limits
+     - ``signoff/scrb.toml``, ``signoff/scrb.limits.toml``
+     - ``signoff/scrb_1100.toml``, ``signoff/scrb_1100.limits.toml``
+   * - design description
+     - ``design.json``, ``core_clk`` at 1.0 ns, 1 ps precision
+     - ``design_1100.json``, ``core_clk`` at 0.9090909 ns, 1 fs precision
+   * - IR drop at the SRAMs' workload power
+     - ``signoff/scrb_sram_workload.toml``, 6.8 mW a SRAM
+     - ``signoff/scrb_1100_sram_workload.toml``, 7.1 mW a SRAM
+   * - build and sign-off folders
+     - ``build/scrb``, ``build/signoff``
+     - ``build/scrb_1100``, ``build/signoff/scrb_1100``
+   * - hand-off views
+     - ``views/scrb.lef``, ``views/scrb_SS.lib``, ``views/scrb_func.sdc``
+       and so on
+     - ``views/scrb_1100.lef``, ``views/scrb_1100_SS.lib``,
+       ``views/scrb_1100_func.sdc`` and so on
+   * - flow and sign-off threads (``NUM_CORES``)
+     - 8
+     - 7
+
+Constraints and clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints are the 1.0 GHz grade's with three changes:
+
+* ``core_clk`` has a period of 909 ps in the functional mode. The shift mode
+  keeps both clocks at 10 ns.
+* ``core_rst_n``, ``scan_en`` and scan chains 0 to 38 keep 40% of the
+  period, 363.6 ps. The port budgets of the limits stay in absolute time,
+  because the neighbours' delays do not scale with this block's clock, so
+  the block's own share of an ingress path shrinks by 91 ps.
+* Both crossing bounds are one core period, 909 ps, in both modes.
+
+The design description gives ``core_clk`` 0.9090909 ns at a time precision
+of 1 fs, so that sign-off's bench, workload power and gate-level runs see
+exactly eleven core edges in a ring cycle. At 1 ps precision the half period
+rounds to 455 ps, the two clocks slide past each other, and the locked
+bench's ``ring`` run fails on a capture edge that alternates between trials
+(run b1, ``runs/bench_1100.rst``). The constraints keep 909 ps, which is
+0.09 ps tighter than the bench's period.
+
+Synthesis and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade sets ``ABC_CLOCK_PERIOD_IN_PS`` to 909, but the period does not
+reach ABC, because Yosys writes the delay target only into its built-in
+scripts and the script that the flow passes holds none. The grade's
+synthesis is therefore release 1.1's netlist. Run s2 tried thirteen ABC
+mappings and found none that starts inside 52.0% and is faster once placed
+(``runs/study_1100_synth.rst``).
+
+The grade does not size its floorplan. ``flow/scrb_1100.mk`` clears
+``CORE_UTILIZATION`` and sets ``DIE_AREA`` (0 0 236.529 118.265) and
+``CORE_AREA`` (4.32 2.16 232.2 116.1) to the 1.0 GHz grade's outline, which
+52% of that grade's scan netlist gave. For a grade, ``flow/check_floorplan.py``
+derives both from the ``SIZE`` of ``views/scrb.lef`` and ``CORE_MARGIN``,
+requires the floorplan to carry them, and fails when utilization at the
+floorplan reads above 52.0%. Release 1.1's netlist gives 52.011% there
+(13,504.5 um2 of cells and SRAMs in 25,964.6 um2 of core), so a synthesis
+that grows by more than about 10 um2 fails the check. Growth from timing
+repair after the floorplan counts against the grade's cell area budget
+instead. The bad inputs ``tests/cases/floorplan_grade_core.mk`` (a core
+0.27 um taller) and ``tests/cases/floorplan_grade_overfull.py`` (52.2%) run
+in ``make test-floorplan-check``.
+
+Wide clock leaves
+~~~~~~~~~~~~~~~~~
+
+With ``CLOCK_LEAF_WIDE_SPAN`` set, ``flow/clock_post.tcl`` gives
+``CLOCK_LEAF_BUFFER_ACCUM`` (``BUFx16f``) to every register leaf whose
+registers span more than that many microns, measured as the half-perimeter
+of their locations, in place of ``BUFx6f``. The grade sets 75 um. In g1 two
+``BUFx6f`` leaves of 25 registers spanned 91 and 94 um and gave 18 clock pins
+61 to 68 ps of slew at TT, against sign-off's 60 ps, while no other leaf
+spanned more than 71 um. The clock step's log gives the count as ``leaf
+buffers of wide leaves``. ``scrb`` leaves the setting unset, so its tree does
+not change.
+
+Setup swaps in the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival, and the routed
+database's constraints hold the arrival that the flow estimated. In g1
+sign-off gave +7.8 ps of setup on input paths from ``eg_tready`` into
+``u_egress.used[1]``, against a worst setup of +15.7 ps in the flow's last
+timing. The budget of those paths counts from the extracted tree's mean
+arrival, which the ECO's session never read. With
+``ECO_SETUP_SLACK`` set, ``flow/eco.tcl`` therefore reads the level's
+constraints again with ``::clock_tree_built`` set, after the hold swaps and
+on the extracted tree. For every endpoint below ``ECO_SETUP_SLACK`` the
+logic cells of its worst path become their SLVT twins, which keep the
+footprint and pins, so placement and routing stand. Registers, clock gates,
+delay cells and cells that an earlier swap took are left as they are. The
+swaps of an endpoint are undone when any endpoint falls below
+``ECO_SETUP_HOLD_FLOOR`` of hold that was above it before, and the log names
+the first of them. The grade sets 20 ps and 12 ps. On g1's routed layout the
+step took 10 endpoints and 31 cells, and raised the worst setup from 7.8 to
+21.4 ps with the worst hold at 8.3 ps, in the ECO's own timing. The ECO's final
+check that no swap takes setup or hold below zero and below its value before
+covers these swaps as well. ``scrb`` sets neither variable.
+
+Threads and running both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A layout repeats exactly only at a fixed thread count, so each grade's count
+is one of its settings: 8 for ``scrb``, as in r25, and 7 for
+``scrb_1100``, so that both fit the machine's 15 cores side by side. Sign-off
+takes the level's ``NUM_CORES`` as its ``-j``. ``make signoff-grades`` runs
+``make signoff`` of both grades at once, each from its own clean folder, and
+writes their logs to ``build/signoff_scrb.log`` and
+``build/signoff_scrb_1100.log``. It fails when either fails.
+
+``flow/views.mk`` names the run of each level's layout of record in the
+headers of its views. The grade has none yet, so its views stop at once
+unless ``VIEWS_RUN_scrb_1100`` names the run of the database they are built
+from. The grade's ``make signoff`` adds ``make test-slot``, which holds the
+grade's abstract to ``views/scrb.lef`` in outline, pins, supply straps and
+obstruction, and fails on a copy with ``wn1_hit`` moved one M4 track north
+(``tests/cases/slot_moved_pin.py``). The Liberty models of the grade carry
+the library names ``scrb_1100_SS`` and ``scrb_1100_FF``, while the cell
+stays ``scrb``.
+
+``make ci`` adds the grade's checks (``ci-grade``): the lock, design and bench
+checks of ``signoff/scrb_1100.toml``, the bench at the grade's clock,
+``signoff run --early`` of the grade's constraints on the 1.0 GHz grade's
+placed database, which has the same ports and registers, and the slot test
+on the committed abstract (``views/scrb.lef`` until the grade's own is
+committed).
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/scrb_1100.toml`` includes the grade's locked limits and names the
+grade's constraints, build folder, views and design description. Its
+crossings are those of ``scrb``, since the RTL is the same. It repeats the
+nine top-level bench faults, because several of them show only where a ring
+transfer meets a core event, and that alignment moves with the clock ratio.
+It plants ``scan_chain_cut`` and ``sram_off_row`` in the grade's own layout,
+and its release-only faults are ``notify_output_budget_1100`` and
+``crossing_false_path_1100`` in the grade's constraints and
+``ack_sync_removed`` synthesized at 909 ps. ``sram_scan_write`` and
+``egress_pointer_unreset`` stay in ``signoff/scrb.toml`` alone, because
+their benches keep their own clocks and would run the same way again.
+
+``tb/pending`` lists five items of the grade. The locked bench's
+``core_reset`` run holds ``core_rst_n`` for 400 core cycles and expects four
+ring accesses to end inside it. They take 30 ring cycles, and the fourth
+reply comes 367 to 378 ns after the reset begins. At 0.909 ns the reset
+lasts 364 ns, so the run fails, while the design answers every access as
+the interface specification requires (run b1). The run
+fails in the same way at gate level on both netlists, and coverage and
+mutants need every bench run to pass. The same RTL and bench are measured
+for coverage and mutants under ``signoff/scrb.toml``.
+
+The workload IR configuration of the grade counts each SRAM at 7.1 mW,
+sign-off's ``macro_power_mw`` of 28.36 mW on the grade's workload
+(``signoff run signoff/scrb_1100.toml --only power`` on r24's database)
+shared by the four SRAMs.
+
+First layout
+~~~~~~~~~~~~
+
+g1 is the grade's first layout: the flow at 909 ps from synthesis, with 7
+threads, before the wide-leaf rule and the ECO's setup swaps were added. It
+is not a layout of record. It missed the grade's setup margin of +10 ps at
+SS and sign-off's clock-pin slew bar on two wide leaves, which led to the
+two settings above. The grade's figures in this document are those of the
+table, and g1 appears in the sections above only as the cause of a setting.
+
+.. list-table:: Layout g1 of the 1.1 GHz grade, by stage and at sign-off
+   :header-rows: 1
+
+   * - stage or check
+     - g1
+   * - synthesis
+     - release 1.1's netlist, unchanged
+   * - placement, ideal clocks
+     - setup +20.4 ps
+   * - clock tree and repair
+     - setup from -80 ps (436 endpoints under the 40 ps repair margin) to
+       the margin, with 315 cells resized and 31 buffers added
+   * - global routing
+     - setup at the 40 ps margin
+   * - detailed routing
+     - 0 violations
+   * - ECO
+     - 3 registers swapped to RVT for hold
+   * - sign-off verdict
+     - ``SIGNOFF FAIL``, 24 checks passed
+   * - setup at SS
+     - +7.8 ps (``eg_tready`` into ``u_egress.used[1]``), and +15.7 ps on
+       register paths (``u_window.entry_map[0][75]`` from
+       ``u_window.head0_tag[0]``, netlist name ``_98065_``)
+   * - setup on SRAM paths at SS (estimate, typical view)
+     - +352.7 ps
+   * - hold at SS, TT and FF
+     - +16.1, +15.8 and +9.2 ps
+   * - hold on port paths
+     - +27.9 ps (``scan_in[27]`` at FF)
+   * - clock-pin slew at TT
+     - 67.95 ps on 18 pins of two wide leaves (fails, limit 60 ps)
+   * - bench, gate-level runs, coverage, mutants
+     - ``core_reset`` fails, listed in ``tb/pending``
+   * - ``cell_area_um2``
+     - 8,130.3 um2
+   * - power on the grade's workload
+     - 45.84 mW
+   * - routed wire
+     - 415,800 um
+   * - die
+     - 27,973 um2, the 1.0 GHz grade's outline
+   * - two-instance test at SS and FF
+     - passes, port groups 1.4 to 12.5 ps below flat
+   * - project faults
+     - 11 of 11
+
+The grade's power breakdown, clock insertion and IR drop are taken on its
+layout of record, which g1 is not.
