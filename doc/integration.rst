@@ -10,7 +10,10 @@ clocking are derived in the design plan.
 Figures in these notes come from run r24, the layout of record of release
 1.1 (``runs/route_r24.rst``), unless they name another run. Release 1.1 has
 the RTL, outline, pins and port budgets of release 1.0.1 (layout of record
-r13), with a new clock tree, scan chain order, hold repair and ECO.
+r13), with a new clock tree, scan chain order, hold repair and ECO. A
+1.1 GHz grade of the same block is being closed and is not released
+(section The 1.1 GHz grade). Everything before that section describes the
+1.0 GHz grade.
 
 Instances and the register ring
 -------------------------------
@@ -495,7 +498,148 @@ Hand-off views
 All of them are built by ``make views`` from the final database into
 ``build/scrb/views``, and the committed ones are copied to ``views/``. The
 committed views are those of run r24 (release 1.1); release 1.0.1's, of run
-r13, stay at its tag. Each Liberty model is written in a timer session of
+r13, stay at its commit, 92c81bf. Each Liberty model is written in a timer session of
 its own corner, so the fast model carries the fast clock to output, and
 from the functional constraints without ``set_driving_cell``, so that the
 arcs leave out the clock port's driver, which the chip provides.
+
+The 1.1 GHz grade
+-----------------
+
+``scrb_1100`` is a second speed grade of the block, with the same RTL, pins,
+outline and supply straps and ``core_clk`` at 1.1 GHz. It drops into the
+slot of the 1.0 GHz grade ``scrb``, so a chip can change grades without
+moving the block, its pins or the routing to them. The grade is not
+released, and release 1.1 stays the release of ``scrb``. A chip that needs
+a signed-off block uses the 1.0 GHz grade's views.
+
+Views by grade
+~~~~~~~~~~~~~~
+
+Each grade has its own views, built by ``make views`` or ``make
+LEVEL=scrb_1100 views``. The grade's text views are committed under
+``views/`` once it has a layout of record, and none is there yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``scrb``, 1.0 GHz
+     - ``scrb_1100``, 1.1 GHz
+   * - abstract LEF
+     - ``views/scrb.lef``
+     - ``views/scrb_1100.lef``
+   * - Liberty, SS and FF (library names)
+     - ``views/scrb_SS.lib``, ``views/scrb_FF.lib`` (``scrb_SS``,
+       ``scrb_FF``)
+     - ``views/scrb_1100_SS.lib``, ``views/scrb_1100_FF.lib``
+       (``scrb_1100_SS``, ``scrb_1100_FF``)
+   * - SDC, ``func`` and ``shift``
+     - ``views/scrb_func.sdc``, ``views/scrb_shift.sdc``
+     - ``views/scrb_1100_func.sdc``, ``views/scrb_1100_shift.sdc``
+   * - GDS, netlists, SPEF, reports
+     - ``build/scrb/views``
+     - ``build/scrb_1100/views``
+   * - layout
+     - run r24, release 1.1
+     - no layout of record yet
+
+The two abstracts describe the same slot. The grade's must equal
+``views/scrb.lef`` but for its header line, which names the run of its
+layout, and ``make test-slot`` fails the grade's build when its outline, a
+pin, a supply strap or the obstruction differs. The Liberty models and SDC
+files belong to their own grade's layout and are never mixed with the other
+grade's. The cell is ``scrb`` in both, so a chip reads the Liberty pair of
+one grade only.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ``func`` mode ``core_clk`` has a period of 909 ps, and ``ring_clk``
+stays at 10 ns and asynchronous to it. The ``shift`` mode keeps both clocks at
+10 ns and every port at 4 ns. The reset lengths are counts of cycles and do
+not change, so ``core_rst_n`` is held for at least 64 ``core_clk`` cycles
+(58.2 ns at 909 ps) and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
+
+The budgets of the chip's side stay in absolute time, since the neighbours'
+delays do not follow this block's clock. The block's own share of each
+``core_clk`` port path is therefore 91 ps shorter than in the 1.0 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint (``func``)
+     - ``scrb``
+     - ``scrb_1100``
+   * - ingress and fetch request, in and out
+     - 400 ps
+     - 400 ps
+   * - egress, in and out
+     - 450 ps
+     - 450 ps
+   * - write notify, in and out
+     - 550 ps, 500 ps
+     - 550 ps, 500 ps
+   * - register ring, ring reset, scan chain 39
+     - 4 ns
+     - 4 ns
+   * - core reset, scan enable, scan chains 0 to 38 (40% of the period)
+     - 400 ps
+     - 363.6 ps
+   * - clock crossing bound, both ways (one core period)
+     - 1,000 ps
+     - 909 ps
+
+Budgets count from the block's mean register clock arrival as in the
+1.0 GHz grade, and the grade's hand-off SDC takes ``scrb_clock_pin`` in the
+same way. Its clock arrivals at SS, TT and FF, its port slacks by group and
+its static IR drop will be given from its layout of record. The grade's IR
+configuration at the SRAMs' workload power counts 7.1 mW for each SRAM, a
+quarter of the 28.36 mW that sign-off gives the four SRAMs on the grade's
+workload (on r24's database), against 6.8 mW in the 1.0 GHz grade.
+
+Figures of the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the grade's first layout, g1, which is not a layout of
+record. It was built before the flow gained its setup swaps in the ECO and
+its rule for wide clock leaves (Physical flow, section The 1.1 GHz grade),
+and it fails sign-off on clock-pin slew.
+
+.. list-table:: Layout g1 of the 1.1 GHz grade (not a layout of record)
+   :header-rows: 1
+
+   * - figure
+     - target of the grade
+     - g1
+   * - setup at SS, extracted, 5% OCV, 909 ps
+     - at least +10 ps
+     - +7.8 ps (``eg_tready`` into ``u_egress.used[1]``)
+   * - setup on SRAM paths at SS (estimate, typical view)
+     - at least +20 ps
+     - +352.7 ps
+   * - hold at SS, TT and FF
+     - at least +3.5 ps
+     - +16.1, +15.8 and +9.2 ps
+   * - hold on port paths
+     - at least +10 ps
+     - +27.9 ps (``scan_in[27]`` at FF)
+   * - clock-pin slew at TT
+     - at most 60 ps
+     - 67.95 ps on 18 pins of two leaves (fails)
+   * - two-instance test at SS and FF
+     - no port better than flat, no group more than 15 ps below
+     - passes, port groups 1.4 to 12.5 ps below flat
+   * - power on the grade's workload
+     - reported
+     - 45.84 mW
+   * - ``cell_area_um2``
+     - at most 8,577.6 um2
+     - 8,130.3 um2
+   * - die
+     - the 1.0 GHz grade's outline
+     - 27,973 um2, the same outline
+   * - sign-off
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF FAIL``, 24 checks passed, bench items of ``core_reset``
+       pending
