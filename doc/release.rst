@@ -4,6 +4,8 @@ Release notes
 ``scrb`` is the RAID 6 parity-verify scrub engine, one flat ASAP7 macro with
 four 256x128 SRAMs at 1.0 GHz at SS. These notes go with the hand-off views
 of the layout of record of release 1.1, run r24 (``runs/route_r24.rst``).
+A 1.1 GHz grade of the same block, ``scrb_1100``, is being closed for release
+1.2 and is not released (section Release 1.2).
 
 Status
 ------
@@ -29,6 +31,9 @@ layout and figures as r13) and ran ``signoff run signoff/scrb.toml
 minutes, with all sixteen project faults caught
 (``runs/release_1.0.1.rst``). Every release is built from its commit, as
 the next section describes.
+
+Release 1.2 has not been made. Release 1.1 stays the release of ``scrb``,
+whose layout of record stays r24 with the views committed for it.
 
 Releases
 --------
@@ -79,6 +84,55 @@ off, and ``signoff run signoff/scrb.toml --release`` repeats the release
 run. The release commits of 1.0.1 and 1.1 change no input of the layout or
 the views of the commits that their layouts were built at. Release 1.0's
 release run used r15's build of 10f11cf.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is planned to add the 1.1 GHz grade ``scrb_1100`` beside the
+1.0 GHz grade, on the same RTL (frozen at c1c9487), pins and outline, with
+``core_clk`` at 909 ps and its own configuration
+(``signoff/scrb_1100.toml``), views and layout. The 1.0 GHz grade would
+keep r24 and its views. The grade stands unreleased for two reasons.
+
+* The locked bench's ``core_reset`` run cannot pass at the grade's clock.
+  It holds the core reset for 400 core cycles and expects four ring
+  accesses, which take 30 ring cycles, to end within it. At 0.909 ns the
+  reset lasts 364 ns, and the fourth reply comes 367 to 378 ns after it
+  begins. The design answers every access correctly, and the failure is the
+  bench's own count in core cycles (run b1, ``runs/bench_1100.rst``). The
+  run and the gate-level, coverage and mutant items that depend on it stand
+  in ``tb/pending``, so the grade's sign-off can give ``SIGNOFF OPEN`` at
+  best, and ``signoff run --release`` allows nothing open.
+* Its layout is still being closed. The first layout, g1, missed the
+  grade's setup margin and sign-off's clock-pin slew bar. The flow has since
+  gained setup swaps in the ECO and a rule for wide clock leaves for the
+  grade alone (Physical flow, section The 1.1 GHz grade), and its next
+  layout uses both.
+
+.. list-table:: Targets of the 1.1 GHz grade against layout g1 (not a layout of record)
+   :header-rows: 1
+
+   * - target of the grade
+     - g1
+   * - ``SIGNOFF PASS``, and nothing open in the release run
+     - ``SIGNOFF FAIL``, 24 checks passed, ``core_reset`` items pending
+   * - setup at SS at least +10 ps
+     - +7.8 ps (``eg_tready`` into ``u_egress.used[1]``), misses
+   * - setup at SS at least +20 ps on SRAM paths (estimate)
+     - +352.7 ps
+   * - hold at least +3.5 ps, and +10 ps on port paths
+     - +9.2 ps at FF, +27.9 ps on port paths (``scan_in[27]``)
+   * - clock-pin slew at TT at most 60 ps (sign-off's bar)
+     - 67.95 ps on 18 pins of two wide leaves, fails
+   * - ``cell_area_um2`` at most 8,577.6 um2
+     - 8,130.3 um2
+   * - the 1.0 GHz grade's outline, 27,973 um2
+     - the same
+   * - two-instance test: no port better than flat, no group more than
+       15 ps below
+     - passes at SS and FF, groups 1.4 to 12.5 ps below flat
+   * - project faults caught
+     - 11 of 11 (the release-only faults not run)
 
 Release 1.1
 ~~~~~~~~~~~
@@ -209,6 +263,11 @@ sign-off's ``rebuilt`` check compares them with a fresh build.
      - SS and FF, both modes
      - ``build/scrb/views/reports/``
 
+The 1.1 GHz grade's views take the level's name (``views/scrb_1100.lef``,
+``views/scrb_1100_SS.lib`` and so on) and are committed with its layout of
+record. The integration notes, section The 1.1 GHz grade, say which views go
+with which grade.
+
 Figures
 -------
 
@@ -320,5 +379,9 @@ Known limits
 Open items
 ----------
 
-The pending list of sign-off is empty, and no target of the requirements
-is open.
+The pending list (``tb/pending``) holds no item of ``scrb``, and no target
+of the requirements is open for it. For the 1.1 GHz grade it holds five
+items: the bench's ``core_reset`` run, the same run at gate level on the
+synthesized and final netlists, and coverage and mutants, all for the
+reason given in section Release 1.2. The grade also has no layout of record
+yet.
