@@ -1257,7 +1257,7 @@ table, and g1 appears in the sections above only as the cause of a setting.
    * - placement, ideal clocks
      - setup +20.4 ps
    * - clock tree and repair
-     - setup from -80 ps (436 endpoints under the 40 ps repair margin) to
+     - setup from -120.1 ps (436 endpoints under the 40 ps repair margin) to
        the margin, with 315 cells resized and 31 buffers added
    * - global routing
      - setup at the 40 ps margin
