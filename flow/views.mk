@@ -10,6 +10,7 @@ VIEWS_OUT ?= $(BUILD)/views
 # command line (VIEWS_RUN_scrb_1100=<run>), so that no view names a run that did
 # not build it.
 VIEWS_RUN_scrb := r24
+VIEWS_RUN_scrb_1100 := g3
 VIEWS_RUN ?= $(VIEWS_RUN_$(LEVEL))
 VIEWS_NAMED := $(if $(VIEWS_RUN),,views-run-missing)
 VIEWS_THREADS ?= 2

@@ -510,6 +510,16 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,123
      - ``release_1.1.rst``
+   * - r26
+     - frozen RTL, depth 9, commit 3c8f3fc
+     - ``make final`` with the shared scripts of both grades, from synthesis: every stage's database and the final one equal r24's and r25's
+     - +20.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,123
+     - ``rebuild_r26.rst``
    * - s1
      - frozen RTL, depth 9, r24's layout
      - study: r24 and its synthesis netlist timed at 909 ps; 268 endpoints fail, 223 of them from ``u_window.head0_tag[0]`` (``_98065_``) through its 122-load net

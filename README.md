@@ -8,7 +8,9 @@ stripe: clean, P bad, Q bad, data strip z or uncorrectable. A status record,
 and a correction strip where one exists, leave on a 128-bit egress port. A
 four-entry lock table answers host write notifies in exactly three cycles and
 requeues stripes that a write made stale. The block is one flat ASAP7 macro,
-`scrb`, with four 256x128 SRAMs, at 1.0 GHz at the SS corner.
+`scrb`, with four 256x128 SRAMs, at 1.0 GHz at the SS corner. A 1.1 GHz
+grade of the same RTL, pins and outline, `scrb_1100`, is laid out and
+closed but not released (section The 1.1 GHz grade).
 
 ![Cells of the layout of record by unit, with the four SRAMs](runs/layout_r24_units.png)
 
@@ -32,6 +34,17 @@ the same clone, moved to b35ce5c, `signoff run signoff/scrb.toml --release`
 gave SIGNOFF PASS with nothing open in 49 minutes, 31 checks passed and all
 sixteen project faults caught (`runs/release_1.1.rst`). Release 1.1 is
 signed off. The RTL is frozen at commit c1c9487 (WINDOW_DEPTH 9).
+
+Release 1.1 stays the release of `scrb`. The 1.1 GHz grade `scrb_1100` has
+its layout of record in run g3 (`runs/route_g3.rst`), which passes every
+sign-off check but those that rest on the locked bench's `+test=core_reset`
+run. That run's 400-cycle core reset is shorter than its own ring accesses
+at the grade's clock (`runs/bench_1100.rst`), so the bench, coverage,
+mutant and gate-level checks of the grade stand in `tb/pending` and its
+sign-off can reach SIGNOFF OPEN at best. A release needs SIGNOFF PASS with
+nothing open, so release 1.2 is not made. Run r26 rebuilt the 1.0 GHz
+grade's final database with the scripts that both grades share
+(`runs/rebuild_r26.rst`).
 
 Release 1.0.1 is commit 92c81bf, signed off by
 `signoff run --release` with nothing open (`runs/release_1.0.1.rst`) on r17,
@@ -215,6 +228,69 @@ Known limits, which sign-off passes but which integration should know
   after the wrap is not checked.
 
 
+## The 1.1 GHz grade
+
+`scrb_1100` is the same RTL, netlist, pins and outline at a core clock of
+909 ps at SS, with the port budgets of the requirements in absolute time
+(`constraints/scrb_1100/`, `signoff/scrb_1100.toml`). Figures are those of
+run g3 at commit d656bf0 (`runs/route_g3.rst`), sign-off's record run with
+its views in place, unless the row names another source.
+
+| target | limit | g3 | from |
+|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | >= +10 ps | +20.9 ps (`wn1_stripe[2]` into `u_lock.sample_stripe[0][34]`), +38.6 ps between registers | sign-off |
+| setup on SRAM paths (estimate, typical view) | >= +20 ps | +347.9 ps | sign-off's timing tables |
+| `accum_loop` setup at SS | reported | +224.6 ps | `make accum-paths` |
+| hold at SS, TT and FF | >= +3.5 ps | +20.3, +18.3, +9.3 ps | sign-off |
+| hold on port paths | >= +10 ps | +28.4 ps at FF (`scan_in[5]`) | sign-off's timing tables |
+| cell slew | <= 315 ps | 284.8 ps | sign-off |
+| clock-pin slew, port-register skew | <= 60 ps at TT, <= 45.45 ps | 55.0 ps, 41.4 ps at SS | sign-off |
+| utilization at floorplan, outline | <= 52.0%, the 1.0 GHz grade's | 52.0% (52.011%), the same die and core | floorplan check |
+| same slot | abstract equal to `views/scrb.lef` | equal but for the header line | `make test-slot` |
+| static IR drop, SRAMs at 4 mW | <= 2.5% per rail | 0.90% VDD, 1.14% VSS | sign-off |
+| logic power (power less the SRAMs' share) | <= 18.4 mW | 17.48 mW (45.85 total, SRAMs 28.38) | sign-off |
+| `cell_area_um2` | <= 8,577.6 um2 | 8,130.4 um2 | sign-off |
+| hold cells, SLVT share | <= 2,525, <= 28% of cells | 1,345, 0.5% (288 cells) | `make breakdown` (`runs/power_area_g3.rst`) |
+| hand-off views | pair test, abstract route | pair passes at SS and FF (port groups 1.2 to 13.0 ps below flat), 186 of 186 nets routed | `make test-views`, `make test-abstract` |
+| 16-member stripe, write-notify answer | <= 2,100 cycles, 3 cycles | 2,048 cycles | sign-off |
+| bench, coverage, mutants, gate-level runs | pass | `+test=core_reset` fails at the grade's clock (pending) | sign-off |
+| sign-off | SIGNOFF PASS | 26 checks passed; bench, coverage, mutants and gatesim failed on `core_reset` only, all in `tb/pending` | sign-off |
+
+How the grade was closed:
+
+- Synthesis at 909 ps gives release 1.1's netlist, since the flow's ABC
+  script has no delay target. Of thirteen depth-oriented mappings, none
+  that stays under the 52.0% start beat it once placed
+  (`runs/study_1100_synth.rst`).
+- The worst path of r24 would stand at -70.5 ps at 909 ps, 223 of the 268
+  failing endpoints starting at the 122-load `u_window.head0_tag[0]`
+  (`runs/study_1100_layout.rst`). Built for 909 ps, the flow's own repair
+  after the tree took setup from -120.1 ps to its 40 ps margin with 315
+  resized cells and 31 buffers (run g1).
+- g1 missed by 2.2 ps on input paths from `eg_tready`, whose budget counts
+  from the extracted tree's mean arrival, and on clock-pin slew on two
+  leaves of 91 and 94 um (`runs/route_g1.rst`). The ECO now reads the
+  constraints again on the extracted tree and swaps every path below 20 ps
+  to SLVT, keeping hold at 12 ps, and a leaf wider than 75 um gets
+  `BUFx16f`. Both settings are the grade's own.
+- Duplicated start registers, moved hold cells, split clock gate enables
+  and deliberate skew were not needed.
+
+Open for the grade:
+
+- The locked bench's `+test=core_reset` run fails at the grade's clock
+  (`runs/bench_1100.rst`, run b1), with the checks that need every run to
+  pass. The design answers every access of that run as the interface
+  specification requires.
+- The bench's `+test=ring` run passes only at a whole ratio of the two
+  clocks, so the grade's design description runs the core at exactly
+  10/11 ns with 1 fs precision. The constraints keep the locked 909 ps.
+- `make signoff-grades` from one clean checkout and the release runs of both
+  configurations have not been run. The record run of g3 ran in a copy of
+  the working tree that did not yet hold the pending list.
+- The grade's clock arrivals by corner and its worst-path excerpts are not
+  in a run record yet.
+
 ## Releases
 
 A release is named by its commit. The repository carries no release tags.
@@ -224,7 +300,7 @@ A release is named by its commit. The repository carries no release tags.
 | 1.0 | e72e33a | r13 | r15 (`make signoff` at 10f11cf), release run at e72e33a (`runs/signoff_release.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.0.1 | 92c81bf | r13, rebuilt by r17 | r17 (`make signoff` at 4906cd3), release run at 92c81bf (`runs/release_1.0.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.1 | b35ce5c | r24 (flow of 00e6800, views at b637b8d) | r24 (`runs/route_r24.rst`), r25 (`make signoff` at b637b8d), release run at b35ce5c (`runs/release_1.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
-| 1.2 | not yet released | r24 for `scrb`; none yet for `scrb_1100` | none | `signoff/scrb.toml`, 1.0 GHz, and `signoff/scrb_1100.toml`, 1.1 GHz |
+| 1.2 | not released | r24 for `scrb`; g3 for `scrb_1100` (not signed off) | r26, g1, g3 | `signoff/scrb.toml`, 1.0 GHz, and `signoff/scrb_1100.toml`, 1.1 GHz |
 
 To build a release, check out its commit in a clean clone and put the lock
 of that release's time at `../shared/lock`, where the sign-off command's
