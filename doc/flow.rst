@@ -1237,62 +1237,61 @@ sign-off's ``macro_power_mw`` of 28.36 mW on the grade's workload
 (``signoff run signoff/scrb_1100.toml --only power`` on r24's database)
 shared by the four SRAMs.
 
-First layout
-~~~~~~~~~~~~
+Layouts
+~~~~~~~
 
 g1 is the grade's first layout: the flow at 909 ps from synthesis, with 7
 threads, before the wide-leaf rule and the ECO's setup swaps were added. It
-is not a layout of record. It missed the grade's setup margin of +10 ps at
-SS and sign-off's clock-pin slew bar on two wide leaves, which led to the
-two settings above. The grade's figures in this document are those of the
-table, and g1 appears in the sections above only as the cause of a setting.
+missed the grade's setup margin of +10 ps at SS and sign-off's clock-pin
+slew bar on two wide leaves, which led to the two settings above. g3, the
+layout of record, is g1's placement taken again through the tree, routing
+and ECO with both settings (``runs/route_g3.rst``).
 
-.. list-table:: Layout g1 of the 1.1 GHz grade, by stage and at sign-off
+.. list-table:: Layouts g1 and g3 of the 1.1 GHz grade, by stage and at sign-off
    :header-rows: 1
 
    * - stage or check
      - g1
-   * - synthesis
-     - release 1.1's netlist, unchanged
-   * - placement, ideal clocks
-     - setup +20.4 ps
+     - g3
+   * - synthesis, placement (ideal clocks)
+     - release 1.1's netlist, setup +20.4 ps
+     - the same
    * - clock tree and repair
-     - setup from -120.1 ps (436 endpoints under the 40 ps repair margin) to
-       the margin, with 315 cells resized and 31 buffers added
-   * - global routing
-     - setup at the 40 ps margin
+     - setup from -120.1 ps to the 40 ps margin, 315 cells resized, 31
+       buffers
+     - the same, two wide leaves given ``BUFx16f``
    * - detailed routing
      - 0 violations
+     - 0 violations
    * - ECO
-     - 3 registers swapped to RVT for hold
-   * - sign-off verdict
-     - ``SIGNOFF FAIL``, 24 checks passed
+     - 3 registers to RVT for hold
+     - 5 registers to RVT for hold, 27 cells on 6 endpoints to SLVT for
+       setup (5.0 to 20.9 ps)
    * - setup at SS
-     - +7.8 ps (``eg_tready`` into ``u_egress.used[1]``), and +15.7 ps on
-       register paths (``u_window.entry_map[0][75]`` from
-       ``u_window.head0_tag[0]``, netlist name ``_98065_``)
+     - +7.8 ps (``eg_tready`` into ``u_egress.used[1]``)
+     - +20.9 ps (``wn1_stripe[2]`` into ``u_lock.sample_stripe[0][34]``),
+       +38.6 ps between registers
    * - setup on SRAM paths at SS (estimate, typical view)
      - +352.7 ps
+     - +347.9 ps
    * - hold at SS, TT and FF
      - +16.1, +15.8 and +9.2 ps
+     - +20.3, +18.3 and +9.3 ps
    * - hold on port paths
      - +27.9 ps (``scan_in[27]`` at FF)
+     - +28.4 ps (``scan_in[5]`` at FF)
    * - clock-pin slew at TT
-     - 67.95 ps on 18 pins of two wide leaves (fails, limit 60 ps)
+     - 67.95 ps on 18 pins of two wide leaves (fails)
+     - 55.0 ps
    * - bench, gate-level runs, coverage, mutants
      - ``core_reset`` fails, listed in ``tb/pending``
-   * - ``cell_area_um2``
-     - 8,130.3 um2
-   * - power on the grade's workload
-     - 45.84 mW
-   * - routed wire
-     - 415,800 um
-   * - die
-     - 27,973 um2, the 1.0 GHz grade's outline
+     - the same
+   * - logic power, ``cell_area_um2``, hold cells
+     - 17.47 mW, 8,130.3 um2
+     - 17.48 mW, 8,130.4 um2, 1,345
    * - two-instance test at SS and FF
-     - passes, port groups 1.4 to 12.5 ps below flat
-   * - project faults
-     - 11 of 11
-
-The grade's power breakdown, clock insertion and IR drop are taken on its
-layout of record, which g1 is not.
+     - passes, port groups 1.2 to 12.5 ps below flat
+     - passes, port groups 1.2 to 13.0 ps below flat
+   * - sign-off
+     - 24 checks passed
+     - 26 checks passed, failed only the pending items

@@ -11,8 +11,8 @@ Figures in these notes come from run r24, the layout of record of release
 1.1 (``runs/route_r24.rst``), unless they name another run. Release 1.1 has
 the RTL, outline, pins and port budgets of release 1.0.1 (layout of record
 r13), with a new clock tree, scan chain order, hold repair and ECO. A
-1.1 GHz grade of the same block is being closed and is not released
-(section The 1.1 GHz grade). Everything before that section describes the
+1.1 GHz grade of the same block has a layout of record (run g3) and is not
+released (section The 1.1 GHz grade). Everything before that section describes the
 1.0 GHz grade.
 
 Instances and the register ring
@@ -592,54 +592,60 @@ delays do not follow this block's clock. The block's own share of each
 
 Budgets count from the block's mean register clock arrival as in the
 1.0 GHz grade, and the grade's hand-off SDC takes ``scrb_clock_pin`` in the
-same way. Its clock arrivals at SS, TT and FF, its port slacks by group and
-its static IR drop will be given from its layout of record. The grade's IR
+same way. On the grade's layout of record (run g3) the mean register clock
+arrival of ``core_clk`` is 231.7, 173.8 and 142.2 ps at SS, TT and FF, and
+that of ``ring_clk`` 107.6, 80.1 and 64.5 ps. The grade's IR
 configuration at the SRAMs' workload power counts 7.1 mW for each SRAM, a
 quarter of the 28.36 mW that sign-off gives the four SRAMs on the grade's
 workload (on r24's database), against 6.8 mW in the 1.0 GHz grade.
 
-Figures of the first layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the layout of record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the grade's first layout, g1, which is not a layout of
-record. It was built before the flow gained its setup swaps in the ECO and
-its rule for wide clock leaves (Physical flow, section The 1.1 GHz grade),
-and it fails sign-off on clock-pin slew.
+The table gives run g3, the grade's layout of record, with the wide-leaf
+rule and the ECO's setup swaps (Physical flow, section The 1.1 GHz grade).
+Its first layout, g1, missed setup by 2.2 ps and the clock-pin slew bar.
 
-.. list-table:: Layout g1 of the 1.1 GHz grade (not a layout of record)
+.. list-table:: Layout g3 of the 1.1 GHz grade
    :header-rows: 1
 
    * - figure
      - target of the grade
-     - g1
+     - g3
    * - setup at SS, extracted, 5% OCV, 909 ps
      - at least +10 ps
-     - +7.8 ps (``eg_tready`` into ``u_egress.used[1]``)
+     - +20.9 ps (``wn1_stripe[2]`` into ``u_lock.sample_stripe[0][34]``)
    * - setup on SRAM paths at SS (estimate, typical view)
      - at least +20 ps
-     - +352.7 ps
+     - +347.9 ps
    * - hold at SS, TT and FF
      - at least +3.5 ps
-     - +16.1, +15.8 and +9.2 ps
+     - +20.3, +18.3 and +9.3 ps
    * - hold on port paths
      - at least +10 ps
-     - +27.9 ps (``scan_in[27]`` at FF)
-   * - clock-pin slew at TT
-     - at most 60 ps
-     - 67.95 ps on 18 pins of two leaves (fails)
+     - +28.4 ps (``scan_in[5]`` at FF)
+   * - clock-pin slew at TT, port-register skew at SS
+     - at most 60 ps, at most 45.45 ps
+     - 55.0 ps, 41.4 ps
+   * - port slack by group at SS, setup (flat)
+     - reported
+     - ingress +28.3, write notify +20.9, egress +22.6, hit +152.5 ps
    * - two-instance test at SS and FF
      - no port better than flat, no group more than 15 ps below
-     - passes, port groups 1.4 to 12.5 ps below flat
+     - passes, port groups 1.2 to 13.0 ps below flat
+   * - static IR drop, SRAMs at 4 mW
+     - at most 2.5% per rail
+     - 0.90% VDD, 1.14% VSS
    * - power on the grade's workload
-     - reported
-     - 45.84 mW
+     - logic at most 18.4 mW
+     - 45.85 mW, of which SRAMs 28.38 and logic 17.48
    * - ``cell_area_um2``
      - at most 8,577.6 um2
-     - 8,130.3 um2
+     - 8,130.4 um2
    * - die
      - the 1.0 GHz grade's outline
      - 27,973 um2, the same outline
    * - sign-off
      - ``SIGNOFF PASS``
-     - ``SIGNOFF FAIL``, 24 checks passed, bench items of ``core_reset``
-       pending
+     - 26 checks passed; bench, coverage, mutants and gatesim fail on
+       ``core_reset`` only, all pending, so SIGNOFF OPEN at best

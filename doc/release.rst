@@ -4,8 +4,8 @@ Release notes
 ``scrb`` is the RAID 6 parity-verify scrub engine, one flat ASAP7 macro with
 four 256x128 SRAMs at 1.0 GHz at SS. These notes go with the hand-off views
 of the layout of record of release 1.1, run r24 (``runs/route_r24.rst``).
-A 1.1 GHz grade of the same block, ``scrb_1100``, is being closed for release
-1.2 and is not released (section Release 1.2).
+A 1.1 GHz grade of the same block, ``scrb_1100``, has a layout of record
+(run g3) and is not released (section Release 1.2).
 
 Status
 ------
@@ -68,9 +68,9 @@ tags.
        release run at b35ce5c (``runs/release_1.1.rst``)
      - ``signoff/scrb.toml``, 1.0 GHz
    * - 1.2
-     - not yet released
-     - r24 for ``scrb``; none yet for ``scrb_1100``
-     - none
+     - not released
+     - r24 for ``scrb``; g3 for ``scrb_1100``, not signed off
+     - r26 (``runs/rebuild_r26.rst``), g1 and g3 (``runs/route_g3.rst``)
      - ``signoff/scrb.toml``, 1.0 GHz, and ``signoff/scrb_1100.toml``,
        1.1 GHz
 
@@ -92,45 +92,49 @@ Release 1.2 is planned to add the 1.1 GHz grade ``scrb_1100`` beside the
 1.0 GHz grade, on the same RTL (frozen at c1c9487), pins and outline, with
 ``core_clk`` at 909 ps and its own configuration
 (``signoff/scrb_1100.toml``), views and layout. The 1.0 GHz grade would
-keep r24 and its views. The grade stands unreleased for two reasons.
+keep r24 and its views. The grade's layout of record is run g3
+(``runs/route_g3.rst``), which meets every target of the grade, but the
+grade stands unreleased.
 
-* The locked bench's ``core_reset`` run cannot pass at the grade's clock.
-  It holds the core reset for 400 core cycles and expects four ring
-  accesses, which take 30 ring cycles, to end within it. At 0.909 ns the
-  reset lasts 364 ns, and the fourth reply comes 367 to 378 ns after it
-  begins. The design answers every access correctly, and the failure is the
-  bench's own count in core cycles (run b1, ``runs/bench_1100.rst``). The
-  run and the gate-level, coverage and mutant items that depend on it stand
-  in ``tb/pending``, so the grade's sign-off can give ``SIGNOFF OPEN`` at
-  best, and ``signoff run --release`` allows nothing open.
-* Its layout is still being closed. The first layout, g1, missed the
-  grade's setup margin and sign-off's clock-pin slew bar. The flow has since
-  gained setup swaps in the ECO and a rule for wide clock leaves for the
-  grade alone (Physical flow, section The 1.1 GHz grade), and its next
-  layout uses both.
+The locked bench's ``core_reset`` run cannot pass at the grade's clock. It
+holds the core reset for 400 core cycles and expects four ring accesses,
+which take 30 ring cycles, to end within it. At 0.909 ns the reset lasts
+364 ns, and the fourth reply comes 367 to 378 ns after it begins. The
+design answers every access correctly, and the failure is the bench's own
+count in core cycles (run b1, ``runs/bench_1100.rst``). The run and the
+gate-level, coverage and mutant items that depend on it stand in
+``tb/pending``, so the grade's sign-off can give ``SIGNOFF OPEN`` at best,
+and ``signoff run --release`` allows nothing open.
 
-.. list-table:: Targets of the 1.1 GHz grade against layout g1 (not a layout of record)
+.. list-table:: Targets of the 1.1 GHz grade against its layout of record g3
    :header-rows: 1
 
    * - target of the grade
-     - g1
+     - g3
    * - ``SIGNOFF PASS``, and nothing open in the release run
-     - ``SIGNOFF FAIL``, 24 checks passed, ``core_reset`` items pending
+     - 26 checks passed; bench, coverage, mutants and gatesim fail on
+       ``core_reset`` only, all pending
    * - setup at SS at least +10 ps
-     - +7.8 ps (``eg_tready`` into ``u_egress.used[1]``), misses
+     - +20.9 ps (``wn1_stripe[2]`` into ``u_lock.sample_stripe[0][34]``)
    * - setup at SS at least +20 ps on SRAM paths (estimate)
-     - +352.7 ps
+     - +347.9 ps
    * - hold at least +3.5 ps, and +10 ps on port paths
-     - +9.2 ps at FF, +27.9 ps on port paths (``scan_in[27]``)
-   * - clock-pin slew at TT at most 60 ps (sign-off's bar)
-     - 67.95 ps on 18 pins of two wide leaves, fails
-   * - ``cell_area_um2`` at most 8,577.6 um2
-     - 8,130.3 um2
-   * - the 1.0 GHz grade's outline, 27,973 um2
-     - the same
+     - +9.3 ps at FF, +28.4 ps on port paths (``scan_in[5]``)
+   * - worst cell slew at most 315 ps
+     - 284.8 ps
+   * - clock-pin slew at TT at most 60 ps, port-register skew at most 45.45 ps
+     - 55.0 ps, 41.4 ps
+   * - logic power at most 18.4 mW
+     - 17.48 mW
+   * - ``cell_area_um2`` at most 8,577.6 um2, hold cells at most 2,525
+     - 8,130.4 um2, 1,345
+   * - static IR drop at most 2.5% with the SRAMs at 4 mW
+     - 1.14%
+   * - the 1.0 GHz grade's outline and abstract
+     - the same (``make test-slot``)
    * - two-instance test: no port better than flat, no group more than
        15 ps below
-     - passes at SS and FF, groups 1.4 to 12.5 ps below flat
+     - passes at SS and FF, groups 1.2 to 13.0 ps below flat
    * - project faults caught
      - 11 of 11 (the release-only faults not run)
 
@@ -383,5 +387,4 @@ The pending list (``tb/pending``) holds no item of ``scrb``, and no target
 of the requirements is open for it. For the 1.1 GHz grade it holds five
 items: the bench's ``core_reset`` run, the same run at gate level on the
 synthesized and final netlists, and coverage and mutants, all for the
-reason given in section Release 1.2. The grade also has no layout of record
-yet.
+reason given in section Release 1.2.

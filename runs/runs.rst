@@ -550,3 +550,23 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - n/a
      - n/a
      - ``bench_1100.rst``
+   * - g1
+     - frozen RTL, depth 9, commit bda6b03
+     - ``make LEVEL=scrb_1100 signoff`` from an empty folder at 909 ps; 24 sign-off checks passed, setup at SS +7.8 ps on ``eg_tready`` and clock-pin slew 68.0 ps on two wide leaves failed
+     - +7.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 8,130
+     - ``route_g1.rst``
+   * - g3
+     - frozen RTL, depth 9, commit d656bf0
+     - g1's placement with the wide-leaf rule and the ECO's setup swaps; 26 sign-off checks passed, only the pending ``core_reset`` items failed; layout of record of the 1.1 GHz grade
+     - +20.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,130
+     - ``route_g3.rst``
