@@ -26,13 +26,21 @@ class Refused(Exception):
 
 
 # PATH REPORTS
+# The timer warns that 909 ps and 10 ns have no common period. The two clocks
+# are asynchronous and every path between them is bounded by set_max_delay, so
+# this one warning carries no path and is dropped ahead of the first path.
+NO_COMMON_PERIOD = "[WARNING STA-1010] No common period was found between clocks core_clk and ring_clk."
+
+
 def paths(text, source):
     found = []
     for block in re.split(r"\n(?=Startpoint: )", text):
         if block.startswith("Startpoint: "):
             found.append(parse(block.rstrip() + "\n", source))
-        elif block.strip():
-            raise Refused(f"{source}: cannot parse '{block.strip().splitlines()[0]}' ahead of the first path")
+            continue
+        lines = [line for line in block.strip().splitlines() if line.strip() != NO_COMMON_PERIOD]
+        if lines:
+            raise Refused(f"{source}: cannot parse '{lines[0]}' ahead of the first path")
     return found
 
 

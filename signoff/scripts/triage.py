@@ -89,6 +89,12 @@ PLAIN_ROWS = re.compile(
     r"time borrowed from endpoint|slack \((MET|VIOLATED)\))$")
 
 
+# The 1.1 GHz grade's 909 ps and the ring's 10 ns have no common period, and
+# the timer says so once ahead of the paths. Every path between the two clocks
+# is bounded by set_max_delay, so this warning is dropped and no other.
+NO_COMMON_PERIOD = "[WARNING STA-1010] No common period was found between clocks core_clk and ring_clk."
+
+
 def read_paths(file, side):
     paths = []
     path = None
@@ -102,6 +108,8 @@ def read_paths(file, side):
                 raise Unreadable(f"{file}:{path['line']}: path has no slack line")
             path = {"line": line_number, "start": start.group(1), "rows": [], "section": "launch", "slack": None}
             paths.append(path)
+            continue
+        if path is None and line.strip() == NO_COMMON_PERIOD:
             continue
         if path is None:
             raise Unreadable(f"{where}: cannot parse '{line.strip()}' ahead of the first path")

@@ -288,8 +288,8 @@ Open for the grade:
 - `make signoff-grades` from one clean checkout and the release runs of both
   configurations have not been run. The record run of g3 ran in a copy of
   the working tree that did not yet hold the pending list.
-- The grade's clock arrivals by corner and its worst-path excerpts are not
-  in a run record yet.
+- The worst paths of g3 with their triage are in `runs/worst_paths_g3.rst`
+  and its clock arrivals by corner in the integration notes.
 
 ## Releases
 
