@@ -245,14 +245,15 @@ its views in place, unless the row names another source.
 | hold on port paths | >= +10 ps | +28.4 ps at FF (`scan_in[5]`) | sign-off's timing tables |
 | cell slew | <= 315 ps | 284.8 ps | sign-off |
 | clock-pin slew, port-register skew | <= 60 ps at TT, <= 45.45 ps | 55.0 ps, 41.4 ps at SS | sign-off |
-| utilization at floorplan, outline | <= 52.0%, the 1.0 GHz grade's | 52.0% (52.011%), the same die and core | floorplan check |
+| clock insertion | <= 350 ps at every flop and SRAM clock pin at SS | mean 247.9 ps, max 295.6 ps (SRAMs 203.2 ps) | targets script |
+| utilization at floorplan, outline | <= 52.0%, the 1.0 GHz grade's | 52.0% (52.011%), 53.0% routed, the same die and core | floorplan check, targets script |
 | same slot | abstract equal to `views/scrb.lef` | equal but for the header line | `make test-slot` |
 | static IR drop, SRAMs at 4 mW | <= 2.5% per rail | 0.90% VDD, 1.14% VSS | sign-off |
 | logic power (power less the SRAMs' share) | <= 18.4 mW | 17.48 mW (45.85 total, SRAMs 28.38) | sign-off |
 | `cell_area_um2` | <= 8,577.6 um2 | 8,130.4 um2 | sign-off |
 | hold cells, SLVT share | <= 2,525, <= 28% of cells | 1,345, 0.5% (288 cells) | `make breakdown` (`runs/power_area_g3.rst`) |
 | hand-off views | pair test, abstract route | pair passes at SS and FF (port groups 1.2 to 13.0 ps below flat), 186 of 186 nets routed | `make test-views`, `make test-abstract` |
-| 16-member stripe, write-notify answer | <= 2,100 cycles, 3 cycles | 2,048 cycles | sign-off |
+| 16-member stripe, write-notify answer | <= 2,100 cycles, 3 cycles | 2,048 cycles; exactly 3 on all 73,790 answers | sign-off, targets script |
 | bench, coverage, mutants, gate-level runs | pass | `+test=core_reset` fails at the grade's clock (pending) | sign-off |
 | sign-off | SIGNOFF PASS | 26 checks passed; bench, coverage, mutants and gatesim failed on `core_reset` only, all in `tb/pending` | sign-off |
 
