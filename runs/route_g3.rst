@@ -119,6 +119,9 @@ this run did not yet hold. Under that list the verdict is SIGNOFF OPEN.
    * - IR drop, SRAMs at 4 mW
      - 0.90% VDD, 1.14% VSS
      - sign-off
+   * - IR drop, SRAMs at 7.1 mW
+     - 0.93% VDD, 1.16% VSS
+     - ``make LEVEL=scrb_1100 ir-sram-workload``
    * - routed wire
      - 415,932 um
      - sign-off

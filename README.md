@@ -249,6 +249,7 @@ its views in place, unless the row names another source.
 | utilization at floorplan, outline | <= 52.0%, the 1.0 GHz grade's | 52.0% (52.011%), 53.0% routed, the same die and core | floorplan check, targets script |
 | same slot | abstract equal to `views/scrb.lef` | equal but for the header line | `make test-slot` |
 | static IR drop, SRAMs at 4 mW | <= 2.5% per rail | 0.90% VDD, 1.14% VSS | sign-off |
+| static IR drop, SRAMs at 7.1 mW (their view's power on the grade's workload) | reported | 0.93% VDD, 1.16% VSS | `make LEVEL=scrb_1100 ir-sram-workload` |
 | logic power (power less the SRAMs' share) | <= 18.4 mW | 17.48 mW (45.85 total, SRAMs 28.38) | sign-off |
 | `cell_area_um2` | <= 8,577.6 um2 | 8,130.4 um2 | sign-off |
 | hold cells, SLVT share | <= 2,525, <= 28% of cells | 1,345, 0.5% (288 cells) | `make breakdown` (`runs/power_area_g3.rst`) |
