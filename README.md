@@ -278,6 +278,10 @@ How the grade was closed:
 - Duplicated start registers, moved hold cells, split clock gate enables
   and deliberate skew were not needed.
 
+The worst paths of g3 with their triage are in `runs/worst_paths_g3.rst`,
+with registers named by their RTL signals, and its clock arrivals by corner
+in the integration notes.
+
 Open for the grade:
 
 - The locked bench's `+test=core_reset` run fails at the grade's clock
@@ -290,8 +294,6 @@ Open for the grade:
 - `make signoff-grades` from one clean checkout and the release runs of both
   configurations have not been run. The record run of g3 ran in a copy of
   the working tree that did not yet hold the pending list.
-- The worst paths of g3 with their triage are in `runs/worst_paths_g3.rst`
-  and its clock arrivals by corner in the integration notes.
 
 ## Releases
 
