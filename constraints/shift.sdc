@@ -9,8 +9,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode: every scan mux selects SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Scan mode at the shift rate. scan_en is left free, so that its own paths to
+# the scan muxes and clock gate test pins are timed, together with the shift
+# paths into SI and the capture paths at 10 ns.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -83,6 +84,16 @@ set_input_delay {*}$ring -max 4000 $ring_other_in
 set_input_delay {*}$ring -min 0 $ring_other_in
 set_output_delay {*}$ring -max 4000 $ring_other_out
 set_output_delay {*}$ring -min 0 $ring_other_out
+
+# scan_en reaches the registers of both clocks, so it has a budget on each.
+set_input_delay {*}$ring -add_delay -max 4000 [get_ports scan_en]
+set_input_delay {*}$ring -add_delay -min 0 [get_ports scan_en]
+# A path from scan_en is timed against the clock of the register that it
+# reaches. Its launch on the other clock is the same pin timed twice, not a
+# crossing: the budget on the register's own clock above covers that path.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# The same for the ring_clk launch into the core_clk registers
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CLOCK CROSSINGS
 # Ring requests and core acknowledges pass two-stage synchronizers, and the

@@ -152,7 +152,7 @@ after the clock tree.
    * - shift
      - 10,000 ps
      - 10,000 ps
-     - 1
+     - free, timed on each clock that it reaches
      - 40% of the period
 
 The exceptions are few:
@@ -168,15 +168,23 @@ The exceptions are few:
    * - ``group_path accum_loop``, the accumulator's entry registers to
        themselves
      - its slack is a delivery target of its own
-   * - case analysis on ``scan_en``
-     - selects the mode
+   * - case analysis of 0 on ``scan_en`` in the functional mode
+     - the scan muxes and clock gate test pins are off in functional use
+   * - ``set_false_path`` from each clock's launch of ``scan_en`` to the other
+       clock's registers (shift mode, and the flow's own file)
+     - ``scan_en`` has a budget on both clocks, and each of its paths is
+       timed against the clock of the register that it reaches
 
 Scan chain 39 holds the ``ring_clk`` registers, so its ports are timed on
 ``ring_clk`` and chains 0 to 38 on ``core_clk``. The flow itself reads
 ``flow/flow.sdc``, which is the functional file with ``scan_en`` left free, so
 that hold repair also sees the shift paths. There ``scan_en`` gets ten core
 periods to reach the scan muxes and clock gates, since it moves only while the
-clocks run at the shift rate.
+clocks run at the shift rate, and a budget on ``ring_clk`` as in the shift
+mode, so that its hold into the ``ring_clk`` scan registers is repaired too.
+In the shift mode at sign-off, ``scan_en`` is free, so that its paths to the
+scan muxes and the clock gates' test pins are timed at the shift rate against
+each clock, together with the shift and capture paths.
 
 Synthesis
 ---------
@@ -307,7 +315,7 @@ After the tree, ``flow/clock_post.tcl`` does the following:
 * It reads the flow's constraints again with ``::clock_tree_built`` set, so
   that the port budgets count from the tree's mean arrival. The setup of
   ``scan_en`` is then left out, because it is constant in functional mode and
-  the shift constraints time it at sign-off.
+  the shift constraints time it at the shift rate at sign-off.
 * Leaf buffers that stand more than 20 um from the centre of their
   registers move there. The builder places buffers on a grid of branch
   points, and below a clock gate it left some leaf buffers by the gate, up

@@ -383,8 +383,10 @@ Only the register crossing and the core reset view pass between the clocks:
   ``scrb_sync`` and form a four-phase handshake.
 * ``x_op``, ``x_addr`` and ``x_wdata`` are held by the ring from before
   ``x_req`` rises until the acknowledge is seen. ``x_rdata`` and ``x_err`` are
-  held by the core from before ``x_ack`` rises until the request drops. None
-  of them is synchronized.
+  written at the core edge where ``x_ack`` rises and have no reset, so they
+  hold until the core captures the next request, through a core reset too:
+  the ring node may take them up to two ring cycles after a core reset has
+  cleared ``x_ack``. None of them is synchronized.
 * ``core_rst_q`` reaches the ring through a ``scrb_sync`` as ``core_running``.
   The core needs no view of the ring reset, because a ring reset shows up on
   the core side as a request that drops.

@@ -343,6 +343,7 @@ module scrb #(
 
   scrb_egress u_egress (
     .clk              (core_clk),
+    .rst_pin_n        (core_rst_n),
     .rst_n            (core_rst_q),
     .res_valid        (res_valid),
     .res_ready        (res_ready),

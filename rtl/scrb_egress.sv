@@ -1,6 +1,7 @@
 // Egress: status record, commit point and correction strip.
 module scrb_egress (
   input  logic         clk,
+  input  logic         rst_pin_n,      // raw reset pin, for eg_tvalid
   input  logic         rst_n,
   input  logic         res_valid,
   output logic         res_ready,
@@ -164,14 +165,21 @@ module scrb_egress (
       eg_tvalid <= 1'b0;
       eg_tuser <= 1'b0;
       eg_tlast <= 1'b0;
-    end else if (commit_valid) begin
-      eg_tvalid <= 1'b1;
-      eg_tuser <= 1'b1;
-      eg_tlast <= ~strip;
-    end else if (head_open) begin
-      eg_tvalid <= next_valid;
-      eg_tuser <= 1'b0;
-      eg_tlast <= next_last;
+    end else begin
+      if (commit_valid) begin
+        eg_tvalid <= 1'b1;
+        eg_tuser <= 1'b1;
+        eg_tlast <= ~strip;
+      end else if (head_open) begin
+        eg_tvalid <= next_valid;
+        eg_tuser <= 1'b0;
+        eg_tlast <= next_last;
+      end
+      // The valid output takes the pin as well, so that no beat is taken
+      // once an edge has sampled the reset low.
+      if (!rst_pin_n) begin
+        eg_tvalid <= 1'b0;
+      end
     end
   end
 

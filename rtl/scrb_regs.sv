@@ -141,17 +141,23 @@ module scrb_regs (
   end
 
   // ACKNOWLEDGE
+  // The reply has no reset: the ring node reads it only under x_ack, and it
+  // may take it up to two ring_clk edges after a core reset has cleared
+  // x_ack, so it holds from x_ack's rise until the next request is captured.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x_ack <= 1'b0;
-      x_rdata <= 32'd0;
-      x_err <= 1'b0;
     end else if (captured) begin
       x_ack <= 1'b1;
-      x_rdata <= (op == OP_READ) ? read_value : 32'd0;
-      x_err <= error;
     end else if (!request_seen) begin
       x_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (captured) begin
+      x_rdata <= (op == OP_READ) ? read_value : 32'd0;
+      x_err <= error;
     end
   end
 

@@ -1,7 +1,7 @@
 // Register ring node with the configuration registers.
 module scrb_ring (
   input  logic         clk,
-  input  logic         rst_pin_n,      // raw reset pin, for ring_in_ready
+  input  logic         rst_pin_n,      // raw reset pin, for ring_in_ready and ring_out_valid
   input  logic         rst_n,
   input  logic         ring_in_valid,
   output logic         ring_in_ready,
@@ -257,6 +257,12 @@ module scrb_ring (
           state <= RECEIVE_HEADER;
         end
       endcase
+
+      // The valid output takes the pin as well, so that nothing leaves the
+      // node once an edge has sampled its reset low.
+      if (!rst_pin_n) begin
+        ring_out_valid <= 1'b0;
+      end
     end
   end
 

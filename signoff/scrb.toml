@@ -46,7 +46,7 @@ reason = "request fields, held by the ring node from its x_req toggle until x_ac
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.x_rdata", "u_regs.x_err"]
-reason = "reply, held by the core from its x_ack toggle until the next request; the ring node takes it on the synchronised acknowledge"
+reason = "reply, written at the x_ack rise and without reset, so held through a core reset until the core captures the next request; the ring node takes it on the synchronised acknowledge"
 
 # The core's registered reset (merged by synthesis with notify_ready[0],
 # which is equal to it) tells the ring node whether the core is running.

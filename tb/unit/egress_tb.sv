@@ -37,6 +37,7 @@ module egress_tb;
 
   scrb_egress dut (
     .clk              (clk),
+    .rst_pin_n        (rst_n),
     .rst_n            (rst_n),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
