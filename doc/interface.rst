@@ -309,6 +309,8 @@ Each window entry counts the cycles since its last beat. After ENTRY_TIMEOUT
 cycles it is closed: its partial syndromes are discarded, its beat offset
 counts as drained, and the stripe gets the timeout flag. The oldest stripe
 whose fill has not ended has a stripe timer, restarted by each of its beats.
+A stripe's timer starts at its allocation, or when the previous stripe's fill
+ends if that is later.
 After STRIPE_TIMEOUT cycles the stripe's open entries are closed, every offset
 still missing counts as drained, and the stripe gets the timeout flag. Both
 kinds of timer hold their value while a beat waits in a port for a syndrome
@@ -316,6 +318,8 @@ buffer that is localizing or sending, and the stripe timer also holds while
 the stripe's own buffer is still held by the stripe two before it. A wait for
 a buffer that is still filling holds no timer, so that a fetch order that
 stalls the older stripe ends in its timeout. A value of 0 turns a timeout off.
+The stripe timer runs until the stripe's last entries have drained, so a
+nonzero STRIPE_TIMEOUT must be at least 16.
 A timer stops at its largest value, so the largest setting still times out. A
 stripe with the timeout flag still ends with its record and frees its lock
 entry and buffer.
@@ -468,8 +472,8 @@ data flit.
 A node forwards a reply unchanged. It forwards a request with a nonzero hop
 count after decrementing it, and takes a request whose hop count is zero. For
 that it sends a reply: the header with reply set, hop count 0, the same write
-bit and address, the error bit, and a data flit with the read value, or with
-the written value for a write. Packets leave a node in the order they entered
+bit and address, the error bit, and a data flit, which holds the read value
+for a read. Packets leave a node in the order they entered
 it. A node holds one packet, so ``ring_in_ready`` is low while it is sending or
 serving one.
 
@@ -609,6 +613,10 @@ effect, and a read with the error bit returns data 0.
      - 0
      - beats dropped for a tag with no lock entry
 
+The data flit of a read request is ignored. A write's reply carries its data
+flit as received. Bits outside a register's field are ignored on a write and
+read as 0.
+
 Counters are 32 bits and wrap. Each counts every event, so FOREIGN_BEATS
 grows by two when both ports drop a foreign beat in one cycle. A read of a
 counter or of STATUS returns its value at one core edge between the request's
@@ -692,7 +700,9 @@ A stripe of N members fills its syndrome buffer in about 128N cycles at two
 beats a cycle. The buffer is then held for 512 cycles of localizing and for
 the record, plus 256 cycles where a correction strip is sent. With two buffers
 the sustained time per stripe is the larger of 128N and half of the fill,
-localizing and sending time, plus a few cycles at each stripe boundary:
+localizing and sending time, plus at most 20 cycles a stripe at the stripe
+boundaries. The table holds for fetch orders in which each port carries its
+own granule:
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +723,32 @@ localizing and sending time, plus a few cycles at each stripe boundary:
      - 128N
      - 128N
 
-The 16-member sustained figure must be at most 2,100 cycles a stripe.
+The fetch rules also let both ports draw on both open granules. A port can
+then carry the first beat of stripe k+2 as soon as the last beat of stripe k is
+sent. That beat waits in its port for stripe k's buffer pair, which is
+localizing or sending, and the beats of stripe k+1 behind it on that port wait
+too. In such orders a stripe takes up to these cycles at N = 4 to 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - cycles per stripe, no correction
+     - cycles per stripe, with correction
+   * - 4
+     - 533
+     - 749
+   * - 5
+     - 640
+     - 774
+   * - 6
+     - 768
+     - 795
+
+From N = 7 the table holds in these orders too.
+
+The 16-member sustained figure must be at most 2,100 cycles a stripe, and it
+is in every fetch order.
 
 Collisions
 ----------
