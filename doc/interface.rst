@@ -646,11 +646,12 @@ Resets
 
 Both resets are synchronous and active low. Each is registered once in its
 domain. The port handshake outputs (``inK_tready``, ``wnK_ready``,
-``fr_valid``, ``ring_in_ready``) fall at the first edge that samples the reset
-low, one edge before the logic behind them is reset, and rise at the first
-edge that samples it high, when that logic is already running. So the first
-transfer after a reset is taken at the second rising edge after the reset pin
-goes high.
+``fr_valid``, ``ring_in_ready``, ``eg_tvalid``, ``ring_out_valid``) fall at
+the first edge that samples the reset low, one edge before the logic behind
+them is reset, so no transfer is taken after that edge. The first four can rise
+at the first edge that samples the reset high, when that logic is already
+running. So the first transfer after a reset is taken at the second rising
+edge after the reset pin goes high.
 
 .. list-table::
    :header-rows: 1

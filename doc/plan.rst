@@ -320,8 +320,10 @@ Clocks and modes
      - 10 ns
 
 The two clocks are asynchronous in both modes. The ``func`` mode holds
-``scan_en`` at 0 and the ``shift`` mode holds it at 1. In shift mode both
-clocks run at 100 MHz. The ``ring_clk`` flops sit on separate chains, so
+``scan_en`` at 0. The ``shift`` mode leaves it free, so that its paths to the
+scan muxes and clock gates are timed with the shift and capture paths, each
+against the clock of the register that it reaches. In shift mode both clocks
+run at 100 MHz. The ``ring_clk`` flops sit on separate chains, so
 no chain crosses between the clocks.
 
 Resets
@@ -329,8 +331,10 @@ Resets
 
 The top registers each reset pin once in its own domain (``core_rst_q``,
 ``ring_rst_q``). The handshake flops that a port's partner sees
-(``inK_tready``, ``wnK_ready``, ``fr_valid``, ``ring_in_ready``) take the pin
-as their reset, so they close at the first edge that samples the pin low. All
+(``inK_tready``, ``wnK_ready``, ``fr_valid``, ``ring_in_ready``, ``eg_tvalid``,
+``ring_out_valid``) take the pin as their reset, so they close at the first
+edge that samples the pin low. The two valid flops also take the registered
+copy, so they stay low until the logic behind them runs. All
 other logic takes the registered copy and is reset one edge later. The notify
 pipelines have no reset after their first stage, whose input is gated by
 ``wnK_ready``. A notify that was accepted before a reset therefore still gets
