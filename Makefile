@@ -30,7 +30,7 @@ PYTHON_DB := $(OPENROAD) -no_splash -exit -python
 # after global placement
 PLACED = $(shell if [ $(RESULTS)/3_place.odb -nt $(RESULTS)/3_3_place_gp.odb ]; \
   then echo $(RESULTS)/3_place.odb; else echo $(RESULTS)/3_3_place_gp.odb; fi)
-CHECK_FLOORPLAN = $(PYTHON_DB) flow/check_floorplan.py --config flow/config.mk $(if $(GRADE),--config $(FLOW_CONFIG)) \
+CHECK_FLOORPLAN = $(PYTHON_DB) flow/check_floorplan.py --config flow/config.mk $(if $(GRADE),--config $(FLOW_CONFIG) --grade) \
   --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(PLACED)
 
 # Sign-off runs at the level's own flow thread count (NUM_CORES), 8 for scrb
@@ -205,7 +205,7 @@ test-floorplan-check:
 	@case=tests/cases/floorplan_grade_overfull.py; stem=$(BUILD)/floorplan_grade_overfull; \
 	expected=$$(sed -n 's/^# expect: //p' $$case); \
 	$(PYTHON_DB) $$case $(RESULTS)/2_1_floorplan.odb $$stem.odb > $$stem.log 2>&1 || { cat $$stem.log >&2; exit 1; }; \
-	if $(CHECK_FLOORPLAN) --config flow/scrb_1100.mk --floorplan $$stem.odb >> $$stem.log 2>&1; then \
+	if $(CHECK_FLOORPLAN) --config flow/scrb_1100.mk --grade --floorplan $$stem.odb >> $$stem.log 2>&1; then \
 	  echo "$$case: the floorplan check passed a bad input" >&2; exit 1; \
 	fi; \
 	grep -qF "$$expected" $$stem.log || { echo "$$case: no line '$$expected' in $$stem.log" >&2; exit 1; }; \

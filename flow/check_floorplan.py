@@ -31,7 +31,9 @@ parser.add_argument("--config", action="append", required=True,
 parser.add_argument("--floorplan", required=True, help="the database after the floorplan step")
 parser.add_argument("--placed", required=True, help="the database after global or detailed placement")
 parser.add_argument("--slot", default="views/scrb.lef",
-                    help="the 1.0 GHz grade's abstract, whose outline a grade with a fixed outline keeps")
+                    help="the 1.0 GHz grade's abstract, whose outline a fixed outline keeps")
+parser.add_argument("--grade", action="store_true",
+                    help="a speed grade, held to at most the 1.0 GHz grade's 52.0% in its outline")
 arguments = parser.parse_args()
 
 failures = []
@@ -60,8 +62,8 @@ def setting(name):
     return settings[name]
 
 
-# A speed grade fixes DIE_AREA and CORE_AREA to the 1.0 GHz grade's outline
-# instead of sizing the core from its own netlist.
+# DIE_AREA and CORE_AREA keep release 1.1's outline instead of sizing the
+# core from the netlist, for both grades.
 fixed_outline = "DIE_AREA" in settings or "CORE_AREA" in settings
 if fixed_outline:
     check(setting("CORE_UTILIZATION") == "", f"CORE_UTILIZATION is empty beside a fixed outline ({setting('CORE_UTILIZATION')})")
@@ -151,18 +153,18 @@ if floorplan is not None:
     core = floorplan.getCoreArea()
     used = sum(area(inst) for inst in floorplan.getInsts())
     utilization = 100.0 * used / (core.dx() * core.dy())
-    if fixed_outline:
-        # Judged as printed, so that the 1.0 GHz grade's 52.0% passes in its own outline
+    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization at floorplan is {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g}% ({utilization:.1f}%)")
+    if arguments.grade:
+        # Judged as printed, so that release 1.1's 52.0% passes in its own outline
         check(float(f"{utilization:.1f}") <= UTILIZATION,
               f"utilization at floorplan is at most {UTILIZATION:.1f}% ({utilization:.1f}%)")
+    if fixed_outline:
         dbu = floorplan.getDbUnitsPerMicron()
         die = floorplan.getDieArea()
         for name, box, values in (("die", die, die_setting), ("core", core, core_setting)):
             found = [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
             check(same(found, values), f"the floorplan's {name} is {text_of(values)} ({text_of(found)})")
-    else:
-        check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-              f"utilization at floorplan is {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g}% ({utilization:.1f}%)")
 
 print(f"placed database: {arguments.placed}")
 block = load(arguments.placed)

@@ -50,9 +50,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The core is sized from the scan netlist, so the flops are swapped first.
+# Release 1.1's die and core, which CORE_UTILIZATION = 52 gave from its scan
+# netlist (13,504.5 um2 of cells and SRAMs), so that the block keeps its slot
+# and pins. The reset mends' netlist is 16.5 um2 larger, and 52.0% of it would
+# need a die of 28,005 um2 against the specification's 27,980, so it starts
+# at 52.1% in this outline.
 export PRE_FLOORPLAN_TCL = $(SCRB_FLOW)/scan_replace.tcl
-export CORE_UTILIZATION = 52
+export CORE_UTILIZATION =
+export DIE_AREA = 0 0 236.529 118.265
+export CORE_AREA = 4.32 2.16 232.2 116.1
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2.16 2.16 4.32 4.32
 export POST_FLOORPLAN_TCL = $(SCRB_FLOW)/floorplan.tcl
