@@ -834,6 +834,7 @@ module scrb_tb;
   int           ring_release_edge;
   int           ring_reset_edge;
   bit           ring_checks_on;
+  bit           ring_reset_alone = 1'b0;     // a ring reset of dut alone, the bench's nodes keep running
   int           ring_ready_percent = 0;
   bit           ring_pipeline = 1'b0;
   bit           push_pause = 1'b0;
@@ -870,6 +871,7 @@ module scrb_tb;
   int           op_sent_edge [OPS];          // ring edge of the header flit
   int           op_start_core [OPS];
   int           arrival_core;                // core edge of the latest request taken by dut
+  int           arrival_ring;                // ring edge of the same
   int           op_done_edge [OPS];
   int           op_next;
   int           op_send;
@@ -1645,6 +1647,9 @@ module scrb_tb;
     if ((core_low_edges >= 3 || k == core_release_edge) && s_eg_valid) begin
       fail("eg_tvalid high while the core is in reset");
     end
+    if (core_low_edges >= 2 && s_eg_valid) begin
+      fail("eg_tvalid high after the first edge that sampled core_rst_n low");
+    end
     if (k == core_release_edge + 1) begin
       if (!s_in_ready[0] || !s_in_ready[1]) begin
         fail("an ingress port is not ready in the first cycle after the core reset");
@@ -1939,6 +1944,9 @@ module scrb_tb;
     if ((ring_low_edges >= 3 || k == ring_release_edge) && rs_out_valid) begin
       fail("ring_out_valid high while the ring domain is in reset");
     end
+    if (ring_low_edges >= 2 && rs_out_valid) begin
+      fail("ring_out_valid high after the first edge that sampled ring_rst_n low");
+    end
     if (ring_checks_on && ring_low_edges == 0 && k != ring_release_edge &&
         $isunknown({rs_in_ready, rs_out_valid})) begin
       fail("unknown value on a ring control output");
@@ -1951,7 +1959,7 @@ module scrb_tb;
     out_stalled = ring_checks_on && rs_out_valid && !rs_out_ready;
     out_held_data = rs_out_data;
 
-    if (ring_low_edges >= 1) begin
+    if (ring_low_edges >= 1 && !ring_reset_alone) begin
       // The bench's side of the ring is reset with dut's ring domain.
       for (id = op_wait; id < op_send; id++) begin
         lose_op(id);
@@ -1988,6 +1996,7 @@ module scrb_tb;
         if (node_phase == 2) begin
           node_hold = 1'b0;
           arrival_core = edge_count;
+          arrival_ring = k;
         end
       end
       if (feed_taken) begin
@@ -2048,6 +2057,22 @@ module scrb_tb;
           ticket_sent_edge[op_ticket[op_send % OPS] % OPS] = k + 1;
           ticket_start_core[op_ticket[op_send % OPS] % OPS] = edge_count;
         end
+      end
+    end
+
+    // NODE RESET ALONE
+    // The interface allows it only while no packet is on the node's links,
+    // so the test places it where dut holds a whole request, which is lost.
+    if (ring_low_edges == 1 && ring_reset_alone) begin
+      if (op_wait == op_send || node_hold || rx_half) begin
+        fail("the node reset alone held no whole request, or a packet was on its links");
+      end
+      for (id = op_wait; id < op_send; id++) begin
+        lose_op(id);
+      end
+      op_wait = op_send;
+      for (int a = 0; a < 6; a++) begin
+        dut_config[a] = config_reset(a);
       end
     end
 
@@ -2452,6 +2477,7 @@ module scrb_tb;
     op_send = 0;
     op_wait = 0;
     arrival_core = -1;
+    arrival_ring = -1;
     tx_busy = 1'b0;
     tx_phase = 0;
     rx_half = 1'b0;
@@ -2561,6 +2587,100 @@ module scrb_tb;
     eg_ready_value = 1'b1;
     wait_edge(target);
     eg_ready_value = 1'b0;
+  endtask
+
+  // A 4-member stripe with a correction strip is held on egress with
+  // eg_tready low, after its record and about the given number of
+  // correction beats have been taken. A core reset starts, and eg_tready
+  // rises at the reset's first edge, so a beat still valid after that edge
+  // would be taken at the next one.
+  task automatic reset_held_beat(int beats);
+    int s;
+    int start;
+    int target;
+    s = new_spec(4, ORDER_WORST);
+    add_error(s, ERROR_STRIP, MEMBER_P, 5, 60, 11);
+    eg_ready_mode = READY_FIXED;
+    eg_ready_value = 1'b0;
+    push(s);
+    wait_records(s, 1, 8000);
+    if (beats > 0) begin
+      eg_ready_value = 1'b1;
+      start = edge_count;
+      while (egress_beat < beats) begin
+        guard(start, 2000, $sformatf("correction beat %0d of stripe %h", beats, spec_stripe[s]));
+      end
+      eg_ready_value = 1'b0;
+    end
+    start = edge_count;
+    while (!egress_stalled) begin
+      guard(start, 200, "a beat held on egress");
+    end
+
+    target = edge_count + 1;
+    core_reset(64);
+    cycles(1);
+    eg_ready_value = 1'b1;
+    wait_core_running();
+    if (core_reset_edge != target) begin
+      fail("the core reset did not start at the edge the test set");
+    end
+    eg_ready_mode = READY_ALWAYS;
+  endtask
+
+  // request from the controller to dut, or a firmware push for DESC_PUSH
+  task automatic send_request(logic [7:0] address, output int id);
+    int start;
+    if (address == REG_DESC_PUSH) begin
+      push(new_spec(4, ORDER_WORST));
+    end else begin
+      void'(post(ring_header(1'b0, DUT_HOP, address), 32'h0));
+    end
+    start = edge_count;
+    while (!tx_busy || op_header[op_send % OPS] != ring_header(address == REG_DESC_PUSH, DUT_HOP, address)) begin
+      guard(start, 8000, $sformatf("the request for register %02h to start", address));
+    end
+    id = op_send;
+  endtask
+
+  // The node is reset alone at each ring edge from the one that takes the
+  // request's data flit to the one that raises the reply, with
+  // ring_out_ready high. The request is lost and the next one is answered.
+  task automatic reset_held_request(logic [7:0] address);
+    int id;
+    int first;
+    int last;
+    int start;
+    int target;
+    send_request(address, id);
+    start = edge_count;
+    while (op_state[id % OPS] != OP_DONE) begin
+      guard(start, 8000, $sformatf("the reply to the request for register %02h", address));
+    end
+    first = arrival_ring - op_sent_edge[id % OPS];
+    last = op_done_edge[id % OPS] - 2 - op_sent_edge[id % OPS];
+    if (first < 1 || last < first) begin
+      fail($sformatf("request for register %02h taken %0d and answered %0d ring edges after it was sent", address,
+                     first, last + 2));
+    end
+
+    for (int offset = first; offset <= last; offset++) begin
+      send_request(address, id);
+      target = op_sent_edge[id % OPS] + offset;
+      wait_ring_edge(target - 1);
+      if (ring_edge != target - 1) begin
+        fail("the ring reset could not be placed");
+      end
+      ring_reset_alone = 1'b1;
+      ring_reset(4);
+      wait_ring_running();
+      ring_reset_alone = 1'b0;
+      if (ring_reset_edge != target || op_state[id % OPS] != OP_LOST) begin
+        fail($sformatf("the request for register %02h was not lost to the ring reset at edge %0d", address, target));
+      end
+      check_read(DUT_HOP, REG_ID, BLOCK_ID);
+    end
+    note($sformatf("register %02h: node reset alone at %0d to %0d ring edges after the request", address, first, last));
   endtask
 
   // A STATUS read or a push, sent while eight descriptors wait behind a
@@ -3748,6 +3868,16 @@ module scrb_tb;
     end
     check_read(DUT_HOP, REG_STATUS, 32'h0);
     push(new_spec(6, ORDER_WORST));
+
+    // beat held on egress at the first edge of a reset
+    wait_idle(20000);
+    reset_held_beat(0);
+    reset_held_beat(40);
+    check_read(DUT_HOP, REG_STATUS, 32'h0);
+    s = new_spec(4, ORDER_WORST);
+    add_error(s, ERROR_STRIP, MEMBER_Q, 0, 30, 17);
+    push(s);
+    wait_records(s, 1, 8000);
   endtask
 
   // RING RESET
@@ -3833,6 +3963,12 @@ module scrb_tb;
       ring_reset(4);
       wait_ring_running();
     end
+    check_config_defaults();
+
+    // node reset alone while it holds a request
+    reset_held_request(REG_ID);
+    reset_held_request(REG_STATUS);
+    reset_held_request(REG_DESC_PUSH);
     check_config_defaults();
   endtask
 
