@@ -309,6 +309,39 @@ module ring_tb;
     end
   end
 
+  // REPLY HOLD
+  // The node may take x_rdata and x_err at any ring edge from the rise of
+  // x_ack until x_req falls, so neither may change at a core edge between.
+  logic [NODES-1:0] reply_open = '0;
+  logic [NODES-1:0] edge_req;
+  logic [NODES-1:0] edge_ack;
+  logic [NODES-1:0] edge_err;
+  logic [31:0]      edge_rdata [NODES];
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < NODES; n++) begin
+      edge_req[n] <= x_req[n];
+      edge_ack[n] <= x_ack[n];
+      edge_err[n] <= x_err[n];
+      edge_rdata[n] <= x_rdata[n];
+    end
+  end
+
+  always @(negedge core_clk) begin
+    for (int n = 0; n < NODES; n++) begin
+      if (reply_open[n] && edge_req[n]) begin
+        rule((x_rdata[n] == edge_rdata[n]) && (x_err[n] == edge_err[n]),
+             $sformatf("node %0d x_rdata or x_err changed between the rise of x_ack and the fall of x_req", n));
+      end
+      if (x_ack[n] && !edge_ack[n]) begin
+        reply_open[n] = edge_req[n];
+      end
+      if (!x_req[n]) begin
+        reply_open[n] = 1'b0;
+      end
+    end
+  end
+
   // HOST ACCESS
   task automatic wait_accept(output bit ok);
     int waited;
@@ -491,6 +524,13 @@ module ring_tb;
     bit ok;
     int sweep_errors;
     bit sweep_reset_done;
+    int reply_errors;
+    int reply_before;
+    bit reply_first_before;
+    bit reply_last_before;
+    realtime reset_time;
+    realtime capture_time;
+    bit capture_done;
 
     $timeformat(-9, 1, " ns", 0);
     for (int n = 0; n < NODES; n++) begin
@@ -800,6 +840,56 @@ module ring_tb;
       check_counters(n, "full reset");
       check_ring_registers(n, "full reset");
     end
+
+    // Core reset in each core cycle from the rise of x_ack for a STATUS read
+    // to the node's capture of the reply. One descriptor is queued, so
+    // STATUS holds 0x5A1 until the reset clears the queue, and a reply
+    // without the error bit must carry that value.
+    reply_errors = 0;
+    reply_before = 0;
+    for (int delay = 0; delay <= 40; delay++) begin
+      expect_write(0, 8'h06, 32'h0000_0003, 1'b0, $sformatf("reply hold after %0d cycles: push", delay));
+      sweep_reset_done = 1'b0;
+      capture_done = 1'b0;
+      fork
+        begin
+          wait (x_req[0] && (x_op[0] == 2'd1));
+          wait (x_ack[0]);
+          repeat (delay) @(negedge core_clk);
+          core_reset(0, 64);
+          sweep_reset_done = 1'b1;
+        end
+        begin
+          wait (!core_rst_n[0]);
+          reset_time = $realtime;
+        end
+        begin
+          wait (out_valid[0]);
+          capture_time = $realtime;
+          capture_done = 1'b1;
+        end
+      join_none
+      access(0, 1'b0, 8'h07, 32'd0, header, data, ok);
+      check(ok, $sformatf("reply hold after %0d cycles: reply arrives", delay));
+      check(((header == reply(1'b0, 1'b0, 8'h07)) && (data == {21'd0, 3'd5, 4'hA, 4'd1})) ||
+            ((header == reply(1'b0, 1'b1, 8'h07)) && (data == 32'd0)),
+            $sformatf("reply hold after %0d cycles: STATUS reply %08h %08h", delay, header, data));
+      wait (sweep_reset_done && capture_done);
+      if (reset_time < capture_time) begin
+        reply_before++;
+        reply_errors += header[29] ? 1 : 0;
+      end
+      if (delay == 0) begin
+        reply_first_before = reset_time < capture_time;
+      end
+      reply_last_before = reset_time < capture_time;
+      settle(quiet);
+      expect_read(0, 8'h07, 1'b0, {21'd0, 3'd5, 4'hA, 4'd0}, $sformatf("access after a core reset %0d cycles after x_ack", delay));
+    end
+    $display("reply hold sweep: %0d of 41 resets began before the node took the reply, %0d of those replies had the error bit",
+             reply_before, reply_errors);
+    check(reply_first_before && !reply_last_before, "reply hold sweep covers every cycle from x_ack to the capture");
+    check((reply_errors > 0) && (reply_errors < reply_before), "reply hold sweep reaches both outcomes before the capture");
 
     check(rule_fails == 0, $sformatf("%0d handshake rule violations", rule_fails));
     $display("%0d passed, %0d failed", passes, fails);
