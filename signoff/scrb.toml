@@ -111,6 +111,14 @@ patch = "tests/faults/retry_limit_commit.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/ring_valid_registered_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/egress_valid_registered_reset.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/egress_pointer_unreset.patch"
 command = "make signoff-xcheck"
 says = "eg_tvalid is x in cycle 1 after the resets"
@@ -121,6 +129,13 @@ says = "eg_tvalid is x in cycle 1 after the resets"
 patch = "tests/faults/sram_scan_write.patch"
 command = "mkdir -p build/faults/sram_tb && verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 1 --top-module sram_tb -Mdir build/faults/sram_tb -o sram_tb tb/unit/sram_tb.sv rtl/scrb_sram.sv tb/models/fakeram_256x128.sv > build/faults/sram_tb/build.log && build/faults/sram_tb/sram_tb"
 says = "write during scan shift reached the array"
+
+# The reply's hold through a core reset is checked in the ring unit bench,
+# where the reset can be placed against x_ack.
+[[fault]]
+patch = "tests/faults/reply_cleared_by_reset.patch"
+command = "mkdir -p build/faults/ring_tb && verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 1 --timescale 1ns/1ps --top-module ring_tb -Mdir build/faults/ring_tb -o ring_tb tb/unit/ring_tb.sv rtl/scrb_sync.sv rtl/scrb_regs.sv rtl/scrb_ring.sv > build/faults/ring_tb/build.log && build/faults/ring_tb/ring_tb"
+says = "x_rdata or x_err changed between the rise of x_ack and the fall of x_req"
 
 [[fault]]
 name = "scan_chain_cut"
