@@ -2590,10 +2590,10 @@ module scrb_tb;
   endtask
 
   // A 4-member stripe with a correction strip is held on egress with
-  // eg_tready low, after its record and about the given number of
-  // correction beats have been taken. A core reset starts, and eg_tready
-  // rises at the reset's first edge, so a beat still valid after that edge
-  // would be taken at the next one.
+  // eg_tready low, at its record for a count of 0, else after about that
+  // many correction beats. A core reset starts, and eg_tready rises at the
+  // reset's first edge, so a beat still valid after that edge would be
+  // taken at the next one.
   task automatic reset_held_beat(int beats);
     int s;
     int start;
