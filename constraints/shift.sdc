@@ -88,12 +88,12 @@ set_output_delay {*}$ring -min 0 $ring_other_out
 # scan_en reaches the registers of both clocks, so it has a budget on each.
 set_input_delay {*}$ring -add_delay -max 4000 [get_ports scan_en]
 set_input_delay {*}$ring -add_delay -min 0 [get_ports scan_en]
-# A path from scan_en is timed against the clock of the register that it
-# reaches. Its launch on the other clock is the same pin timed twice, not a
-# crossing: the budget on the register's own clock above covers that path.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# The same for the ring_clk launch into the core_clk registers
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Its launch on the other clock is the same pin seen twice, not a crossing
+# through logic. Those paths keep a bound of one shift period, which leaves
+# them the 6 ns that the budget on the register's own clock gives.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# The same bound for the ring_clk launch into the core_clk registers
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CLOCK CROSSINGS
 # Ring requests and core acknowledges pass two-stage synchronizers, and the

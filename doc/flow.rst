@@ -170,10 +170,13 @@ The exceptions are few:
      - its slack is a delivery target of its own
    * - case analysis of 0 on ``scan_en`` in the functional mode
      - the scan muxes and clock gate test pins are off in functional use
-   * - ``set_false_path`` from each clock's launch of ``scan_en`` to the other
-       clock's registers (shift mode, and the flow's own file)
-     - ``scan_en`` has a budget on both clocks, and each of its paths is
-       timed against the clock of the register that it reaches
+   * - ``set_max_delay 10000 -ignore_clock_latency`` from each clock's launch
+       of ``scan_en`` to the other clock's registers (shift mode)
+     - ``scan_en`` has a budget on both clocks, so each of its paths is timed
+       against the clock of the register that it reaches, and its launch on
+       the other clock keeps the same 6 ns within one shift period. The
+       flow's own file sets false paths there, since it repairs only hold on
+       ``scan_en`` once the tree is built.
 
 Scan chain 39 holds the ``ring_clk`` registers, so its ports are timed on
 ``ring_clk`` and chains 0 to 38 on ``core_clk``. The flow itself reads
