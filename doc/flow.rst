@@ -722,10 +722,13 @@ clock pin is a lumped capacitance. We do not model these causes one by one.
    (``VIEWS_GUARD``) for the 0.1 ps rounding of both, is added to the port's
    setup and hold constraints.
 #. At an output the top derates the clock-to-output arc, so the shift is
-   divided by the derate. One arc must serve setup and hold, and the shift is
-   placed between the two needs so that both read equally far below the
-   flat slack. ``model_correct.py`` fails where the two needs cannot share
-   an arc.
+   divided by the derate. Where one arc can serve setup and hold, the shift
+   is placed between the two needs so that both read equally far below the
+   flat slack. Where the setup need lies above the hold need, the output
+   gets two arcs, each shifted by its own need, since the timer takes the
+   longer arc for setup and the shorter for hold. In r28 this was
+   ``ring_out_valid`` at FF, whose model read hold 5.3 ps above the flat
+   slack and setup 7.8 ps below it.
 
 The shifts are derived from the block's own timing of the same layout, so
 every port reads at most the flat slack at both corners. Inputs then read

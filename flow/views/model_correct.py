@@ -115,7 +115,7 @@ def correct(args):
             shifts[port] = shift
 
     out = []
-    counts = {"setup": 0, "hold": 0, "output": 0}
+    counts = {"setup": 0, "hold": 0, "output": 0, "split": 0}
     pin = None
     number = 0
     while number < len(lines):
@@ -139,8 +139,14 @@ def correct(args):
             late = shift["setup"] / derate["late"] if "setup" in shift else None
             early = -shift["hold"] / derate["early"] if "hold" in shift else None
             if late is not None and early is not None and late > early:
-                fail(f"{pin}: its clock to output must grow {late:.1f} ps for setup and shrink "
-                     f"{-early:.1f} ps for hold, which one arc cannot carry")
+                # The setup need lies above the hold need, so the port gets two
+                # arcs. The timer takes the longer for setup and the shorter
+                # for hold.
+                out += shifted(group, ("cell_rise", "cell_fall"), late)
+                out += shifted(group, ("cell_rise", "cell_fall"), early)
+                counts["output"] += 1
+                counts["split"] += 1
+                continue
             if late is None or early is None:
                 value = early if late is None else late
             else:
@@ -159,7 +165,8 @@ def correct(args):
                      f"   so figures that rest on it are estimates. */\n")
         handle.write("\n".join(out) + "\n")
     print(f"model_correct: {len(shifts)} ports, {counts['setup']} setup and {counts['hold']} hold "
-          f"constraints, {counts['output']} clock-to-output arcs, guard {args.guard:.1f} ps")
+          f"constraints, {counts['output']} clock-to-output arcs ({counts['split']} split in two), "
+          f"guard {args.guard:.1f} ps")
 
 
 # Adds a value to every entry of the named tables of a timing group
