@@ -348,3 +348,12 @@ signoff-grades:
 	wait $$scrb || { echo "signoff-grades: make LEVEL=scrb signoff failed (build/signoff_scrb.log)" >&2; status=1; }; \
 	wait $$grade || { echo "signoff-grades: make LEVEL=scrb_1100 signoff failed (build/signoff_scrb_1100.log)" >&2; status=1; }; \
 	exit $$status
+
+# Release 1.1's pins for the floorplan (flow/pins_release_1.1.tcl), from its
+# committed abstract
+PINS_RELEASE_COMMIT := b35ce5c
+
+pins-release:
+	mkdir -p $(BUILD)
+	git show $(PINS_RELEASE_COMMIT):views/scrb.lef > $(BUILD)/release_1.1.lef
+	$(PYTHON) flow/pins_from_lef.py $(BUILD)/release_1.1.lef flow/pins_release_1.1.tcl --release 1.1

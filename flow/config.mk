@@ -80,7 +80,10 @@ export PIN_WEST = in0_* fr_* in1_*
 export PIN_EAST = wn0_* wn1_* eg_*
 export PIN_NORTH = ring_in_* ring_rst_n ring_clk core_clk core_rst_n ring_out_*
 export PIN_SOUTH = scan_*
-export PRE_IO_PLACEMENT_TCL = $(SCRB_FLOW)/io_placement.tcl
+# Release 1.1's pins are placed at the floorplan, so that the block keeps
+# them and the IO placement step has nothing left to place. Run r28 placed
+# them afresh in their regions and moved 509 pins of the abstract.
+export FOOTPRINT_TCL = $(SCRB_FLOW)/pins_release_1.1.tcl
 
 export PDN_TCL = $(SCRB_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2

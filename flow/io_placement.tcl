@@ -1,1 +1,0 @@
-source $::env(OBJECTS_DIR)/floorplan/pins.tcl
