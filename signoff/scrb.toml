@@ -56,6 +56,14 @@ from = ["u_lock.notify_ready[0]"]
 modes = ["func"]
 reason = "registered core reset into the ring node's two-stage synchroniser u_ring.u_core_sync"
 
+# The shift mode leaves scan_en free, so it sees the same path through the
+# first stage's scan mux.
+[[crossing]]
+scheme = "reset"
+from = ["u_lock.notify_ready[0]"]
+modes = ["shift"]
+reason = "registered core reset into the ring node's two-stage synchroniser u_ring.u_core_sync, through its scan mux"
+
 # HAND-OFF VIEWS
 # The committed text views against those that make views builds from the
 # variant's final database
@@ -63,13 +71,22 @@ reason = "registered core reset into the ring node's two-stage synchroniser u_ri
 committed = "views/scrb.lef"
 built = "$build/views/scrb.lef"
 
+# Named one by one, since views/ also holds the 1.1 GHz grade's views
 [[rebuilt]]
-committed = "views/scrb_*.lib"
-built = "$build/views/scrb_*.lib"
+committed = "views/scrb_SS.lib"
+built = "$build/views/scrb_SS.lib"
 
 [[rebuilt]]
-committed = "views/scrb_*.sdc"
-built = "$build/views/scrb_*.sdc"
+committed = "views/scrb_FF.lib"
+built = "$build/views/scrb_FF.lib"
+
+[[rebuilt]]
+committed = "views/scrb_func.sdc"
+built = "$build/views/scrb_func.sdc"
+
+[[rebuilt]]
+committed = "views/scrb_shift.sdc"
+built = "$build/views/scrb_shift.sdc"
 
 # PROJECT FAULTS
 # The patches and build scripts are in tests/faults. A build script changes
