@@ -185,6 +185,72 @@ puts "clock buffers resized at the leaves: $resized"
 detailed_placement
 estimate_parasitics -placement
 
+# FAR REGISTERS OF A LEAF
+# In r28 a BUFx6f leaf held 19 registers round its buffer and six more 40 um
+# away, and those six reached 95 ps of clock-pin slew at TT on a 125 um net.
+# In r29 a leaf near the root fed nine clock gates up to 200 um apart, at up
+# to 114 ps, and the registers below one of them reached 62 ps. Where
+# CLOCK_LEAF_FAR is set, the registers and clock gates of a leaf that lie
+# farther than that (um) from its buffer move to buffers of their own, one
+# for each square of that size that holds some, of the same cell and fed from
+# the same net, so they keep the leaf's level.
+if {[info exists ::env(CLOCK_LEAF_FAR)]} {
+  set limit [expr {round($::env(CLOCK_LEAF_FAR) * [$block getDbUnitsPerMicron])}]
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set squares [dict create]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] || !([string match SDFH* $master] || [string match ICG* $master])} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        dict lappend squares "[expr {$x / $limit}] [expr {$y / $limit}]" $iterm
+      }
+    }
+    dict for {square far} $squares {
+      lappend splits [list $driver $far]
+    }
+  }
+
+  set moved_registers 0
+  set index 0
+  foreach split $splits {
+    lassign $split driver far
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_far_$index]
+    set output [odb::dbNet_create $block clknet_far_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    set xs {}
+    set ys {}
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $output
+      incr moved_registers
+    }
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "far registers and clock gates on a leaf buffer of their own: $moved_registers, on [llength $splits] new buffers"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # DELAY BUFFERS
 # The tree builder balances the gated branches against the register tree with
 # delay buffers, and overshoots: in r2, 157 registers behind clock gates

@@ -134,6 +134,9 @@ export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRB_FLOW)/clock_post.tcl
+# Registers and clock gates farther than this (um) from their leaf buffer get
+# a buffer of their own (clock_post.tcl)
+export CLOCK_LEAF_FAR = 35
 
 # Hold margins by path class, from the difference between estimated and
 # extracted hold at FF on r17's layout (clock_post.tcl, route_hold.tcl). On
@@ -150,6 +153,7 @@ export PORT_HOLD_MARGIN_ROUTED = 22
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SCRB_FLOW)/route_layers.tcl
+export ROUTE_MAX_FANOUT = 100
 export POST_GLOBAL_ROUTE_TCL = $(SCRB_FLOW)/route_hold.tcl
 
 # FINAL

@@ -11,6 +11,13 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0
 
+# HIGH-FANOUT NETS
+# In r29 a BUFx24 drove 136 gates of the window from one corner of their
+# 8 x 19 um patch, over 415 vias, and after detailed routing the far pins
+# reached 390 ps of slew, which the global-route estimate had not shown. The
+# stage's repair splits every net above ROUTE_MAX_FANOUT loads.
+set_max_fanout $::env(ROUTE_MAX_FANOUT) [current_design]
+
 # HOLD MARGIN BY PATH
 # The stage's own repair, which bars the delay cells again, is left to setup
 # and slew: its hold margin is -1 ns. route_hold.tcl repairs hold afterwards
