@@ -124,12 +124,17 @@ estimate_parasitics -placement
 # leaves there reached 63 to 85 ps of clock-pin slew at TT against sign-off's
 # 60 ps, while no other leaf passed 53 ps. Where CLOCK_LEAF_WIDE_SPAN is set,
 # a leaf whose registers span more than that (um, half-perimeter) keeps
-# CLOCK_LEAF_BUFFER_ACCUM as well.
+# CLOCK_LEAF_BUFFER_ACCUM as well. In r29 a BUFx6f leaf near the root fed
+# nine clock gates across 238 um, at up to 114 ps, and the registers below one
+# of them reached 62 ps. Where CLOCK_GATE_LEAF_SPAN is set, a buffer that
+# drives clock gates alone, spread more than that, gets
+# CLOCK_LEAF_BUFFER_ACCUM.
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
 set accum_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER_ACCUM)]
 set resized 0
 set accum_leaves 0
 set wide_leaves 0
+set gate_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -143,6 +148,8 @@ foreach net [$block getNets] {
   set others 0
   set xs {}
   set ys {}
+  set gate_xs {}
+  set gate_ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -156,11 +163,25 @@ foreach net [$block getNets] {
       lassign [$load getLocation] x y
       lappend xs $x
       lappend ys $y
+    } elseif {[string match ICG* [[$load getMaster] getName]]} {
+      lassign [$load getLocation] x y
+      lappend gate_xs $x
+      lappend gate_ys $y
     } else {
       incr others
     }
   }
-  if {$registers == 0 || $others > 0} {
+  if {$registers == 0 && $others == 0 && [llength $gate_xs] > 0 && [info exists ::env(CLOCK_GATE_LEAF_SPAN)]} {
+    set span [expr {([tcl::mathfunc::max {*}$gate_xs] - [tcl::mathfunc::min {*}$gate_xs] + \
+      [tcl::mathfunc::max {*}$gate_ys] - [tcl::mathfunc::min {*}$gate_ys]) / 1000.0}]
+    if {$span > $::env(CLOCK_GATE_LEAF_SPAN) && [$driver getMaster] ne $accum_master} {
+      $driver swapMaster $accum_master
+      incr gate_leaves
+      incr resized
+    }
+    continue
+  }
+  if {$registers == 0 || $others > 0 || [llength $gate_xs] > 0} {
     continue
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
@@ -181,6 +202,7 @@ foreach net [$block getNets] {
 }
 puts "leaf buffers below the accumulator's entry gates: $accum_leaves"
 puts "leaf buffers of wide leaves: $wide_leaves"
+puts "leaf buffers of wide clock gate leaves: $gate_leaves"
 puts "clock buffers resized at the leaves: $resized"
 detailed_placement
 estimate_parasitics -placement
@@ -188,12 +210,11 @@ estimate_parasitics -placement
 # FAR REGISTERS OF A LEAF
 # In r28 a BUFx6f leaf held 19 registers round its buffer and six more 40 um
 # away, and those six reached 95 ps of clock-pin slew at TT on a 125 um net.
-# In r29 a leaf near the root fed nine clock gates up to 200 um apart, at up
-# to 114 ps, and the registers below one of them reached 62 ps. Where
-# CLOCK_LEAF_FAR is set, the registers and clock gates of a leaf that lie
-# farther than that (um) from its buffer move to buffers of their own, one
-# for each square of that size that holds some, of the same cell and fed from
-# the same net, so they keep the leaf's level.
+# Where CLOCK_LEAF_FAR is set, the registers of a leaf that lie farther than
+# that (um) from its buffer move to buffers of their own, one for each square
+# of that size that holds some, of the same cell and fed from the same net, so
+# they keep the leaf's level. Clock gates stay: moving them in r30 loaded the
+# upper levels, and 105 registers arrived later than 350 ps.
 if {[info exists ::env(CLOCK_LEAF_FAR)]} {
   set limit [expr {round($::env(CLOCK_LEAF_FAR) * [$block getDbUnitsPerMicron])}]
   set splits {}
@@ -208,8 +229,7 @@ if {[info exists ::env(CLOCK_LEAF_FAR)]} {
     lassign [$driver getLocation] driver_x driver_y
     set squares [dict create]
     foreach iterm [$net getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isOutputSignal] || !([string match SDFH* $master] || [string match ICG* $master])} {
+      if {[$iterm isOutputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
@@ -246,7 +266,7 @@ if {[info exists ::env(CLOCK_LEAF_FAR)]} {
     $buffer setPlacementStatus PLACED
     incr index
   }
-  puts "far registers and clock gates on a leaf buffer of their own: $moved_registers, on [llength $splits] new buffers"
+  puts "far registers on a leaf buffer of their own: $moved_registers, on [llength $splits] new buffers"
   detailed_placement
   estimate_parasitics -placement
 }

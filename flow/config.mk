@@ -134,9 +134,11 @@ export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRB_FLOW)/clock_post.tcl
-# Registers and clock gates farther than this (um) from their leaf buffer get
-# a buffer of their own (clock_post.tcl)
+# Registers farther than this (um) from their leaf buffer get a buffer of
+# their own, and a buffer that drives clock gates alone, spread over more than
+# CLOCK_GATE_LEAF_SPAN, gets BUFx16f (clock_post.tcl)
 export CLOCK_LEAF_FAR = 35
+export CLOCK_GATE_LEAF_SPAN = 75
 
 # Hold margins by path class, from the difference between estimated and
 # extracted hold at FF on r17's layout (clock_post.tcl, route_hold.tcl). On

@@ -9,7 +9,7 @@ VIEWS_OUT ?= $(BUILD)/views
 # Layouts of record by level. A level without one needs its run on the
 # command line (VIEWS_RUN_scrb_1100=<run>), so that no view names a run that did
 # not build it.
-VIEWS_RUN_scrb := r30
+VIEWS_RUN_scrb := r31
 VIEWS_RUN_scrb_1100 := g3
 VIEWS_RUN ?= $(VIEWS_RUN_$(LEVEL))
 VIEWS_NAMED := $(if $(VIEWS_RUN),,views-run-missing)
