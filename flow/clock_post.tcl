@@ -124,17 +124,12 @@ estimate_parasitics -placement
 # leaves there reached 63 to 85 ps of clock-pin slew at TT against sign-off's
 # 60 ps, while no other leaf passed 53 ps. Where CLOCK_LEAF_WIDE_SPAN is set,
 # a leaf whose registers span more than that (um, half-perimeter) keeps
-# CLOCK_LEAF_BUFFER_ACCUM as well. In r29 a BUFx6f leaf near the root fed
-# nine clock gates across 238 um, at up to 114 ps, and the registers below one
-# of them reached 62 ps. Where CLOCK_GATE_LEAF_SPAN is set, a buffer that
-# drives clock gates alone, spread more than that, gets
-# CLOCK_LEAF_BUFFER_ACCUM.
+# CLOCK_LEAF_BUFFER_ACCUM as well.
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
 set accum_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER_ACCUM)]
 set resized 0
 set accum_leaves 0
 set wide_leaves 0
-set gate_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -148,8 +143,6 @@ foreach net [$block getNets] {
   set others 0
   set xs {}
   set ys {}
-  set gate_xs {}
-  set gate_ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -163,25 +156,11 @@ foreach net [$block getNets] {
       lassign [$load getLocation] x y
       lappend xs $x
       lappend ys $y
-    } elseif {[string match ICG* [[$load getMaster] getName]]} {
-      lassign [$load getLocation] x y
-      lappend gate_xs $x
-      lappend gate_ys $y
     } else {
       incr others
     }
   }
-  if {$registers == 0 && $others == 0 && [llength $gate_xs] > 0 && [info exists ::env(CLOCK_GATE_LEAF_SPAN)]} {
-    set span [expr {([tcl::mathfunc::max {*}$gate_xs] - [tcl::mathfunc::min {*}$gate_xs] + \
-      [tcl::mathfunc::max {*}$gate_ys] - [tcl::mathfunc::min {*}$gate_ys]) / 1000.0}]
-    if {$span > $::env(CLOCK_GATE_LEAF_SPAN) && [$driver getMaster] ne $accum_master} {
-      $driver swapMaster $accum_master
-      incr gate_leaves
-      incr resized
-    }
-    continue
-  }
-  if {$registers == 0 || $others > 0 || [llength $gate_xs] > 0} {
+  if {$registers == 0 || $others > 0} {
     continue
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
@@ -202,7 +181,6 @@ foreach net [$block getNets] {
 }
 puts "leaf buffers below the accumulator's entry gates: $accum_leaves"
 puts "leaf buffers of wide leaves: $wide_leaves"
-puts "leaf buffers of wide clock gate leaves: $gate_leaves"
 puts "clock buffers resized at the leaves: $resized"
 detailed_placement
 estimate_parasitics -placement
@@ -554,6 +532,53 @@ foreach sequence $restitched {
 puts "scan chains restitched by clock leaf: [llength $restitched], lengths\
   [lsort -integer -unique [lmap sequence $restitched {llength $sequence}]], hops between leaves: $crossings"
 estimate_parasitics -placement
+
+# CLOCK GATE LEAVES
+# In r29 a BUFx6f near the root fed nine clock gates across 238 um, at up to
+# 114 ps, and the registers below one of them reached 62 ps. Where
+# CLOCK_GATE_LEAF_SPAN is set, a buffer that drives clock gates alone, spread
+# over more than that (um, half-perimeter), becomes CLOCK_LEAF_BUFFER_ACCUM.
+if {[info exists ::env(CLOCK_GATE_LEAF_SPAN)]} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER_ACCUM)]
+  set gate_leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match ICG* [[$load getMaster] getName]]} {
+        lassign [$load getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      } else {
+        incr others
+      }
+    }
+    if {$others > 0 || [llength $xs] == 0} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span > $::env(CLOCK_GATE_LEAF_SPAN) && [$driver getMaster] ne $gate_master} {
+      $driver swapMaster $gate_master
+      incr gate_leaves
+    }
+  }
+  puts "buffers of clock gates alone resized: $gate_leaves"
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # REPAIR
 # Hold margins follow the path class. On r17's routed layout, hold at FF on
