@@ -1,18 +1,18 @@
 name,figure,value
 scrb,bench_stripe_cycles,2048
-scrb,cell_area_um2,8123.09
+scrb,cell_area_um2,8127.05
 scrb,core_area_um2,25964.6
 scrb,die_area_um2,27973.1
-scrb,excepted_endpoints,344
-scrb,exceptions,10
-scrb,hold_slack_ns,0.008309
-scrb,max_delays_ns,1
+scrb,excepted_endpoints,25976
+scrb,exceptions,11
+scrb,hold_slack_ns,0.008345
+scrb,max_delays_ns,11
 scrb,period_ns,1
-scrb,power_mw,43.2718
-scrb,setup_slack_ns,0.020526
-scrb,synth_cells,55461
-scrb,timed_endpoints,35640
-scrb,wire_length_um,415665
+scrb,power_mw,43.0204
+scrb,setup_slack_ns,0.041583
+scrb,synth_cells,55460
+scrb,timed_endpoints,44186
+scrb,wire_length_um,405490
 scrb_1100,bench_stripe_cycles,2048
 scrb_1100,cell_area_um2,8130.39
 scrb_1100,core_area_um2,25964.6
