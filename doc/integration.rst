@@ -7,13 +7,22 @@ ports, and the two share the register ring. Ports, registers and their cycle
 rules are in the interface specification, and the outline, pin sides and
 clocking are derived in the design plan.
 
-Figures in these notes come from run r24, the layout of record of release
-1.1 (``runs/route_r24.rst``), unless they name another run. Release 1.1 has
-the RTL, outline, pins and port budgets of release 1.0.1 (layout of record
-r13), with a new clock tree, scan chain order, hold repair and ECO. A
-1.1 GHz grade of the same block has a layout of record (run g3) and is not
-released (section The 1.1 GHz grade). Everything before that section describes the
-1.0 GHz grade.
+Figures in these notes come from run r31, the layout of record of the
+1.0 GHz grade, unless they name another run. Run r31 carries the RTL of
+commit 4bc9626, which mends the reset of ``eg_tvalid``, ``ring_out_valid``
+and the ring reply (section Clocks and resets). It was built with the flow
+of commit b915f01 by ``make signoff``, starting from the placement of run
+r29. It keeps the die, core, pins and supply straps of release 1.1, and its
+abstract equals release 1.1's but for the header line. The mended netlist is
+16.5 um2 larger than release 1.1's and starts at 52.1% utilization in that
+outline.
+
+Release 1.1 (layout of record r24) is the last release. It has the RTL,
+outline, pins and port budgets of release 1.0.1 (layout of record r13), with
+a new clock tree, scan chain order, hold repair and ECO. No release run has
+been made on r31, so r31 is not released. A 1.1 GHz grade of the same block
+has a layout of record (run g3) and is not released either (section The
+1.1 GHz grade). Everything before that section describes the 1.0 GHz grade.
 
 Instances and the register ring
 -------------------------------
@@ -49,8 +58,9 @@ ring, so there are no strap pins, and the two instances are identical.
 A ring reset clears a packet that is half way across a link, and the next node
 would take the rest of it as a new packet. ``ring_rst_n`` of both instances
 is therefore driven from one source, so that the whole ring is reset together
-with the controller's ring interface. While a node is in reset its
-``ring_in_ready`` and ``ring_out_valid`` are low, and the ring holds.
+with the controller's ring interface. From the first ``ring_clk`` edge that
+samples ``ring_rst_n`` low until the reset ends, a node holds
+``ring_in_ready`` and ``ring_out_valid`` low, and the ring holds.
 
 A host write is notified to the instance of its drive group. Notifying both
 instances is also safe, since a miss has no effect, but where the stripe
@@ -79,57 +89,64 @@ Clocks and resets
 Both resets are synchronous, so each clock must run while its reset is low.
 The ring reset's length assumes a ``core_clk`` period of at most 7.5 ns. The
 resets can be applied alone or together, and at power-up both are applied.
-``core_rst_n`` must also reset the fetch engine's request state. Each port's
-handshake output falls at the first edge that samples its reset low, and the
-first transfer after a reset is taken at the second rising edge after the
-reset pin goes high.
+``core_rst_n`` must also reset the fetch engine's request state.
+
+The handshake outputs ``inK_tready``, ``wnK_ready``, ``fr_valid``,
+``ring_in_ready``, ``eg_tvalid`` and ``ring_out_valid`` fall at the first
+edge that samples their reset pin low. The first transfer after a reset is
+taken at the second rising edge after the reset pin goes high. The core's
+reply to a ring access (``x_rdata``, ``x_err``) has no reset and holds
+through a core reset. A read that the core answers just as a core reset
+begins therefore returns either the value that the core answered with or
+the error bit with data 0.
 
 The clock insertion delay is limited to 350 ps at SS at every register and
 SRAM clock pin, so that the chip can balance the block against the fetch
-engine and the controller fabric. The figures of run r24 to balance against
+engine and the controller fabric. The figures of run r31 to balance against
 are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r24)
+   * - figure (run r31)
      - SS
      - TT
      - FF
    * - ``core_clk`` mean arrival at the registers (sign-off)
-     - 241.3 ps
-     - 180.3 ps
-     - 146.7 ps
+     - 232.3 ps
+     - 174.2 ps
+     - 142.2 ps
    * - ``core_clk`` skew at the registers
-     - 84.6 ps (sign-off), 99.2 ps (targets script)
-     - 71.5 ps (targets script)
-     - 61.7 ps (targets script)
+     - 84.6 ps (sign-off, run r24), 76.4 ps (targets script)
+     - 60.9 ps (targets script)
+     - 53.3 ps (targets script)
    * - ``core_clk`` at registers and SRAM clock pins, mean and max, with
        the 5% late derate (targets script)
-     - 257.8 ps, 312.5 ps
-     - 192.1 ps, 234.9 ps
-     - 156.1 ps, 193.8 ps
+     - 248.5 ps, 283.8 ps
+     - 186.0 ps, 219.3 ps
+     - 151.5 ps, 184.5 ps
    * - ``core_clk`` at the four SRAM clock pins, mean and max, with the
        derate (targets script)
-     - 220.1 ps, 228.6 ps
-     - 167.9 ps, 172.8 ps
-     - 138.9 ps, 141.9 ps
+     - 217.1 ps, 229.3 ps
+     - 164.9 ps, 173.7 ps
+     - 136.0 ps, 142.9 ps
    * - ``ring_clk`` mean arrival at the registers (sign-off)
-     - 107.3 ps
-     - 79.7 ps
-     - 64.1 ps
+     - 112.5 ps
+     - 83.6 ps
+     - 67.4 ps
 
-On the placement estimates after the tree was built, r24's ``core_clk``
-tree gave a mean of 277.1 ps and a maximum of 329.6 ps. Release 1.0.1's
-layout (r13) gave a mean arrival of 244.2 ps at SS and 260.9 ps and
+On the placement estimates after the tree was built, r31's ``core_clk``
+tree gave a mean of 268.1 ps and a maximum of 316.6 ps at SS. Release 1.1's
+layout (r24) gave 277.1 ps and 329.6 ps on the same estimates. Release
+1.0.1's layout (r13) gave a mean arrival of 244.2 ps at SS and 260.9 ps and
 304.5 ps at registers and SRAM pins with the derate.
 
 Pins
 ----
 
-West and east pins are on M4, north and south pins on M5. Positions are the
-placed pins of run r13, which r24 keeps (its placement is r17's, which
-rebuilt r13's), measured from the die's south-west corner along the
+West and east pins are on M4, north and south pins on M5. Positions are
+those of release 1.1, whose pins are the placed pins of run r13, and r31
+keeps them. They are measured from the die's south-west corner along the
 edge. The die is 236.53 x 118.27 um.
 
 .. list-table::
@@ -191,10 +208,10 @@ edge. The die is 236.53 x 118.27 um.
      - 81
      - 19.7 to 117.2 um (west half)
 
-The pin placer orders the pins inside the region that
-``flow/floorplan.py`` gives each group from the ``PIN_*`` lists of
-``flow/config.mk``, so positions can move between runs, but the edge and
-the order of the groups cannot. The SRAM row covers the east half of the south
+The floorplan places every signal pin where release 1.1's abstract has it,
+so the positions no longer move from run to run. The ``PIN_*`` lists of
+``flow/config.mk`` still name the edge of each group, and the floorplan check
+holds every run to them. The SRAM row covers the east half of the south
 edge, which has no pins.
 
 Power grid
@@ -242,11 +259,12 @@ M5) and, on the layer above, a via's landing pad and that layer's clearance
 (0.119 um on M5, 0.087 um on M6). Windows of neighbouring pins merge, and a
 window can hold the block's own wire to its pin beyond the pin shape, so the
 chip must route only the pin's own net into a window. We have routed the two
-instances from pins on the die edge on the abstracts of runs r13 and r24: the ring link,
-each instance's clocks and resets, and ``wn0_*`` and ``wn1_*`` of both, 186
-nets in all. The router found an access point at every pin and left no
-violation and no open net (``make test-abstract``, see Physical flow, section
-Routed abstract). The other ports have not been routed at the top.
+instances from pins on the die edge on the abstracts of runs r13, r24 and
+r31: the ring link, each instance's clocks and resets, and ``wn0_*`` and
+``wn1_*`` of both, 186 nets in all. The router found an access point at every
+pin and left no violation and no open net (``make test-abstract``, see
+Physical flow, section Routed abstract). The other ports have not been routed
+at the top.
 
 Port budgets
 ------------
@@ -298,7 +316,12 @@ drives 4 fF.
      - 4 ns
 
 In the ``shift`` mode every port has 4 ns, 40% of the 10 ns period. Every
-minimum delay is 0. The hand-off views are built by ``make views`` into
+minimum delay is 0. The ``func`` mode holds ``scan_en`` at 0. The ``shift``
+mode leaves it free, so that its paths to the scan muxes and clock gate test
+pins are timed, and gives it the 4 ns budget on both clocks because it
+reaches registers of both. Its paths launched on one clock into registers of
+the other are bounded to one shift period. ``scrb_shift.sdc`` carries these
+constraints to the top. The hand-off views are built by ``make views`` into
 ``build/scrb/views``, and the small ones are committed under ``views/``. Their
 Liberty models (``scrb_SS.lib``, ``scrb_FF.lib``) carry the block's side of
 these budgets for chip timing: the clock insertion, clock to output at every
@@ -310,7 +333,7 @@ and in ps, before it reads ``scrb_func.sdc``, and keep the SDC's 5% derates,
 which the models' clock-to-output arcs need. The models are brought to the
 block's flat timing at every port, so a top reads no port better than the
 block's own sign-off timing. In the two-instance test on the layout of run
-r24 (``make signoff`` of r24), the worst slack of each port group reads as
+r31 (``make signoff`` of r31), the worst slack of each port group reads as
 below (ps, top against flat).
 
 .. list-table::
@@ -322,33 +345,33 @@ below (ps, top against flat).
      - FF setup
      - FF hold
    * - ingress
-     - 65.2 / 67.0
-     - 63.4 / 65.3
-     - 288.2 / 289.6
-     - 27.5 / 28.9
+     - 39.9 / 41.6
+     - 62.2 / 63.9
+     - 244.2 / 245.6
+     - 29.0 / 30.3
    * - write notify
-     - 104.0 / 105.8
-     - 50.1 / 52.0
-     - 237.9 / 239.3
-     - 25.3 / 26.7
+     - 82.0 / 83.7
+     - 70.2 / 71.9
+     - 257.6 / 258.9
+     - 24.9 / 26.3
    * - hit
-     - 173.7 / 181.3
-     - 122.4 / 133.9
-     - 299.7 / 304.2
-     - 63.5 / 70.1
+     - 254.7 / 262.7
+     - 79.2 / 90.7
+     - 345.6 / 351.0
+     - 36.1 / 42.3
    * - egress
-     - 69.4 / 71.3
-     - 91.3 / 101.1
-     - 257.1 / 258.5
-     - 37.1 / 42.4
+     - 53.0 / 54.7
+     - 67.1 / 70.9
+     - 251.2 / 252.6
+     - 29.5 / 32.6
    * - ring
-     - 5513.9 / 5515.3
-     - 63.2 / 64.6
-     - 5725.9 / 5727.2
-     - 28.0 / 29.2
+     - 5443.9 / 5445.4
+     - 91.8 / 96.0
+     - 5698.3 / 5699.6
+     - 45.1 / 47.1
 
-Inputs read 1 to 2 ps below the flat slack and outputs up to 11.5 ps below, so
-the top needs no margin of its own on the block's ports. The hit outputs
+Every group reads 1.3 to 11.5 ps below its flat slack and none reads better,
+so the top needs no margin of its own on the block's ports. The hit outputs
 carry the widest gap, because the flat timing credits the clock path that the
 launching register shares with its reference register.
 
@@ -357,7 +380,7 @@ Test
 
 Every flop is a scan flop on one of 40 chains (``scan_in[39:0]`` to
 ``scan_out[39:0]``), each of at most 320 flops (``SCAN_CHAIN_MAX``). Chains
-0 to 38 hold the ``core_clk`` flops, 198 to 229 each in r24, and chain 39
+0 to 38 hold the ``core_clk`` flops, 197 to 227 each in r31, and chain 39
 holds the 236 ``ring_clk`` flops. The chains are stitched by location after
 global placement and dealt out again by clock leaf after the tree, each
 chain keeping its first and last flop, so their order comes from the final
@@ -367,27 +390,34 @@ chains need no lock-up latch.
 
 * ``scan_en`` high selects shift, with both clocks at 100 MHz, and it must be
   low in functional operation.
+* ``scan_en`` reaches flops of both clocks, and the ``shift`` mode times it
+  against each with the 4 ns budget (section Port budgets).
 * The clock gates open while ``scan_en`` is high, and the SRAMs are disabled
   then. The SRAMs are not tested by scan.
 
 Power and IR drop
 -----------------
 
-Run r24 gives 43.27 mW on the sustained workload at TT, of which the four
-SRAMs take 27.30 mW and the logic 15.97 mW (release 1.0.1's r13: 45.5, 27.3
-and 18.2 mW). Of the logic power, the clock network (tree buffers, clock
-gates and register clock pins) takes 8.87 mW, and the registers' own
-power, logic, hold cells and other buffers the rest (``runs/power_area_r24.rst``).
-Its static IR drop is 1.21% (8.5 mV) on VDD and 1.10% (7.7 mV) on VSS,
-against a limit of 2.5% for each rail, with ideal supplies on the 21 M9
-pin shapes of each rail. The IR analysis counts each SRAM at 4 mW, as the
-specification assumes, while the SRAM's typical view gives about 6.8 mW for
-each on the workload. With each SRAM at 6.8 mW the drop of the same layout
-is 1.24% (8.7 mV) on VDD and 1.12% (7.9 mV) on VSS, still within the limit
-(``make ir-sram-workload``, run in ``make signoff``; r13's layout gave
-1.14%, ``runs/recovery_r18.rst``). Because
-the drops of the block and the chip grid add, the chip must hold its own
-drop at the block's M8 and M9 pins within its share of the rail.
+Run r31 gives 43.02 mW on the sustained workload at TT, of which the four
+SRAMs take 27.30 mW and the logic 15.72 mW (release 1.1's r24: 43.27, 27.30
+and 15.97 mW, release 1.0.1's r13: 45.5, 27.3 and 18.2 mW). The logic
+power of run r31 has not been broken down by group. In release 1.1's r24
+the clock network (tree buffers, clock gates and register clock pins) took
+8.87 mW of the logic power, and the registers' own power, logic, hold cells
+and other buffers the rest (run record Power and area of run r24 by group).
+
+The static IR drop of r31 is 1.04% (7.3 mV) on VDD and 0.99% (6.9 mV) on
+VSS, against a limit of 2.5% for each rail, with ideal supplies on the 21 M9
+pin shapes of each rail. Sign-off takes each SRAM at the power of its
+typical view on the workload (2.8 mW in r31) and adds the 4 mW that the
+specification assumes, so the analysis counts about 6.8 mW for each SRAM.
+With 6.8 mW added in place of 4 mW (about 9.6 mW for each SRAM) the drop of
+the same layout is 1.07% (7.5 mV) on VDD and 1.01% (7.1 mV) on VSS, still
+within the limit (``make ir-sram-workload``, run in ``make signoff``).
+Release 1.1's r24 gave 1.24% and release 1.0.1's r13 1.14% in that
+configuration. Because the drops of the block and the chip grid add, the
+chip must hold its own drop at the block's M8 and M9 pins within its share
+of the rail.
 
 SRAM timing view
 ----------------
@@ -401,8 +431,8 @@ and hold 50 ps). These figures therefore rest on it and are estimates:
 * the timing of the Liberty models where it passes through those paths,
 * the SRAMs' 27.30 mW of the workload power.
 
-The static IR figures rest on SRAM powers of 4 and 6.8 mW rather than on a
-view at each corner.
+The static IR figures rest on the typical view's SRAM power with 4 or
+6.8 mW added, rather than on a view at each corner.
 
 Fetch engine
 ------------
@@ -497,28 +527,32 @@ Hand-off views
 
 All of them are built by ``make views`` from the final database into
 ``build/scrb/views``, and the committed ones are copied to ``views/``. The
-committed views are those of run r24 (release 1.1); release 1.0.1's, of run
-r13, stay at its commit, 92c81bf. Each Liberty model is written in a timer session of
-its own corner, so the fast model carries the fast clock to output, and
-from the functional constraints without ``set_driving_cell``, so that the
-arcs leave out the clock port's driver, which the chip provides.
+committed views are those of run r31 (commit 20e89dd), which is not
+released. Release 1.1's views, of run r24, stay at its commit, b35ce5c, and
+release 1.0.1's, of run r13, at 92c81bf. Each Liberty model is written in a
+timer session of its own corner, so the fast model carries the fast clock to
+output, and from the functional constraints without ``set_driving_cell``, so
+that the arcs leave out the clock port's driver, which the chip provides.
 
 The 1.1 GHz grade
 -----------------
 
-``scrb_1100`` is a second speed grade of the block, with the same RTL, pins,
+``scrb_1100`` is a second speed grade of the block, with the same pins,
 outline and supply straps and ``core_clk`` at 1.1 GHz. It drops into the
 slot of the 1.0 GHz grade ``scrb``, so a chip can change grades without
 moving the block, its pins or the routing to them. The grade is not
 released, and release 1.1 stays the release of ``scrb``. A chip that needs
-a signed-off block uses the 1.0 GHz grade's views.
+a signed-off block uses the 1.0 GHz grade's views. The grade's layout of
+record (run g3) was laid out from the RTL before the reset mends of commit
+4bc9626 and has not been laid out again, so the grade's figures below are
+g3's.
 
 Views by grade
 ~~~~~~~~~~~~~~
 
 Each grade has its own views, built by ``make views`` or ``make
-LEVEL=scrb_1100 views``. The grade's text views are committed under
-``views/`` once it has a layout of record, and none is there yet.
+LEVEL=scrb_1100 views``. The grade's text views, of run g3, are committed
+under ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -541,16 +575,17 @@ LEVEL=scrb_1100 views``. The grade's text views are committed under
      - ``build/scrb/views``
      - ``build/scrb_1100/views``
    * - layout
-     - run r24, release 1.1
-     - no layout of record yet
+     - run r31, not released (release 1.1: run r24)
+     - run g3, not released
 
 The two abstracts describe the same slot. The grade's must equal
 ``views/scrb.lef`` but for its header line, which names the run of its
 layout, and ``make test-slot`` fails the grade's build when its outline, a
-pin, a supply strap or the obstruction differs. The Liberty models and SDC
-files belong to their own grade's layout and are never mixed with the other
-grade's. The cell is ``scrb`` in both, so a chip reads the Liberty pair of
-one grade only.
+pin, a supply strap or the obstruction differs. The abstract of r31 passes
+the same comparison against ``views/scrb_1100.lef``. The Liberty models and
+SDC files belong to their own grade's layout and are never mixed with the
+other grade's. The cell is ``scrb`` in both, so a chip reads the Liberty pair
+of one grade only.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
