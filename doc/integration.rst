@@ -117,7 +117,7 @@ are these:
      - 174.2 ps
      - 142.2 ps
    * - ``core_clk`` skew at the registers
-     - 84.6 ps (sign-off, run r24), 76.4 ps (targets script)
+     - 58.7 ps (sign-off), 76.4 ps (targets script)
      - 60.9 ps (targets script)
      - 53.3 ps (targets script)
    * - ``core_clk`` at registers and SRAM clock pins, mean and max, with

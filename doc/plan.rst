@@ -523,9 +523,14 @@ area at RTL freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit c1c9487 (WINDOW_DEPTH 9), the last commit that
-changed ``rtl/``. Later RTL changes need a reason from a report, a review or a
-failing test. Synthesis of the frozen RTL gives 55,465 cells and 12,770 um2,
+The RTL is frozen at commit 4bc9626 (WINDOW_DEPTH 9), the last commit that
+changed ``rtl/``: it mends the reset boundaries of release 1.1, whose RTL was
+frozen at c1c9487. Later RTL changes need a reason from a report, a review or
+a failing test. The outline below was derived at c1c9487, and the block
+keeps it: the mended netlist is 13,521 um2 after the scan swap, 16.5 um2
+more, and starts at 52.1% in the same core, since 52% would need a die
+larger than the specification allows. Synthesis at c1c9487 gives 55,465
+cells and 12,770 um2,
 of which the four SRAMs are 5,618 um2 and the standard cells 7,152 um2 (8,485
 flops). The scan swap raises this to 13,503 um2, since an ``SDFHx1`` is
 larger than the ``DFFHQN`` it replaces. At 52% utilization the core is

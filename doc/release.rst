@@ -2,9 +2,11 @@ Release notes
 =============
 
 ``scrb`` is the RAID 6 parity-verify scrub engine, one flat ASAP7 macro with
-four 256x128 SRAMs at 1.0 GHz at SS. These notes go with the hand-off views
-of the layout of record of release 1.1, run r24 (``runs/route_r24.rst``).
-A 1.1 GHz grade of the same block, ``scrb_1100``, has a layout of record
+four 256x128 SRAMs at 1.0 GHz at SS. The committed hand-off views are those
+of run r31 (``runs/route_r31.rst``), the layout of record of the RTL that
+mends three reset boundaries of release 1.1 (section The reset mends). That
+layout is signed off but not released. Release 1.1, run r24, is the last
+release. A 1.1 GHz grade of release 1.1's RTL, ``scrb_1100``, has a layout
 (run g3) and is not released (section Release 1.2).
 
 Status
@@ -32,8 +34,13 @@ minutes, with all sixteen project faults caught
 (``runs/release_1.0.1.rst``). Every release is built from its commit, as
 the next section describes.
 
-Release 1.2 has not been made. Release 1.1 stays the release of ``scrb``,
-whose layout of record stays r24 with the views committed for it.
+Release 1.2 has not been made. Release 1.1 stays the last release of
+``scrb``; its views are those committed at b35ce5c.
+
+The RTL that mends three reset boundaries is frozen at 4bc9626, and its
+layout of record is r31 (flow of b915f01, views at 20e89dd). The record run
+on r31 at 20e89dd gave ``SIGNOFF PASS`` with 30 checks passed. It has had no
+release run and no clean ``make signoff`` of its own commit.
 
 Releases
 --------
@@ -73,6 +80,12 @@ tags.
      - r26 (``runs/rebuild_r26.rst``), g1 and g3 (``runs/route_g3.rst``)
      - ``signoff/scrb.toml``, 1.0 GHz, and ``signoff/scrb_1100.toml``,
        1.1 GHz
+   * - the reset mends
+     - not released
+     - r31, RTL 4bc9626, flow b915f01, views at 20e89dd
+     - r29 (``make signoff`` at 93ac03a), r31 and its record run at 20e89dd
+       (``runs/route_r31.rst``)
+     - ``signoff/scrb.toml``, 1.0 GHz
 
 A release is built in a clean clone at its commit (``git checkout
 b35ce5c`` for release 1.1), with the lock of that release's time at
@@ -84,6 +97,45 @@ off, and ``signoff run signoff/scrb.toml --release`` repeats the release
 run. The release commits of 1.0.1 and 1.1 change no input of the layout or
 the views of the commits that their layouts were built at. Release 1.0's
 release run used r15's build of 10f11cf.
+
+The reset mends
+~~~~~~~~~~~~~~~
+
+The RTL of commit 4bc9626 changes release 1.1 at three reset boundaries.
+``eg_tvalid`` and ``ring_out_valid`` now fall at the first edge that samples
+their reset pin low, like the other handshake outputs, so no beat or flit
+leaves after that edge. The ring reply (``x_rdata``, ``x_err``) has no reset
+and holds until the next request is captured, so a read answered as a core
+reset begins returns the value that the core answered with, or the error bit
+with data 0. The shift mode now times ``scan_en`` on both clocks. The block
+keeps release 1.1's die, core, pins and supply straps, and its abstract
+equals release 1.1's but for its header line, so it drops into the same slot.
+
+.. list-table:: r31 against its targets (record run at 20e89dd unless noted)
+   :header-rows: 1
+
+   * - target
+     - r31
+   * - ``SIGNOFF PASS``
+     - 30 checks passed; frozen, antenna, levels and record n/a
+   * - setup at SS at least 0
+     - +41.6 ps (``fr_ready`` into a clock gate's enable)
+   * - hold at least 0
+     - +16.8, +12.1 and +8.3 ps at SS, TT and FF
+   * - clock-pin slew at TT at most 60 ps, port-register skew at most 50 ps
+     - 58.99 ps, 31.4 ps at SS
+   * - cell slew at most 320 ps
+     - 314.8 ps
+   * - static IR drop at most 2.5%
+     - 1.04% on VDD, 0.99% on VSS
+   * - die at most 27,980 um2, 16-member stripe at most 2,100 cycles
+     - 27,973 um2, 2,048 cycles
+   * - clock insertion at most 350 ps at SS (targets script)
+     - mean 248.5 ps, max 283.8 ps
+   * - power on the workload (reported)
+     - 43.02 mW, SRAMs 27.30 mW
+   * - project faults caught
+     - 16 of 16, three of them the mends taken out again
 
 Release 1.2
 ~~~~~~~~~~~
@@ -388,3 +440,8 @@ of the requirements is open for it. For the 1.1 GHz grade it holds five
 items: the bench's ``core_reset`` run, the same run at gate level on the
 synthesized and final netlists, and coverage and mutants, all for the
 reason given in section Release 1.2.
+
+For the layout of the reset mends, r31, a release run and a clean
+``make signoff`` of its commit have not been run. The 1.1 GHz grade's g3
+was built from the RTL before the mends, and its shift constraints still
+hold ``scan_en`` at 1, so its sign-off does not time ``scan_en``.

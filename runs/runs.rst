@@ -520,6 +520,56 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,123
      - ``rebuild_r26.rst``
+   * - r27
+     - mended RTL, depth 9, commit d268619
+     - ``make signoff`` in a clean clone; the core sized from the mended netlist gave a die of 28,005 um2 against the goal's 27,980; stopped in clock tree synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route_r31.rst``
+   * - r28
+     - mended RTL, depth 9, commit 6b9abe5
+     - ``make signoff`` in a clean clone in release 1.1's die and core; routed clean; sign-off at c47be43 passed 27 checks and failed clocks (96.1 ps clock-pin slew), crossings and rebuilt (configuration) and record; pins moved from release 1.1's
+     - +9.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,131
+     - ``route_r31.rst``
+   * - r29
+     - mended RTL, depth 9, commit 93ac03a
+     - ``make signoff`` in a clean clone with release 1.1's pins; stopped after the final database: a 136-load net at 390 ps of slew and 64 ps of clock-pin slew
+     - -12.5
+     - n/a
+     - +7.7
+     - 0
+     - 0
+     - n/a
+     - ``route_r31.rst``
+   * - r30
+     - mended RTL, depth 9, commit 5f618a6
+     - from r29's placement with the far-leaf rule on registers and clock gates; 105 registers later than 350 ps after the tree; stopped in global routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route_r31.rst``
+   * - r31
+     - mended RTL 4bc9626, depth 9, flow b915f01
+     - ``make signoff`` from r29's placement; record run at 20e89dd: SIGNOFF PASS, 30 checks passed; layout of record of the mended RTL
+     - +41.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,127
+     - ``route_r31.rst``
    * - s1
      - frozen RTL, depth 9, r24's layout
      - study: r24 and its synthesis netlist timed at 909 ps; 268 endpoints fail, 223 of them from ``u_window.head0_tag[0]`` (``_98065_``) through its 122-load net

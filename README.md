@@ -9,92 +9,130 @@ and a correction strip where one exists, leave on a 128-bit egress port. A
 four-entry lock table answers host write notifies in exactly three cycles and
 requeues stripes that a write made stale. The block is one flat ASAP7 macro,
 `scrb`, with four 256x128 SRAMs, at 1.0 GHz at the SS corner. A 1.1 GHz
-grade of the same RTL, pins and outline, `scrb_1100`, is laid out and
-closed but not released (section The 1.1 GHz grade).
+grade of release 1.1's RTL, pins and outline, `scrb_1100`, is laid out but
+not released (section The 1.1 GHz grade).
 
-![Cells of the layout of record by unit, with the four SRAMs](runs/layout_r24_units.png)
+![Cells of the layout of record by unit, with the four SRAMs](runs/layout_r31_units.png)
 
 The SRAM row is on the south edge of the east half (P0, channel, Q0, P1,
 channel, Q1), the ingress ports and lane groups on the west, the accumulator
 between them, and the localizer, egress and lock table by their east pins.
-The clock tree of the same layout is in `runs/clock_tree_r24.png`.
+The clock tree of the same layout (run r31) is in `runs/clock_tree_r31.png`.
 
 ## Status
 
-Release 1.1 of `scrb` recovers power and area on the RTL, outline, pins,
-targets and locked bench of release 1.0.1. Its layout of record is run r24
-(`runs/route_r24.rst`), built by the flow of commit 00e6800, and its views
-and record figures are committed at b637b8d. Run r25, `make signoff` in a
-clean clone of b637b8d with the locked limits beside it, an empty HOME and
-8 threads, rebuilt the same final database in 2 h 26 min and gave SIGNOFF
-PASS: 31 checks passed, frozen, antenna and levels had nothing to judge,
-the views equal a fresh build and every record figure matched
-(`runs/release_1.1.rst`). Release 1.1 is commit b35ce5c: in
-the same clone, moved to b35ce5c, `signoff run signoff/scrb.toml --release`
-gave SIGNOFF PASS with nothing open in 49 minutes, 31 checks passed and all
-sixteen project faults caught (`runs/release_1.1.rst`). Release 1.1 is
-signed off. The RTL is frozen at commit c1c9487 (WINDOW_DEPTH 9).
+The RTL is frozen at commit 4bc9626, which mends three reset boundaries of
+release 1.1 (section Changes from release 1.1). Its layout of record is run
+r31 (`runs/route_r31.rst`), built by the flow of commit b915f01 in the same
+die, core, pins and supply straps as release 1.1: the abstract equals
+release 1.1's but for its header line. The views of r31 are committed at
+20e89dd. The record run of sign-off on r31 at 20e89dd, with those views
+in place, gave SIGNOFF PASS: 30 checks passed, and frozen, antenna
+and levels had nothing to judge (`runs/route_r31.rst`).
 
-Release 1.1 stays the release of `scrb`. The 1.1 GHz grade `scrb_1100` has
-its layout of record in run g3 (`runs/route_g3.rst`), which passes every
-sign-off check but those that rest on the locked bench's `+test=core_reset`
-run. That run's 400-cycle core reset is shorter than its own ring accesses
-at the grade's clock (`runs/bench_1100.rst`), so the bench, coverage,
-mutant and gate-level checks of the grade stand in `tb/pending` and its
-sign-off can reach SIGNOFF OPEN at best. A release needs SIGNOFF PASS with
-nothing open, so release 1.2 is not made. Run r26 rebuilt the 1.0 GHz
-grade's final database with the scripts that both grades share
-(`runs/rebuild_r26.rst`).
+r31 is not itself a clean build. It is run r29's clone (`make signoff` in a
+clean clone of 93ac03a, with an empty HOME and 8 threads) moved to b915f01,
+with the tree and every later stage removed, so `make signoff` rebuilt it
+from clock tree synthesis on r29's placement. Its own sign-off failed
+`rebuilt`, before its views were committed, and its faults and record
+checks did not run: the process was stopped for memory while a second
+sign-off ran beside it. A `make signoff` of the final commit from an empty
+folder has not been run; r26 showed that the flow repeats every stage
+exactly from the same inputs.
+
+The mended layout is not released. Release 1.1 (commit b35ce5c, layout r24)
+stays the last release of `scrb`, and release 1.2, the 1.1 GHz grade, is
+not made (section The 1.1 GHz grade).
 
 Release 1.0.1 is commit 92c81bf, signed off by
 `signoff run --release` with nothing open (`runs/release_1.0.1.rst`) on r17,
-the clean rebuild of its layout of record r13 at commit 4906cd3.
+the clean rebuild of its layout of record r13 at commit 4906cd3. Release 1.1
+is commit b35ce5c, signed off by its release run with nothing open
+(`runs/release_1.1.rst`) after r25, the clean rebuild of r24 at b637b8d.
 
-The two releases side by side. Release 1.1's figures are r24's sign-off in
+The mended layout beside release 1.1. r31's figures are those of its record
+run unless the row names another source. Release 1.1's are r24's sign-off in
 `make signoff` at commit 00e6800 and the record run of the same layout
-(`runs/route_r24.rst`), unless the row names another run.
+(`runs/route_r24.rst`).
 
-| target | limit | release 1.0.1: r17 at 4906cd3 | release 1.1: r24 at 00e6800 | from |
+| target | limit | r31: RTL 4bc9626, flow b915f01 | release 1.1: r24 at 00e6800 | from |
 |---|---|---|---|---|
-| setup at SS, routed, extracted, 5% OCV | 1.0 GHz, slack >= 0; release 1.1: >= +20 ps | +23.9 ps | +20.5 ps | sign-off |
-| hold at SS, TT and FF | slack >= 0; release 1.1: >= +3.5 ps | +12.0, +10.6, +3.5 ps | +24.4, +15.8, +8.3 ps | sign-off |
-| hold on port paths | release 1.1: >= +10 ps | +3.5 ps at FF (`scan_in[27]`) | +23.9 ps at FF (`scan_in[9]`) | sign-off's timing tables |
-| `accum_loop` path group (every path into an entry) | slack >= 0 | +208.0 ps setup at SS, +3.5 ps hold at FF | +219.3 ps setup at SS, +11.6 ps hold at FF | `make accum-paths`, sign-off |
-| clock insertion | <= 350 ps at every flop and SRAM clock pin at SS | mean 260.9 ps, max 304.5 ps | mean 257.8 ps, max 312.5 ps | targets script |
-| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 53.3 ps | 58.2 ps | sign-off |
-| port-register skew (sign-off's ASAP7 bar) | within 50 ps of the mean arrival | 33.3 ps at SS | 37.9 ps at SS | sign-off |
-| cell slew | Liberty's 320 ps; release 1.1: <= 315 ps | 319.2 ps | 307.6 ps | sign-off |
-| static IR drop, SRAMs at 4 mW | <= 2.5% per rail | 1.12% VDD (7.8 mV), 1.05% VSS | 1.21% VDD (8.5 mV), 1.10% VSS | sign-off |
-| static IR drop, SRAMs at 6.8 mW (their view's workload power) | reported | 1.14% (r17) | 1.24% VDD (8.7 mV), 1.12% VSS | `make ir-sram-workload` |
+| setup at SS, routed, extracted, 5% OCV | 1.0 GHz, slack >= 0; release 1.1: >= +20 ps | +41.6 ps (`fr_ready` into a clock gate's enable) | +20.5 ps | sign-off |
+| hold at SS, TT and FF | slack >= 0; release 1.1: >= +3.5 ps | +16.8, +12.1, +8.3 ps | +24.4, +15.8, +8.3 ps | sign-off |
+| hold on port paths | release 1.1: >= +10 ps | +26.3 ps at FF (`wn0_stripe[13]`), outputs +34.8 ps (`eg_tdata[74]`) | +23.9 ps at FF (`scan_in[9]`) | views' flat timing, sign-off |
+| `scan_en` in the shift mode | timed, slack >= 0 | setup +4,791 ps at SS (into `u_ring.data[14]`, under the one-period bound), hold +61.2 ps at FF | not timed (held at 1) | sign-off passes the shift mode; figures from OpenSTA on sign-off's parasitics of the record run |
+| `accum_loop` path group (every path into an entry) | slack >= 0 | +165.1 ps setup at SS, +8.3 ps hold at FF | +219.3 ps setup at SS, +11.6 ps hold at FF | `make accum-paths`, sign-off |
+| clock insertion | <= 350 ps at every flop and SRAM clock pin at SS | mean 248.5 ps, max 283.8 ps | mean 257.8 ps, max 312.5 ps | targets script |
+| clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 58.99 ps | 58.2 ps | sign-off |
+| port-register skew (sign-off's ASAP7 bar) | within 50 ps of the mean arrival | 31.4 ps at SS | 37.9 ps at SS | sign-off |
+| cell slew | Liberty's 320 ps; release 1.1: <= 315 ps | 314.8 ps | 307.6 ps | sign-off |
+| static IR drop, SRAMs at 4 mW | <= 2.5% per rail | 1.04% VDD (7.3 mV), 0.99% VSS | 1.21% VDD (8.5 mV), 1.10% VSS | sign-off |
+| static IR drop, SRAMs at their view's workload power | reported | 1.07% VDD (7.5 mV), 1.01% VSS | 1.24% VDD (8.7 mV), 1.12% VSS | `make ir-sram-workload` |
 | DRC, LVS, routing | clean | clean, no signal above M7 | clean, no signal above M7 | sign-off (DRC on its sampled windows, see below) |
-| die area (goal) | <= 27,980 um2 | 27,973 um2 (236.5 x 118.3 um) | 27,973 um2, the same outline | sign-off |
-| power on the workload | reported | 45.5 mW (SRAMs 27.3) | 43.27 mW (SRAMs 27.30) | sign-off |
-| logic power (power less the SRAMs' share) | release 1.1: <= 16.4 mW | 18.2 mW | 15.97 mW | sign-off, `make breakdown` |
-| standard-cell area (`cell_area_um2`) | release 1.1: <= 8,148 um2 | 8,577.6 um2 | 8,123.1 um2 | sign-off |
-| hold cells (cells of hold repair, by name) | release 1.1: <= 2,525 | 6,133 | 1,495 | `make breakdown` |
-| clock buffers, clock gates | reported | 737 (`BUFx16f`, `BUFx12`) and 318 dummy loads, 50 | 738 (leaves `BUFx6f`, `BUFx16f` below the accumulator's gates), 50 | `make breakdown` |
-| routed wire | reported | 468,356 um | 415,665 um | sign-off |
-| 16-member stripe (goal) | <= 2,100 cycles | 2,048 (workload), 2,065 in the worst order | the same (RTL unchanged) | sign-off |
+| die area (goal), outline and pins | <= 27,980 um2 | 27,973 um2, release 1.1's die, core and pins | 27,973 um2 (236.5 x 118.3 um) | sign-off, `make test-slot` |
+| power on the workload | reported | 43.02 mW (SRAMs 27.30) | 43.27 mW (SRAMs 27.30) | sign-off |
+| logic power (power less the SRAMs' share) | release 1.1: <= 16.4 mW | 15.72 mW | 15.97 mW | sign-off |
+| standard-cell area (`cell_area_um2`) | release 1.1: <= 8,148 um2 | 8,127.1 um2 | 8,123.1 um2 | sign-off |
+| routed wire | reported | 405,490 um | 415,665 um | sign-off |
+| 16-member stripe (goal) | <= 2,100 cycles | 2,048 (workload), 2,065 in the worst order | the same | sign-off |
 | write-notify answer | 3 cycles | exactly 3 on all 75,039 answers | the same | targets script |
 | gate-level runs | all pass | 24 of 24 on both netlists | 24 of 24 | sign-off |
-| coverage | 90% of lines and branches | 98.0% lines, 97.1% branches | the same | sign-off |
-| mutants | 85% and 70% | 96.7% (29 of 30), 100% control | the same; the survivor is proved equivalent on the RTL | sign-off, `make mutant-proofs` |
-| project faults | each caught | 16 of 16 (release run) | 16 of 16 (release run at b35ce5c) | sign-off |
-| hand-off views | equal to a fresh build, never better than flat timing | 5 of 5 (`rebuilt`); port groups 1.2 to 10.8 ps below flat | 5 of 5 in the record run; port groups 1.2 to 11.5 ps below flat | sign-off, `make test-views` |
+| coverage | 90% of lines and branches | 98.0% lines, 97.2% branches | 98.0%, 97.1% | sign-off |
+| mutants | 85% and 70% | 96.7% (29 of 30), 100% control; the survivor is proved equivalent on the RTL | the same | sign-off, `make mutant-proofs` |
+| project faults | each caught | 16 of 16 (record run) | 16 of 16 (release run at b35ce5c) | sign-off |
+| hand-off views | equal to a fresh build, never better than flat timing | 5 of 5 (`rebuilt`); port groups 1.3 to 11.5 ps below flat | 5 of 5; 1.2 to 11.5 ps below flat | sign-off, `make test-views` |
 | abstract routed to | no pin-access error, no open net, no violation | 186 of 186 nets, 0 violations | 186 of 186 nets, 0 violations | `make test-abstract` |
-| scan | at most 320 flops a chain, shift through every chain | 40 chains of 211 to 236 flops, all shift | 40 chains of 198 to 236 flops, all shift | scan shift script |
-| size | about 50,000 cells | 55,461 at synthesis, 61,162 placed | 55,461 at synthesis, 56,009 placed | sign-off |
-| utilization, outline | 52% at the start, 2:1 | 52.0% at floorplan, 54.7% routed | 52.0% at floorplan, 52.9% routed | targets script |
-| SLVT share | <= 28% of cells | 0.3% (194 cells) | 0.2% (87 cells) | targets script |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of r17 and in the release run | SIGNOFF PASS in the record run on r24 (30 passed, record written) and in `make signoff` of r25 at b637b8d (31 passed); frozen, antenna, levels n/a | sign-off |
-| release | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 passed, faults 16 of 16, record 16 of 16, in 42 min (at 92c81bf) | SIGNOFF PASS, 31 passed, faults 16 of 16, record 16 of 16, in 49 min (at b35ce5c) | `signoff run --release` |
+| scan | at most 320 flops a chain, shift through every chain | 40 chains of 197 to 236 flops, all shift | 40 chains of 198 to 236 flops, all shift | scan shift script |
+| size | about 50,000 cells | 55,460 at synthesis, 55,729 placed | 55,461 at synthesis, 56,009 placed | sign-off, targets script |
+| utilization, outline | 52% at the start, 2:1 | 52.1% at floorplan, 52.9% routed | 52.0% at floorplan, 52.9% routed | targets script |
+| SLVT share | <= 28% of cells | 0.1% (72 cells) | 0.2% (87 cells) | targets script |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run at 20e89dd (30 passed); frozen, antenna, levels n/a | SIGNOFF PASS in `make signoff` of r25 at b637b8d (31 passed) | sign-off |
+| release | SIGNOFF PASS, nothing open | not released | SIGNOFF PASS, 31 passed, faults 16 of 16, in 49 min (at b35ce5c) | `signoff run --release` |
 
-The hold on port paths is the worst minimum slack over the paths that start
-or end at a port in sign-off's own timing tables of each mode and corner.
-Release 1.0.1's gate-level, coverage, mutant and fault figures are those of
-its release run at 92c81bf; release 1.1's are those of r24's `make signoff`
-and, for the faults, of its release run at b35ce5c, which gave the same
-coverage and mutant figures.
+The hold on port paths is the worst minimum slack over the ports in the
+flat timing that `make views` builds from the same layout and extraction.
+r31's project scripts (scan shift, four-state check, targets, the views'
+pair test, the routed abstract, the accumulate paths and the IR drop at the
+SRAMs' workload power) ran in its `make signoff` and passed.
+
+### Changes from release 1.1
+
+The RTL changes at three reset boundaries, found after release 1.1:
+
+- `eg_tvalid` and `ring_out_valid` took only the registered reset, so at
+  the first edge that samples the reset pin low they still loaded as in
+  normal operation. A node reset alone as a core access completed sent a
+  reply header without its data flit, and the next node misread the packets
+  after it. A beat waiting on egress with `eg_tready` low stayed valid after
+  that edge and could be taken from a stripe that the reset then lost. Both
+  now also take the pin, as the other four handshake outputs did.
+- The core cleared the ring reply (`x_rdata`, `x_err`) at the edge of a
+  core reset that cleared `x_ack`, while the ring node may take the reply
+  up to two ring cycles later. A STATUS read answered as a reset began then
+  returned 0 without the error bit, and near the capture edge the reply
+  changed inside the crossing bound. The reply now has no reset and holds
+  until the next request is captured.
+- The shift mode held `scan_en` at 1, so no sign-off mode timed it. It is
+  now free in the shift mode, with a budget on both clocks.
+
+New tests fail on the RTL of release 1.1 and on a patch that takes each
+mend out (three project faults): the top-level bench's core and ring reset
+runs check both valid outputs from the first edge of a reset, hold a record
+and a correction beat on egress into a core reset, and reset a node alone
+at every ring edge of a local read, a core read and a push that it holds;
+the ring unit bench resets the core in each core cycle from `x_ack` to the
+node's capture of a STATUS read.
+
+The mended netlist is 16.5 um2 larger, and at 52% it would need a die of
+28,005 um2 against the goal's 27,980. The block therefore keeps release
+1.1's die and core (52.1% at the floorplan) and release 1.1's pins, placed
+at the floorplan from its abstract, so that it drops into the same slot.
+Three flow settings came from runs r28 and r29 (`runs/route_r31.rst`): far
+registers of a clock leaf get a leaf buffer of their own, a buffer that
+drives clock gates alone across more than 75 um becomes `BUFx16f`, and
+global routing splits nets of more than 100 loads. The hand-off models give
+an output two clock-to-output arcs where one cannot serve both setup and
+hold.
 
 ### Changes from release 1.0.1
 
@@ -181,28 +219,34 @@ r15's build of the same layout (`runs/signoff_release.rst`).
 Closed: the interface specification with the outcome of every collision at
 a shared address or resource, the plan and its as-built floorplan and clock
 structure, the review table, the ordering protocol models, the reference
-model, the full RTL (frozen), the top-level bench and fourteen unit benches,
-constraints for both modes, the flow from RTL to GDS with its ECO stage, the
-timing triage, the hand-off views with their two-instance and routing
-tests, the integration notes, sixteen project faults and the release notes
-(`doc/release.rst`). Sign-off's pending list is empty.
+model, the full RTL (frozen at 4bc9626), the top-level bench and fourteen
+unit benches, constraints for both modes with `scan_en` timed in the shift
+mode, the flow from RTL to GDS with its ECO stage, the timing triage, the
+hand-off views with their two-instance and routing tests, the integration
+notes, sixteen project faults and the release notes (`doc/release.rst`).
+Sign-off's pending list holds only the 1.1 GHz grade's `core_reset` items.
 
 Known limits, which sign-off passes but which integration should know
 (`doc/release.rst`, section Known limits):
 
 - The SRAM has a typical view only, so its paths and its power (27.30 mW of
-  the 43.27 mW in r24) are estimates. The IR drop with each SRAM at its
-  view's workload power (6.8 mW) is now computed in `make signoff`, 1.24% on
-  r24, beside the required figure at 4 mW.
-- Thin margins in release 1.1: setup at SS is +20.5 ps against the
-  release's +20 ps (the window's `entry_map` paths), and the die is 7 um2
-  inside its goal. Release 1.0.1's thin hold (+3.5 ps at FF) and slew
-  (319.2 ps) margins are gone (+8.3 ps and 307.6 ps).
+  the 43.02 mW in r31) are estimates. The IR drop with each SRAM at its
+  view's workload power is computed in `make signoff`, 1.07% on r31, beside
+  the required figure at 4 mW. The integration notes' reading of sign-off's
+  IR setting (that it adds `macro_mw` to each SRAM's own workload power, so
+  the figure at "4 mW" counts about 6.8 mW a SRAM) has not been checked
+  against the tool, and the figures of earlier runs describe the setting as
+  the SRAM's whole power.
+- Thin margins on r31: clock-pin slew is 58.99 ps against sign-off's 60 ps,
+  cell slew 314.8 ps against release 1.1's own bar of 315 ps (Liberty's
+  limit is 320 ps), hold at FF +8.3 ps, and the die is 7 um2 inside its
+  goal with a starting utilization of 52.1%.
 - Sign-off's DRC deck runs on 58 of the die's 288 windows and leaves about
-  40,000 markers in 15 or 16 rules that stock blocks break too (40,076 in
-  r24's `make signoff`). Two more draws on r24 (`signoff run --only drc
-  --seed 1` and `--seed 2`, 58 windows each) passed, as two did on release
-  1.0's layout. The whole die has not been run through the deck.
+  40,000 markers in 15 or 16 rules that stock blocks break too (40,565 in
+  r31's record run). Two more draws on r24 (`signoff run --only drc --seed 1`
+  and `--seed 2`, 58 windows each) passed, as two did on release 1.0's
+  layout; none was drawn on r31. The whole die has not been run through the
+  deck.
 - Sign-off's equivalence and RTL checks compare with `scan_en` low and leave
   the scan outputs out. The scan shift script shifts a pattern through
   every chain of the final netlist instead.
@@ -211,7 +255,9 @@ Known limits, which sign-off passes but which integration should know
   routed pair is not checked against the block's GDS.
 - The models' output arcs read up to 11.5 ps below the flat slack, because the
   flat timing credits the clock path that the launching register shares
-  with its reference register, which a single arc cannot carry.
+  with its reference register, which a single arc cannot carry. Where the
+  setup and hold needs of an output cannot share one arc, the model carries
+  two (none in r31's views, one in r28's).
 - Scan chains are dealt out by clock leaf after the tree, but between
   leaves 591 hops remain, and their hold rests on the ordering of the
   leaves and on hold cells rather than on lock-up latches.
@@ -226,12 +272,23 @@ Known limits, which sign-off passes but which integration should know
   setting, and that bench measures at the window's ports rather than at
   ingress. The counter proof reads the counter registers, so a ring read
   after the wrap is not checked.
+- The new reset checks have weaknesses of their own. The egress case holds
+  a beat at two points (the record and about the fortieth correction beat),
+  not at a beat that first becomes valid at the reset's first edge. The top
+  bench's STATUS reads run with STATUS at 0, so only the ring unit bench
+  sees a reply cleared by the reset, and that bench runs at one clock pair.
+  The node-reset sweep takes its range of edges from a trial run just before
+  it. A node reset at the edge where it takes a header still loses that
+  header, which the specification rules out by resetting a node alone only
+  while no packet is on its links.
+- A clean `make signoff` of the final commit has not been run (section
+  Status).
 
 
 ## The 1.1 GHz grade
 
-`scrb_1100` is the same RTL, netlist, pins and outline at a core clock of
-909 ps at SS, with the port budgets of the requirements in absolute time
+`scrb_1100` is release 1.1's RTL, netlist, pins and outline at a core
+clock of 909 ps at SS, with the port budgets of the requirements in absolute time
 (`constraints/scrb_1100/`, `signoff/scrb_1100.toml`). Figures are those of
 run g3 at commit d656bf0 (`runs/route_g3.rst`), sign-off's record run with
 its views in place, unless the row names another source.
@@ -284,10 +341,17 @@ in the integration notes.
 
 Open for the grade:
 
-- The locked bench's `+test=core_reset` run fails at the grade's clock
+- g3 was built from the RTL before the reset mends of commit 4bc9626
+  (section Status), and the grade has not been laid out again since. Its
+  netlists lack the mends, so the bench's new reset checks would fail on
+  them at gate level, and its committed views are those of the older RTL.
+- The grade's shift constraints still hold `scan_en` at 1, so its sign-off
+  does not time `scan_en`. The 1.0 GHz grade's shift mode now times it.
+- The bench's `+test=core_reset` run fails at the grade's clock
   (`runs/bench_1100.rst`, run b1), with the checks that need every run to
   pass. The design answers every access of that run as the interface
-  specification requires.
+  specification requires. Passing needs a longer reset in that existing
+  run, which the bench may not change.
 - The bench's `+test=ring` run passes only at a whole ratio of the two
   clocks, so the grade's design description runs the core at exactly
   10/11 ns with 1 fs precision. The constraints keep the locked 909 ps.
@@ -305,6 +369,7 @@ A release is named by its commit. The repository carries no release tags.
 | 1.0.1 | 92c81bf | r13, rebuilt by r17 | r17 (`make signoff` at 4906cd3), release run at 92c81bf (`runs/release_1.0.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.1 | b35ce5c | r24 (flow of 00e6800, views at b637b8d) | r24 (`runs/route_r24.rst`), r25 (`make signoff` at b637b8d), release run at b35ce5c (`runs/release_1.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.2 | not released | r24 for `scrb`; g3 for `scrb_1100` (not signed off) | r26, g1, g3 | `signoff/scrb.toml`, 1.0 GHz, and `signoff/scrb_1100.toml`, 1.1 GHz |
+| the reset mends | not released | r31 (RTL 4bc9626, flow b915f01, views at 20e89dd) | r29 (`make signoff` at 93ac03a), r31 (`runs/route_r31.rst`), record run at 20e89dd | `signoff/scrb.toml`, 1.0 GHz |
 
 To build a release, check out its commit in a clean clone and put the lock
 of that release's time at `../shared/lock`, where the sign-off command's
@@ -324,13 +389,14 @@ the views. Release 1.0's release run used r15's build of 10f11cf.
 ## Hand-off views
 
 `make views` builds the views from the final database into
-`build/scrb/views`, and `make signoff` builds them too. The small text views
+`build/scrb/views`, and `make signoff` builds them too. The committed views
+of `scrb` are those of run r31. The small text views
 are committed under `views/` and compared with a fresh build by sign-off's
 `rebuilt` check; the others are built only.
 
 | view | file | committed |
 |---|---|---|
-| abstract LEF (pins on their edges, VDD and VSS on the M8 and M9 straps, M1 to M7 obstructed but for a window round each pin) | `views/scrb.lef` | yes |
+| abstract LEF (pins on their edges, VDD and VSS on the M8 and M9 straps, M1 to M7 obstructed but for a window round each pin); r31's equals release 1.1's but for its header line | `views/scrb.lef` | yes |
 | Liberty timing models, functional mode, SS and FF, brought to the flat timing at every port | `views/scrb_SS.lib`, `views/scrb_FF.lib` | yes |
 | constraints for integration, by mode | `views/scrb_func.sdc`, `views/scrb_shift.sdc` | yes |
 | GDS | `build/scrb/views/scrb.gds` | no |
@@ -386,7 +452,11 @@ built-in slang front end, OpenROAD, Verilator, Icarus Verilog, SymbiYosys
 with Z3, KLayout and Python 3, and `$PYTHON_EXE` must name a Python with the klayout module for
 the routed layout picture. `make model` needs Debian's `rumur`. From an
 empty folder `make signoff` took 2 h 26 min on 8 cores in r25 (2 h 13 min in r17, 41 min of it
-in detailed routing and 20 min in sign-off). `signoff run signoff/scrb.toml
+in detailed routing and 20 min in sign-off). In r29 the flow took 1 h 7 min
+to the final database, 27 min of it in detailed routing. Two sign-off runs
+at once ran out of the machine's 48 GB in their faults check, so run one at
+a time. `make pins-release` writes `flow/pins_release_1.1.tcl`, the pin
+places of release 1.1's abstract that the floorplan takes. `signoff run signoff/scrb.toml
 --release` then took 42 minutes, and it needs the locked limits beside the
 checkout for its lock check. `make views` and both view tests need OpenSTA's
 `sta` as well.
