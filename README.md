@@ -74,7 +74,7 @@ run unless the row names another source. Release 1.1's are r24's sign-off in
 | logic power (power less the SRAMs' share) | release 1.1: <= 16.4 mW | 15.72 mW | 15.97 mW | sign-off |
 | standard-cell area (`cell_area_um2`) | release 1.1: <= 8,148 um2 | 8,127.1 um2 | 8,123.1 um2 | sign-off |
 | hold cells (cells of hold repair, by name) | release 1.1: <= 2,525 | 1,550 | 1,495 | instance names of the final database |
-| clock buffers | reported | 705 and 4 SRAM clock buffers, 30 more than the tree builder's from the far-leaf rule's 21 | 738 | instance names of the final database |
+| clock buffers | reported | 705, 21 of them from the far-leaf rule, and 4 SRAM clock buffers | 738 | instance names of the final database |
 | routed wire | reported | 405,490 um | 415,665 um | sign-off |
 | 16-member stripe (goal) | <= 2,100 cycles | 2,048 (workload), 2,065 in the worst order | the same | sign-off |
 | write-notify answer | 3 cycles | exactly 3 on all 75,039 answers | the same | targets script |
