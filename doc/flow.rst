@@ -224,10 +224,21 @@ Floorplan
 ---------
 
 ``flow/floorplan.py`` runs on a copy of the floorplan database and returns
-Tcl for the macros and the pin regions. The core is sized by
-``CORE_UTILIZATION`` at 52% of the scan netlist's area with an aspect of 2:1,
-and the margins are 4.32 um west and east and 2.16 um north and south, so the
-die is 2:1 as well.
+Tcl for the macros and the pin regions. The die and core are release 1.1's
+(``DIE_AREA`` 0 0 236.529 118.265, ``CORE_AREA`` 4.32 2.16 232.2 116.1),
+which ``CORE_UTILIZATION`` at 52% of its scan netlist gave with an aspect of
+2:1 and margins of 4.32 um west and east and 2.16 um north and south. The
+mended netlist of 4bc9626 is 16.5 um2 larger, and 52% of it would need a die
+of 28,005 um2 against the specification's 27,980 (run r27), so it starts at
+52.1% in that outline. ``flow/check_floorplan.py`` holds both grades to
+52 +- 3% at the floorplan and to the outline of ``views/scrb.lef``.
+
+Every signal pin is placed at the floorplan where release 1.1's abstract has
+it (``flow/pins_release_1.1.tcl`` through ``FOOTPRINT_TCL``, written by
+``make pins-release`` from that abstract), so the IO placement step has
+nothing left to place and the block keeps its slot. In r28 the IO placer
+placed the pins afresh inside their regions and moved 509 items of the
+abstract.
 
 * The SRAMs stand in ``SRAM_ROW`` order (P0 MY, Q0 R0, P1 MY, Q1 R0) on the
   core's south edge, from the centre line eastwards. The script checks from
@@ -240,9 +251,9 @@ die is 2:1 as well.
 * Every macro keeps 1.08 um (four rows) free on all sides. The same figure is
   the halo for tapcell, the macro placer's check and the SRAM power grid.
 * Each edge lists its port groups in order, and a group gets a share of the
-  edge in proportion to its ports. The pin placer then orders the pins inside
-  each region. The scan pins take only the part of the south edge west of the
-  SRAM row.
+  edge in proportion to its ports. Release 1.1's pins were ordered inside
+  these regions by the pin placer. The scan pins take only the part of the
+  south edge west of the SRAM row.
 
 The power grid (``flow/pdn.tcl``):
 
@@ -334,6 +345,17 @@ After the tree, ``flow/clock_post.tcl`` does the following:
   split near the registers. Leaves below the accumulator's entry gates keep
   ``CLOCK_LEAF_BUFFER_ACCUM`` (``BUFx16f``), and so do the wide leaves of
   the 1.1 GHz grade (section The 1.1 GHz grade).
+* Registers farther than ``CLOCK_LEAF_FAR`` (35 um) from their leaf buffer
+  move to buffers of their own, one for each 35 um square that holds some,
+  of the same cell and fed from the same net, so they keep the leaf's level.
+  In r28 six registers 40 um from their ``BUFx6f`` reached 96 ps of
+  clock-pin slew at TT. Clock gates stay where they are: moving them as
+  well in r30 loaded the upper levels, and 105 registers arrived later than
+  350 ps. In r31 the rule moved 58 registers to 21 buffers.
+* Once the tree's other edits are done, a buffer that drives clock gates
+  alone, spread over more than ``CLOCK_GATE_LEAF_SPAN`` (75 um), becomes
+  ``BUFx16f``. In r29 a ``BUFx6f`` near the root fed nine gates across
+  238 um at up to 114 ps, and the registers below one of them reached 64 ps.
 * While a register arrives later than 315 ps at SS, the tree builder's delay
   buffer nearest to it on its clock path is taken out. The builder balances
   the gated branches against the register tree with delay buffers and
@@ -474,8 +496,11 @@ nets between the channels and the east column over the top of the row
 (``runs/clock_tree_r11.rst``). M8 and M9 carry only the supply straps,
 which are the block's supply pins.
 
-The global route stage repairs slew, capacitance and setup again on the
-routed estimate. Slew is repaired with a margin of 20% (``SLEW_MARGIN``),
+The global route stage repairs slew, capacitance, fanout and setup again on
+the routed estimate. ``flow/route_layers.tcl`` sets a fanout limit of 100
+(``ROUTE_MAX_FANOUT``) for it: in r29 a ``BUFx24`` drove 136 gates from one
+corner of their patch over 415 vias, and after detailed routing the far
+pins reached 390 ps of slew, which the estimate had not shown. Slew is repaired with a margin of 20% (``SLEW_MARGIN``),
 because 46 pins of r1 came out of detailed routing up to 23% over the
 320 ps limit. The stage's own repair bars the delay cells again, so it is
 given a hold margin of -1 ns and leaves hold alone. A hold exception from
