@@ -355,7 +355,7 @@ After the tree, ``flow/clock_post.tcl`` does the following:
 * Once the tree's other edits are done, a buffer that drives clock gates
   alone, spread over more than ``CLOCK_GATE_LEAF_SPAN`` (75 um), becomes
   ``BUFx16f``. In r29 a ``BUFx6f`` near the root fed nine gates across
-  238 um at up to 114 ps, and the registers below one of them reached 64 ps.
+  238 um at up to 114 ps, and the registers below one of them reached 62 ps.
 * While a register arrives later than 315 ps at SS, the tree builder's delay
   buffer nearest to it on its clock path is taken out. The builder balances
   the gated branches against the register tree with delay buffers and
