@@ -408,12 +408,14 @@ and other buffers the rest (run record Power and area of run r24 by group).
 
 The static IR drop of r31 is 1.04% (7.3 mV) on VDD and 0.99% (6.9 mV) on
 VSS, against a limit of 2.5% for each rail, with ideal supplies on the 21 M9
-pin shapes of each rail. Sign-off takes each SRAM at the power of its
-typical view on the workload (2.8 mW in r31) and adds the 4 mW that the
-specification assumes, so the analysis counts about 6.8 mW for each SRAM.
-With 6.8 mW added in place of 4 mW (about 9.6 mW for each SRAM) the drop of
-the same layout is 1.07% (7.5 mV) on VDD and 1.01% (7.1 mV) on VSS, still
-within the limit (``make ir-sram-workload``, run in ``make signoff``).
+pin shapes of each rail. Sign-off's analysis counts 43.0 mW in all, so
+each SRAM enters it at about 6.8 mW. We read this as the typical view's own
+power on the workload (2.8 mW in r31) with the 4 mW of the specification
+added, which the tool's documentation has not been checked against. With
+6.8 mW set in place of 4 mW (about 9.6 mW for each SRAM on that reading) the
+drop of the same layout is 1.07% (7.5 mV) on VDD and 1.01% (7.1 mV) on VSS,
+still within the limit (``make ir-sram-workload``, run in ``make
+signoff``).
 Release 1.1's r24 gave 1.24% and release 1.0.1's r13 1.14% in that
 configuration. Because the drops of the block and the chip grid add, the
 chip must hold its own drop at the block's M8 and M9 pins within its share
