@@ -17,10 +17,11 @@ abstract equals release 1.1's but for the header line. The mended netlist is
 16.5 um2 larger than release 1.1's and starts at 52.1% utilization in that
 outline.
 
-Release 1.1 (layout of record r24) is the last release. It has the RTL,
-outline, pins and port budgets of release 1.0.1 (layout of record r13), with
-a new clock tree, scan chain order, hold repair and ECO. No release run has
-been made on r31, so r31 is not released. A 1.1 GHz grade of the same block
+Run r31 is the layout of record of release 1.1.1 (commit d087eb7), which
+mends three reset boundaries of release 1.1 (layout of record r24). Release
+1.1 has the RTL, outline, pins and port budgets of release 1.0.1 (layout of
+record r13), with a new clock tree, scan chain order, hold repair and ECO,
+and release 1.1.1 keeps its outline, pins and supply straps. A 1.1 GHz grade of the same block
 has a layout of record (run g3) and is not released either (section The
 1.1 GHz grade). Everything before that section describes the 1.0 GHz grade.
 
@@ -577,7 +578,7 @@ under ``views/``.
      - ``build/scrb/views``
      - ``build/scrb_1100/views``
    * - layout
-     - run r31, not released (release 1.1: run r24)
+     - run r31, release 1.1.1 (release 1.1: run r24)
      - run g3, not released
 
 The two abstracts describe the same slot. The grade's must equal

@@ -3,10 +3,9 @@ Release notes
 
 ``scrb`` is the RAID 6 parity-verify scrub engine, one flat ASAP7 macro with
 four 256x128 SRAMs at 1.0 GHz at SS. The committed hand-off views are those
-of run r31 (``runs/route_r31.rst``), the layout of record of the RTL that
-mends three reset boundaries of release 1.1 (section The reset mends). That
-layout is signed off but not released. Release 1.1, run r24, is the last
-release. A 1.1 GHz grade of release 1.1's RTL, ``scrb_1100``, has a layout
+of run r31 (``runs/route_r31.rst``), the layout of record of release 1.1.1,
+whose RTL mends three reset boundaries of release 1.1 (section Release
+1.1.1). A 1.1 GHz grade of release 1.1's RTL, ``scrb_1100``, has a layout
 (run g3) and is not released (section Release 1.2).
 
 Status
@@ -37,10 +36,14 @@ the next section describes.
 Release 1.2 has not been made. Release 1.1 stays the last release of
 ``scrb``; its views are those committed at b35ce5c.
 
-The RTL that mends three reset boundaries is frozen at 4bc9626, and its
-layout of record is r31 (flow of b915f01, views at 20e89dd). The record run
-on r31 at 20e89dd gave ``SIGNOFF PASS`` with 30 checks passed. It has had no
-release run and no clean ``make signoff`` of its own commit.
+Release 1.1.1 is commit d087eb7. Its RTL, which mends three reset
+boundaries, is frozen at 4bc9626, and its layout of record is r31 (flow of
+b915f01, views at 20e89dd). The record run on r31 at 20e89dd gave ``SIGNOFF
+PASS`` with 30 checks passed, and ``signoff run signoff/scrb.toml
+--release`` on r31's build at d087eb7 gave ``SIGNOFF PASS`` with nothing
+open in 38 minutes: 31 checks passed, nineteen project faults caught and 16
+of 16 record figures matched. No clean ``make signoff`` of its commit has
+been run.
 
 Releases
 --------
@@ -80,11 +83,11 @@ tags.
      - r26 (``runs/rebuild_r26.rst``), g1 and g3 (``runs/route_g3.rst``)
      - ``signoff/scrb.toml``, 1.0 GHz, and ``signoff/scrb_1100.toml``,
        1.1 GHz
-   * - the reset mends
-     - not released
+   * - 1.1.1
+     - d087eb7
      - r31, RTL 4bc9626, flow b915f01, views at 20e89dd
-     - r29 (``make signoff`` at 93ac03a), r31 and its record run at 20e89dd
-       (``runs/route_r31.rst``)
+     - r29 (``make signoff`` at 93ac03a), r31 and its record run at 20e89dd,
+       the release run at d087eb7 (``runs/route_r31.rst``)
      - ``signoff/scrb.toml``, 1.0 GHz
 
 A release is built in a clean clone at its commit (``git checkout
@@ -98,8 +101,8 @@ run. The release commits of 1.0.1 and 1.1 change no input of the layout or
 the views of the commits that their layouts were built at. Release 1.0's
 release run used r15's build of 10f11cf.
 
-The reset mends
-~~~~~~~~~~~~~~~
+Release 1.1.1
+~~~~~~~~~~~~~
 
 The RTL of commit 4bc9626 changes release 1.1 at three reset boundaries.
 ``eg_tvalid`` and ``ring_out_valid`` now fall at the first edge that samples
@@ -441,7 +444,7 @@ items: the bench's ``core_reset`` run, the same run at gate level on the
 synthesized and final netlists, and coverage and mutants, all for the
 reason given in section Release 1.2.
 
-For the layout of the reset mends, r31, a release run and a clean
-``make signoff`` of its commit have not been run. The 1.1 GHz grade's g3
+For release 1.1.1 (layout r31), a clean ``make signoff`` of its commit has
+not been run. The 1.1 GHz grade's g3
 was built from the RTL before the mends, and its shift constraints still
 hold ``scan_en`` at 1, so its sign-off does not time ``scan_en``.

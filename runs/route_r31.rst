@@ -229,5 +229,20 @@ r31's views were committed at 20e89dd, and the record run
      - release 1.1's
      - release 1.1's
 
-Not checked on r31: a clean ``make signoff`` of its commit, further DRC
-draws beyond sign-off's 58 windows, and a release run.
+Release run
+-----------
+
+In the same copy of r31's build, moved to commit d087eb7, which changes no
+input of the layout or the views of 20e89dd, the release run took 38
+minutes alone on the machine:
+
+::
+
+    PASS  faults       19 of 19 items passed, 1309 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS scrb: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.1.1 is commit d087eb7.
+
+Not checked on r31: a clean ``make signoff`` of its commit, and DRC draws
+beyond sign-off's 58 windows.

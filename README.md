@@ -22,7 +22,7 @@ The clock tree of the same layout (run r31) is in `runs/clock_tree_r31.png`.
 ## Status
 
 The RTL is frozen at commit 4bc9626, which mends three reset boundaries of
-release 1.1 (section Changes from release 1.1). Its layout of record is run
+release 1.1 (section Changes in release 1.1.1). Its layout of record is run
 r31 (`runs/route_r31.rst`), built by the flow of commit b915f01 in the same
 die, core, pins and supply straps as release 1.1: the abstract equals
 release 1.1's but for its header line. The views of r31 are committed at
@@ -40,9 +40,12 @@ sign-off ran beside it. A `make signoff` of the final commit from an empty
 folder has not been run; r26 showed that the flow repeats every stage
 exactly from the same inputs.
 
-The mended layout is not released. Release 1.1 (commit b35ce5c, layout r24)
-stays the last release of `scrb`, and release 1.2, the 1.1 GHz grade, is
-not made (section The 1.1 GHz grade).
+Release 1.1.1 is commit d087eb7, the mended RTL with layout r31: in the
+copy of r31's build that the record run used, moved to d087eb7, `signoff run signoff/scrb.toml
+--release` gave SIGNOFF PASS with nothing open in 38 minutes, 31 checks
+passed, all nineteen project faults caught and 16 of 16 record figures
+matched (`runs/route_r31.rst`). Release 1.1.1 is signed off. Release 1.2,
+the 1.1 GHz grade, is not made (section The 1.1 GHz grade).
 
 Release 1.0.1 is commit 92c81bf, signed off by
 `signoff run --release` with nothing open (`runs/release_1.0.1.rst`) on r17,
@@ -89,7 +92,7 @@ run unless the row names another source. Release 1.1's are r24's sign-off in
 | utilization, outline | 52% at the start, 2:1 | 52.1% at floorplan, 52.9% routed | 52.0% at floorplan, 52.9% routed | targets script |
 | SLVT share | <= 28% of cells | 0.1% (72 cells) | 0.2% (87 cells) | targets script |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run at 20e89dd (30 passed); frozen, antenna, levels n/a | SIGNOFF PASS in `make signoff` of r25 at b637b8d (31 passed) | sign-off |
-| release | SIGNOFF PASS, nothing open | not released | SIGNOFF PASS, 31 passed, faults 16 of 16, in 49 min (at b35ce5c) | `signoff run --release` |
+| release | SIGNOFF PASS, nothing open | release 1.1.1: SIGNOFF PASS, 31 passed, faults 19 of 19, record 16 of 16, in 38 min (at d087eb7) | SIGNOFF PASS, 31 passed, faults 16 of 16, in 49 min (at b35ce5c) | `signoff run --release` |
 
 The hold on port paths is the worst minimum slack over the ports in the
 flat timing that `make views` builds from the same layout and extraction.
@@ -97,7 +100,7 @@ r31's project scripts (scan shift, four-state check, targets, the views'
 pair test, the routed abstract, the accumulate paths and the IR drop at the
 SRAMs' workload power) ran in its `make signoff` and passed.
 
-### Changes from release 1.1
+### Changes in release 1.1.1
 
 The RTL changes at three reset boundaries, found after release 1.1:
 
@@ -357,9 +360,9 @@ Open for the grade:
 - The bench's `+test=ring` run passes only at a whole ratio of the two
   clocks, so the grade's design description runs the core at exactly
   10/11 ns with 1 fs precision. The constraints keep the locked 909 ps.
-- `make signoff-grades` from one clean checkout and the release runs of both
-  configurations have not been run. The record run of g3 ran in a copy of
-  the working tree that did not yet hold the pending list.
+- `make signoff-grades` from one clean checkout and the grade's release run
+  have not been run. The record run of g3 ran in a copy of the working tree
+  that did not yet hold the pending list.
 
 ## Releases
 
@@ -371,7 +374,7 @@ A release is named by its commit. The repository carries no release tags.
 | 1.0.1 | 92c81bf | r13, rebuilt by r17 | r17 (`make signoff` at 4906cd3), release run at 92c81bf (`runs/release_1.0.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.1 | b35ce5c | r24 (flow of 00e6800, views at b637b8d) | r24 (`runs/route_r24.rst`), r25 (`make signoff` at b637b8d), release run at b35ce5c (`runs/release_1.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.2 | not released | r24 for `scrb`; g3 for `scrb_1100` (not signed off) | r26, g1, g3 | `signoff/scrb.toml`, 1.0 GHz, and `signoff/scrb_1100.toml`, 1.1 GHz |
-| the reset mends | not released | r31 (RTL 4bc9626, flow b915f01, views at 20e89dd) | r29 (`make signoff` at 93ac03a), r31 (`runs/route_r31.rst`), record run at 20e89dd | `signoff/scrb.toml`, 1.0 GHz |
+| 1.1.1 | d087eb7 | r31 (RTL 4bc9626, flow b915f01, views at 20e89dd) | r29 (`make signoff` at 93ac03a), r31 and its record run at 20e89dd, release run at d087eb7 (`runs/route_r31.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 
 To build a release, check out its commit in a clean clone and put the lock
 of that release's time at `../shared/lock`, where the sign-off command's
