@@ -592,12 +592,12 @@ built and judged as the base variant. The items that still fail stand in
 ``tb/pending``, the project's narrowing of the locked bench's pending list.
 It holds rows of the 1.1 GHz grade only, and none of ``scrb``.
 
-The specification's IR drop limit assumes 4 mW for each SRAM, while the
-SRAM's typical view gives about 6.8 mW on the workload, an estimate that
-rests on that view alone.
-``signoff/scrb_sram_workload.toml`` is a second sign-off configuration with
-each SRAM at 6.8 mW and the same 2.5% limit, of which only the IR check is
-run (``make ir-sram-workload``, part of ``make signoff``). Limit files that
+The specification's IR drop limit assumes 4 mW for each SRAM. Sign-off adds
+the limit file's 4 mW to the 2.8 mW that the SRAM's typical view gives on the
+workload, so its IR figure counts 6.8 mW a SRAM.
+``signoff/scrb_sram_workload.toml`` is a second sign-off configuration that
+adds 6.8 mW (9.6 mW a SRAM) under the same 2.5% limit, of which only the IR
+check is run (``make ir-sram-workload``, part of ``make signoff``). Limit files that
 are included cannot override one another, so it repeats the block's kind,
 kit and limits instead of including them.
 
@@ -1123,8 +1123,8 @@ is the same as before the grade was added.
      - ``design.json``, ``core_clk`` at 1.0 ns, 1 ps precision
      - ``design_1100.json``, ``core_clk`` at 0.9090909 ns, 1 fs precision
    * - IR drop at the SRAMs' workload power
-     - ``signoff/scrb_sram_workload.toml``, 6.8 mW a SRAM
-     - ``signoff/scrb_1100_sram_workload.toml``, 7.1 mW a SRAM
+     - ``signoff/scrb_sram_workload.toml``, 6.8 mW added to each SRAM
+     - ``signoff/scrb_1100_sram_workload.toml``, 7.1 mW added to each SRAM
    * - build and sign-off folders
      - ``build/scrb``, ``build/signoff``
      - ``build/scrb_1100``, ``build/signoff/scrb_1100``

@@ -409,14 +409,14 @@ and other buffers the rest (run record Power and area of run r24 by group).
 
 The static IR drop of r31 is 1.04% (7.3 mV) on VDD and 0.99% (6.9 mV) on
 VSS, against a limit of 2.5% for each rail, with ideal supplies on the 21 M9
-pin shapes of each rail. Sign-off's analysis counts 43.0 mW in all, so
-each SRAM enters it at about 6.8 mW. We read this as the typical view's own
-power on the workload (2.8 mW in r31) with the 4 mW of the specification
-added, which the tool's documentation has not been checked against. With
-6.8 mW set in place of 4 mW (about 9.6 mW for each SRAM on that reading) the
-drop of the same layout is 1.07% (7.5 mV) on VDD and 1.01% (7.1 mV) on VSS,
-still within the limit (``make ir-sram-workload``, run in ``make
-signoff``).
+pin shapes of each rail. Sign-off adds the limit file's 4 mW to the power
+that the SRAM's typical view gives on the workload (2.8 mW in r31), so each
+SRAM enters the analysis at 6.8 mW, more than the 4 mW that the IR limit
+assumes. The tool's layout help states this for ``macro_mw``, and the IR
+script of r31's release run lists each SRAM at 6.82 mW. With 6.8 mW added in
+place of 4 mW (9.6 mW for each SRAM) the drop of the same layout is 1.07%
+(7.5 mV) on VDD and 1.01% (7.1 mV) on VSS, still within the limit (``make
+ir-sram-workload``, run in ``make signoff``).
 Release 1.1's r24 gave 1.24% and release 1.0.1's r13 1.14% in that
 configuration. Because the drops of the block and the chip grid add, the
 chip must hold its own drop at the block's M8 and M9 pins within its share
@@ -435,7 +435,8 @@ and hold 50 ps). These figures therefore rest on it and are estimates:
 * the SRAMs' 27.30 mW of the workload power.
 
 The static IR figures rest on the typical view's SRAM power with 4 or
-6.8 mW added, rather than on a view at each corner.
+6.8 mW added, rather than on a view at each corner. Of the SRAMs' 27.30 mW,
+16 mW is the added 4 mW for each SRAM.
 
 Fetch engine
 ------------
@@ -633,9 +634,10 @@ Budgets count from the block's mean register clock arrival as in the
 same way. On the grade's layout of record (run g3) the mean register clock
 arrival of ``core_clk`` is 231.7, 173.8 and 142.2 ps at SS, TT and FF, and
 that of ``ring_clk`` 107.6, 80.1 and 64.5 ps. The grade's IR
-configuration at the SRAMs' workload power counts 7.1 mW for each SRAM, a
-quarter of the 28.36 mW that sign-off gives the four SRAMs on the grade's
-workload (on r24's database), against 6.8 mW in the 1.0 GHz grade.
+configuration adds 7.1 mW to each SRAM, a quarter of the 28.36 mW that
+sign-off gives the four SRAMs on the grade's workload (on r24's database),
+against 6.8 mW in the 1.0 GHz grade. With the typical view's own 3.1 mW, each
+SRAM counts 10.2 mW there.
 
 Figures of the layout of record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -241,7 +241,7 @@ Release 1.1
   the accumulator's entry gates; the tree has no dummy loads.
 * The ECO keeps 5 ps inside the slew limit, slows any gate that drives a
   hold miss, and makes a scan register that drives one directly RVT.
-* The static IR drop with each SRAM at 6.8 mW is computed in ``make
+* The static IR drop with 6.8 mW added to each SRAM is computed in ``make
   signoff`` (1.24% on r24) and is no longer a known limit.
 
 The power and area breakdowns of both layouts are ``runs/power_area_r17.rst``
@@ -361,11 +361,11 @@ layout is r13's.
      - 60 ps, 50 ps
      - 53.3 ps, 33.3 ps
      - 58.2 ps, 37.9 ps
-   * - static IR drop, 4 mW per SRAM
+   * - static IR drop, 4 mW added to each SRAM
      - <= 2.5% per rail
      - 1.12% on VDD, 1.05% on VSS
      - 1.21% on VDD, 1.10% on VSS
-   * - static IR drop, 6.8 mW per SRAM
+   * - static IR drop, 6.8 mW added to each SRAM
      - reported
      - 1.14% (r17)
      - 1.24% on VDD, 1.12% on VSS
@@ -396,9 +396,10 @@ Known limits
 * The SRAM (``fakeram_256x128``) has a typical view only. Its timing gets a
   derate of 10% at every corner, 5% more than the logic's, and every figure
   that rests on it is an estimate: the SRAM read and write paths, the hold
-  at its inputs, its share of the power (4 mW each in the specification's
-  IR budget, about 6.8 mW each on the sustained workload) and the static IR
-  drop, which ``make signoff`` computes at both SRAM powers.
+  at its inputs, its share of the power and the static IR drop. Sign-off adds
+  the specification's 4 mW to the view's own 2.8 mW on the sustained
+  workload, so its IR figure counts 6.8 mW a SRAM, and ``make signoff`` also
+  computes the drop with 6.8 mW added.
 * The models' output arcs read up to 11.5 ps below the block's flat slack,
   because the flat timing credits the clock path that the launching
   register shares with its reference register, which one arc cannot carry.

@@ -1,6 +1,6 @@
-# Static IR drop of the 1.1 GHz grade with each SRAM at the power its typical
-# view gives on the grade's workload instead of the specification's 4 mW.
-# Included limit files cannot override one another, so this file repeats the
+# Static IR drop of the 1.1 GHz grade with 7.1 mW added to each SRAM instead
+# of 4 mW. Sign-off adds macro_mw to the typical view's own 3.1 mW on the
+# grade's workload, so each SRAM counts 10.2 mW here. Included limit files cannot override one another, so this file repeats the
 # block's kind, kit and limits in place of including them. Run only its ir
 # check (make LEVEL=scrb_1100 ir-sram-workload).
 kind = "block"

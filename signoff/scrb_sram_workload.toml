@@ -1,5 +1,6 @@
-# Static IR drop with each SRAM at the power its typical view gives on the
-# workload (6.8 mW) instead of the specification's 4 mW. Included limit files
+# Static IR drop with 6.8 mW added to each SRAM instead of 4 mW. Sign-off adds
+# macro_mw to the typical view's own 2.8 mW, so each SRAM counts 9.6 mW here
+# and 6.8 mW in the block's own sign-off. Included limit files
 # cannot override one another, so this file repeats the block's kind, kit and
 # limits in place of including them. Run only its ir check:
 #   signoff run signoff/scrb_sram_workload.toml --only ir --out build/signoff/ir_sram_workload

@@ -69,8 +69,8 @@ run unless the row names another source. Release 1.1's are r24's sign-off in
 | clock-pin slew (sign-off's ASAP7 bar) | <= 60 ps at TT | 58.99 ps | 58.2 ps | sign-off |
 | port-register skew (sign-off's ASAP7 bar) | within 50 ps of the mean arrival | 31.4 ps at SS | 37.9 ps at SS | sign-off |
 | cell slew | Liberty's 320 ps; release 1.1: <= 315 ps | 314.8 ps | 307.6 ps | sign-off |
-| static IR drop, SRAMs at 4 mW | <= 2.5% per rail | 1.04% VDD (7.3 mV), 0.99% VSS | 1.21% VDD (8.5 mV), 1.10% VSS | sign-off |
-| static IR drop, SRAMs at their view's workload power | reported | 1.07% VDD (7.5 mV), 1.01% VSS | 1.24% VDD (8.7 mV), 1.12% VSS | `make ir-sram-workload` |
+| static IR drop, 4 mW added to each SRAM (6.8 mW a SRAM) | <= 2.5% per rail | 1.04% VDD (7.3 mV), 0.99% VSS | 1.21% VDD (8.5 mV), 1.10% VSS | sign-off |
+| static IR drop, 6.8 mW added to each SRAM (9.6 mW a SRAM) | reported | 1.07% VDD (7.5 mV), 1.01% VSS | 1.24% VDD (8.7 mV), 1.12% VSS | `make ir-sram-workload` |
 | DRC, LVS, routing | clean | clean, no signal above M7 | clean, no signal above M7 | sign-off (DRC on its sampled windows, see below) |
 | die area (goal), outline and pins | <= 27,980 um2 | 27,973 um2, release 1.1's die, core and pins | 27,973 um2 (236.5 x 118.3 um) | sign-off, `make test-slot` |
 | power on the workload | reported | 43.02 mW (SRAMs 27.30) | 43.27 mW (SRAMs 27.30) | sign-off |
@@ -166,9 +166,8 @@ was judged after the tree or at global routing (`runs/recovery_r18.rst`).
   drives a hold miss directly RVT when its paths keep 30 ps of setup. In
   r23 one such shift hop kept 2.55 ps at FF; in r24 the swap took sign-off's
   worst hold at FF to +8.3 ps.
-- The static IR drop with each SRAM at its view's workload power (6.8 mW)
-  is computed in `make signoff` (`make ir-sram-workload`) and is no longer a
-  known limit.
+- The static IR drop with 6.8 mW added to each SRAM is computed in
+  `make signoff` (`make ir-sram-workload`) and is no longer a known limit.
 
 Tried and dropped: power recovery at global routing (25 minutes for 0.1% of
 area) and gating of the reset-over-enable registers in synthesis (a new
@@ -234,14 +233,15 @@ Sign-off's pending list holds only the 1.1 GHz grade's `core_reset` items.
 Known limits, which sign-off passes but which integration should know
 (`doc/release.rst`, section Known limits):
 
-- The SRAM has a typical view only, so its paths and its power (27.30 mW of
-  the 43.02 mW in r31) are estimates. The IR drop with each SRAM at its
-  view's workload power is computed in `make signoff`, 1.07% on r31, beside
-  the required figure at 4 mW. The integration notes' reading of sign-off's
-  IR setting (that it adds `macro_mw` to each SRAM's own workload power, so
-  the figure at "4 mW" counts about 6.8 mW a SRAM) has not been checked
-  against the tool, and the figures of earlier runs describe the setting as
-  the SRAM's whole power.
+- The SRAM has a typical view only, so its paths and its power are
+  estimates. The view gives 2.8 mW a SRAM on the workload, and sign-off
+  adds the locked `macro_mw` of 4 mW to each SRAM instance (the `[power]`
+  section of the tool's layout help, and the SRAM lines of its IR script in
+  r31's release run). The IR figure of sign-off therefore counts 6.8 mW a
+  SRAM, more than the 4 mW of the requirements, and 16 mW of the SRAMs'
+  27.30 mW on the workload come from that setting. `make ir-sram-workload`
+  adds 6.8 mW, so it counts 9.6 mW a SRAM. Records of runs before r31 call
+  the setting the SRAM's whole power.
 - Thin margins on r31: clock-pin slew is 58.99 ps against sign-off's 60 ps,
   cell slew 314.8 ps against release 1.1's own bar of 315 ps (Liberty's
   limit is 320 ps), hold at FF +8.3 ps, and the die is 7 um2 inside its
@@ -310,8 +310,8 @@ its views in place, unless the row names another source.
 | clock insertion | <= 350 ps at every flop and SRAM clock pin at SS | mean 247.9 ps, max 295.6 ps (SRAMs 203.2 ps) | targets script |
 | utilization at floorplan, outline | <= 52.0%, the 1.0 GHz grade's | 52.0% (52.011%), 53.0% routed, the same die and core | floorplan check, targets script |
 | same slot | abstract equal to `views/scrb.lef` | equal but for the header line | `make test-slot` |
-| static IR drop, SRAMs at 4 mW | <= 2.5% per rail | 0.90% VDD, 1.14% VSS | sign-off |
-| static IR drop, SRAMs at 7.1 mW (their view's power on the grade's workload) | reported | 0.93% VDD, 1.16% VSS | `make LEVEL=scrb_1100 ir-sram-workload` |
+| static IR drop, 4 mW added to each SRAM (7.1 mW a SRAM) | <= 2.5% per rail | 0.90% VDD, 1.14% VSS | sign-off |
+| static IR drop, 7.1 mW added to each SRAM (10.2 mW a SRAM) | reported | 0.93% VDD, 1.16% VSS | `make LEVEL=scrb_1100 ir-sram-workload` |
 | logic power (power less the SRAMs' share) | <= 18.4 mW | 17.48 mW (45.85 total, SRAMs 28.38) | sign-off |
 | `cell_area_um2` | <= 8,577.6 um2 | 8,130.4 um2 | sign-off |
 | hold cells, SLVT share | <= 2,525, <= 28% of cells | 1,345, 0.5% (288 cells) | `make breakdown` (`runs/power_area_g3.rst`) |
