@@ -33,8 +33,7 @@ minutes, with all sixteen project faults caught
 (``runs/release_1.0.1.rst``). Every release is built from its commit, as
 the next section describes.
 
-Release 1.2 has not been made. Release 1.1 stays the last release of
-``scrb``; its views are those committed at b35ce5c.
+Release 1.2 has not been made.
 
 Release 1.1.1 is commit d087eb7. Its RTL, which mends three reset
 boundaries, is frozen at 4bc9626, and its layout of record is r31 (flow of
@@ -42,8 +41,11 @@ b915f01, views at 20e89dd). The record run on r31 at 20e89dd gave ``SIGNOFF
 PASS`` with 30 checks passed, and ``signoff run signoff/scrb.toml
 --release`` on r31's build at d087eb7 gave ``SIGNOFF PASS`` with nothing
 open in 38 minutes: 31 checks passed, nineteen project faults caught and 16
-of 16 record figures matched. No clean ``make signoff`` of its commit has
-been run.
+of 16 record figures matched. Run r32, ``make signoff`` in a clean clone of
+7613c28 (d087eb7 with documents changed only) from an empty build folder,
+rebuilt every database of r31 with the same hash in 2 h 03 min and gave
+``SIGNOFF PASS`` with 31 checks passed and 16 of 16 record figures matched
+(``runs/route_r31.rst``).
 
 Releases
 --------
@@ -445,7 +447,6 @@ items: the bench's ``core_reset`` run, the same run at gate level on the
 synthesized and final netlists, and coverage and mutants, all for the
 reason given in section Release 1.2.
 
-For release 1.1.1 (layout r31), a clean ``make signoff`` of its commit has
-not been run. The 1.1 GHz grade's g3
-was built from the RTL before the mends, and its shift constraints still
-hold ``scan_en`` at 1, so its sign-off does not time ``scan_en``.
+The 1.1 GHz grade's g3 was built from the RTL before the mends, and its
+shift constraints still hold ``scan_en`` at 1, so its sign-off does not time
+``scan_en``.

@@ -136,7 +136,7 @@ r31: the layout of record
 r31 is r29's clone moved to commit b915f01, with the tree and every later
 stage removed, so ``make signoff`` rebuilt it from clock tree synthesis on
 r29's placement. Synthesis, floorplan and placement are r29's, which read
-none of the changed settings. A clean build of b915f01 has not been run.
+none of the changed settings. The clean build r32 (below) repeats it.
 
 .. list-table::
    :header-rows: 1
@@ -244,5 +244,65 @@ minutes alone on the machine:
 
 Release 1.1.1 is commit d087eb7.
 
-Not checked on r31: a clean ``make signoff`` of its commit, and DRC draws
-beyond sign-off's 58 windows.
+r32: clean rebuild
+------------------
+
+r32 is ``make signoff`` in a clean clone of commit 7613c28 (release 1.1.1
+with its notes), from an empty build folder, alone on the machine at 8
+threads. It exited with status 0 after 2 h 03 min (the flow 66 min, of which
+detailed routing took 32 min). Every database of the flow, from synthesis to
+the final one, has the hash of r31's, and so do the final netlist and SDC.
+The final GDS differs from r31's only in the date fields of its 144 library
+and cell headers, the SPEF only in its date line, and the synthesis netlist
+only in the clone's path in its source attributes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - r31
+     - r32
+   * - ``2_floorplan.odb``
+     - d64cf9d14224
+     - d64cf9d14224
+   * - ``3_place.odb``
+     - f8671ee9092d
+     - f8671ee9092d
+   * - ``4_cts.odb``
+     - ac2a529847ef
+     - ac2a529847ef
+   * - ``5_2_route.odb``
+     - c6c29813a21d
+     - c6c29813a21d
+   * - ``6_final.odb``
+     - a32ea173c977
+     - a32ea173c977
+
+Its sign-off matched all 16 record figures:
+
+::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  faults       16 of 16 items passed, 393 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS scrb: 31 passed; not applicable: frozen, antenna, levels
+
+The rest of ``make signoff`` passed as in r31: the two-instance test (port
+groups 1.3 to 11.5 ps below flat at SS and FF), the routed abstract (186 of
+186 nets), the scan shift (40 chains of 197 to 236 flops), the four-state
+check, the targets script (insertion mean 248.5 ps and max 283.8 ps at SS,
+3-cycle notify answers on 75,039), the accumulate paths and the IR drop with
+6.8 mW added to each SRAM.
+
+DRC draws on r31
+----------------
+
+Sign-off's DRC deck runs on a random draw of 58 of the die's 288 windows of
+10 um. We ran ``signoff run signoff/scrb.toml --only drc --seed N`` on r31's
+build for N = 1 to 6, each of 58 windows and each passing with no marker
+outside the stock rules (39,790 to 40,131 stock markers a draw). The draws
+overlap, so with the record run's own draw they cover about 160 of the 288
+windows (each window placed by the centre of its smallest layer box in the
+drawn GDS, where the record draw's 58 windows came out as 57). The rest of
+the die has not been run through the deck.
+

@@ -570,6 +570,16 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - 0
      - 8,127
      - ``route_r31.rst``
+   * - r32
+     - mended RTL 4bc9626, depth 9, commit 7613c28
+     - ``make signoff`` in a clean clone from an empty folder, exit 0 in 2 h 03 min: every flow database equals r31's; SIGNOFF PASS, 31 checks passed, 16 of 16 record figures matched
+     - +41.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,127
+     - ``route_r31.rst``
    * - s1
      - frozen RTL, depth 9, r24's layout
      - study: r24 and its synthesis netlist timed at 909 ps; 268 endpoints fail, 223 of them from ``u_window.head0_tag[0]`` (``_98065_``) through its 122-load net

@@ -30,15 +30,13 @@ release 1.1's but for its header line. The views of r31 are committed at
 in place, gave SIGNOFF PASS: 30 checks passed, and frozen, antenna
 and levels had nothing to judge (`runs/route_r31.rst`).
 
-r31 is not itself a clean build. It is run r29's clone (`make signoff` in a
-clean clone of 93ac03a, with an empty HOME and 8 threads) moved to b915f01,
-with the tree and every later stage removed, so `make signoff` rebuilt it
-from clock tree synthesis on r29's placement. Its own sign-off failed
-`rebuilt`, before its views were committed, and its faults and record
-checks did not run: the process was stopped for memory while a second
-sign-off ran beside it. A `make signoff` of the final commit from an empty
-folder has not been run; r26 showed that the flow repeats every stage
-exactly from the same inputs.
+r31 itself was rebuilt from clock tree synthesis on the placement of run
+r29. Run r32, `make signoff` in a clean clone of commit 7613c28 from an
+empty build folder at 8 threads, exited with status 0 in 2 h 03 min. Every
+database of its flow, from synthesis to the final one, has the hash of
+r31's, and its sign-off gave SIGNOFF PASS with 31 checks passed and 16 of 16
+record figures matched (`runs/route_r31.rst`, section r32). The later
+commits change documents and comments only.
 
 Release 1.1.1 is commit d087eb7, the mended RTL with layout r31: in the
 copy of r31's build that the record run used, moved to d087eb7, `signoff run signoff/scrb.toml
@@ -248,10 +246,10 @@ Known limits, which sign-off passes but which integration should know
   goal with a starting utilization of 52.1%.
 - Sign-off's DRC deck runs on 58 of the die's 288 windows and leaves about
   40,000 markers in 15 or 16 rules that stock blocks break too (40,565 in
-  r31's record run). Two more draws on r24 (`signoff run --only drc --seed 1`
-  and `--seed 2`, 58 windows each) passed, as two did on release 1.0's
-  layout; none was drawn on r31. The whole die has not been run through the
-  deck.
+  r31's record run). Six more draws on r31 (`signoff run --only drc
+  --seed 1` to `--seed 6`, 58 windows each) passed. The draws overlap, so
+  with the record run's draw they cover about 160 of the 288 windows. The
+  whole die has not been run through the deck.
 - Sign-off's equivalence and RTL checks compare with `scan_en` low and leave
   the scan outputs out. The scan shift script shifts a pattern through
   every chain of the final netlist instead.
@@ -286,8 +284,6 @@ Known limits, which sign-off passes but which integration should know
   it. A node reset at the edge where it takes a header still loses that
   header, which the specification rules out by resetting a node alone only
   while no packet is on its links.
-- A clean `make signoff` of the final commit has not been run (section
-  Status).
 
 
 ## The 1.1 GHz grade
@@ -374,7 +370,7 @@ A release is named by its commit. The repository carries no release tags.
 | 1.0.1 | 92c81bf | r13, rebuilt by r17 | r17 (`make signoff` at 4906cd3), release run at 92c81bf (`runs/release_1.0.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.1 | b35ce5c | r24 (flow of 00e6800, views at b637b8d) | r24 (`runs/route_r24.rst`), r25 (`make signoff` at b637b8d), release run at b35ce5c (`runs/release_1.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.2 | not released | r24 for `scrb`; g3 for `scrb_1100` (not signed off) | r26, g1, g3 | `signoff/scrb.toml`, 1.0 GHz, and `signoff/scrb_1100.toml`, 1.1 GHz |
-| 1.1.1 | d087eb7 | r31 (RTL 4bc9626, flow b915f01, views at 20e89dd) | r29 (`make signoff` at 93ac03a), r31 and its record run at 20e89dd, release run at d087eb7 (`runs/route_r31.rst`) | `signoff/scrb.toml`, 1.0 GHz |
+| 1.1.1 | d087eb7 | r31 (RTL 4bc9626, flow b915f01, views at 20e89dd) | r29 (`make signoff` at 93ac03a), r31 and its record run at 20e89dd, release run at d087eb7, r32 (`make signoff` at 7613c28) (`runs/route_r31.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 
 To build a release, check out its commit in a clean clone and put the lock
 of that release's time at `../shared/lock`, where the sign-off command's
