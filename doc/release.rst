@@ -81,7 +81,8 @@ tags.
      - ``signoff/scrb.toml``, 1.0 GHz
    * - 1.2
      - not released
-     - r24 for ``scrb``; g3 for ``scrb_1100``, not signed off
+     - r31 for ``scrb``; none yet for ``scrb_1100`` (g3 is of release 1.1's
+       RTL and not signed off)
      - r26 (``runs/rebuild_r26.rst``), g1 and g3 (``runs/route_g3.rst``)
      - ``signoff/scrb.toml``, 1.0 GHz, and ``signoff/scrb_1100.toml``,
        1.1 GHz
@@ -146,12 +147,13 @@ Release 1.2
 ~~~~~~~~~~~
 
 Release 1.2 is planned to add the 1.1 GHz grade ``scrb_1100`` beside the
-1.0 GHz grade, on the same RTL (frozen at c1c9487), pins and outline, with
-``core_clk`` at 909 ps and its own configuration
+1.0 GHz grade, on the RTL of release 1.1.1 (frozen at 4bc9626) and the same
+pins and outline, with ``core_clk`` at 909 ps and its own configuration
 (``signoff/scrb_1100.toml``), views and layout. The 1.0 GHz grade would
-keep r24 and its views. The grade's layout of record is run g3
-(``runs/route_g3.rst``), which meets every target of the grade, but the
-grade stands unreleased.
+keep r31 and its views. The grade's only layout, run g3
+(``runs/route_g3.rst``), meets every target of the grade but is of release
+1.1's RTL (c1c9487), from before the reset mends, so release 1.2 needs a new
+layout of the grade.
 
 The locked bench's ``core_reset`` run cannot pass at the grade's clock. It
 holds the core reset for 400 core cycles and expects four ring accesses,

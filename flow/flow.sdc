@@ -1,7 +1,8 @@
 source $::env(SCRB_SDC)
 
 # The flow times scan_en both ways, so that shift paths into SI get hold repair.
-# Each sign-off mode holds it by case analysis again.
+# Sign-off's functional mode holds it at 0 again, and its shift mode leaves it
+# free.
 unset_case_analysis [get_ports scan_en]
 
 # scan_en moves only while the clocks run at the shift rate, so its paths to

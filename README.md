@@ -369,7 +369,7 @@ A release is named by its commit. The repository carries no release tags.
 | 1.0 | e72e33a | r13 | r15 (`make signoff` at 10f11cf), release run at e72e33a (`runs/signoff_release.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.0.1 | 92c81bf | r13, rebuilt by r17 | r17 (`make signoff` at 4906cd3), release run at 92c81bf (`runs/release_1.0.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 | 1.1 | b35ce5c | r24 (flow of 00e6800, views at b637b8d) | r24 (`runs/route_r24.rst`), r25 (`make signoff` at b637b8d), release run at b35ce5c (`runs/release_1.1.rst`) | `signoff/scrb.toml`, 1.0 GHz |
-| 1.2 | not released | r24 for `scrb`; g3 for `scrb_1100` (not signed off) | r26, g1, g3 | `signoff/scrb.toml`, 1.0 GHz, and `signoff/scrb_1100.toml`, 1.1 GHz |
+| 1.2 | not released | r31 for `scrb`; none yet for `scrb_1100` (g3 is of release 1.1's RTL and not signed off) | r26, g1, g3 | `signoff/scrb.toml`, 1.0 GHz, and `signoff/scrb_1100.toml`, 1.1 GHz |
 | 1.1.1 | d087eb7 | r31 (RTL 4bc9626, flow b915f01, views at 20e89dd) | r29 (`make signoff` at 93ac03a), r31 and its record run at 20e89dd, release run at d087eb7, r32 (`make signoff` at 7613c28) (`runs/route_r31.rst`) | `signoff/scrb.toml`, 1.0 GHz |
 
 To build a release, check out its commit in a clean clone and put the lock
