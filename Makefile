@@ -44,7 +44,7 @@ SIGNOFF_OUT := build/signoff$(if $(GRADE),/$(GRADE))
 DESIGN_JSON := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$(LEVEL).toml)
 
 .PHONY: all synth floorplan global-place place picture timing breakdown test-breakdown cts route eco final final-views
-.PHONY: bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
+.PHONY: orders-rate bench mutants early check-setup test-setup-check check-floorplan test-floorplan-check
 .PHONY: test-model unit-benches test-unit-benches counter-proof test-counter-proof test-window-timer
 .PHONY: mutant-proofs ci ci-grade signoff signoff-grades signoff-scripts model clean ir-sram-workload
 
@@ -156,6 +156,11 @@ final-views:
 	$(PYTHON_DB) flow/layout_image.py $(BUILD)/final/6_final.odb $(BUILD)/final/layout.png $(BUILD)/final/clock.png
 	$(KLAYOUT_PYTHON) flow/layout_routed.py $(BUILD)/final/6_final.gds \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/final/routed.png
+
+# Sustained stripe rate of fetch orders within and outside the fetch rules,
+# on a copy of the bench with a rate run added
+orders-rate:
+	$(PYTHON) runs/fetch_orders_rate.py --out $(BUILD)/fetch_orders_rate
 
 # CHECKS
 bench:

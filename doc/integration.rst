@@ -21,8 +21,8 @@ Run r31 is the layout of record of release 1.1.1 (commit d087eb7), which
 mends three reset boundaries of release 1.1 (layout of record r24). Release
 1.1 has the RTL, outline, pins and port budgets of release 1.0.1 (layout of
 record r13), with a new clock tree, scan chain order, hold repair and ECO,
-and release 1.1.1 keeps its outline, pins and supply straps. A 1.1 GHz grade of the same block
-has a layout of record (run g3) and is not released either (section The
+and release 1.1.1 keeps its outline, pins and supply straps. A 1.1 GHz grade
+of release 1.1's RTL has a layout (run g3) and is not released (section The
 1.1 GHz grade). Everything before that section describes the 1.0 GHz grade.
 
 Instances and the register ring
@@ -448,6 +448,14 @@ Fetch request and ingress.
   exactly once, on either ingress port, with the tag of its request in TUSER.
 * Stripes start in request order, and the first beat of a stripe is sent only
   after the last beat of the stripe requested two before it.
+* A stripe's first granule opens only once every granule of the stripe before
+  it has opened, and a granule opens only once every beat of the granule
+  opened two before it has been sent. The block does not check these rules,
+  but the throughput figures need them. A granule of the stripe after next
+  that opens early waits in its port while the older buffer pair is
+  localizing, and holds up that port. A granule that later granules overtake
+  keeps its stripe's fill open, and the stripe after next then waits for
+  that stripe's buffer pair.
 * At most two 64-byte granules are open at once. With more, the window can
   run out of entries, and a stripe can then end with a timeout instead of its
   verdict.
@@ -531,8 +539,8 @@ Hand-off views
 
 All of them are built by ``make views`` from the final database into
 ``build/scrb/views``, and the committed ones are copied to ``views/``. The
-committed views are those of run r31 (commit 20e89dd), which is not
-released. Release 1.1's views, of run r24, stay at its commit, b35ce5c, and
+committed views are those of run r31 (commit 20e89dd), release 1.1.1's
+layout of record. Release 1.1's views, of run r24, stay at its commit, b35ce5c, and
 release 1.0.1's, of run r13, at 92c81bf. Each Liberty model is written in a
 timer session of its own corner, so the fast model carries the fast clock to
 output, and from the functional constraints without ``set_driving_cell``, so
@@ -545,8 +553,8 @@ The 1.1 GHz grade
 outline and supply straps and ``core_clk`` at 1.1 GHz. It drops into the
 slot of the 1.0 GHz grade ``scrb``, so a chip can change grades without
 moving the block, its pins or the routing to them. The grade is not
-released, and release 1.1 stays the release of ``scrb``. A chip that needs
-a signed-off block uses the 1.0 GHz grade's views. The grade's layout of
+released. A chip that needs a signed-off block uses the 1.0 GHz grade's
+views of release 1.1.1. The grade's layout of
 record (run g3) was laid out from the RTL before the reset mends of commit
 4bc9626 and has not been laid out again, so the grade's figures below are
 g3's.

@@ -248,6 +248,11 @@ strip and 15 the stored Q strip. It must keep these rules.
   either port, in any order within the rules below.
 * Stripes start in request order, and the first beat of a stripe is sent only
   after the last beat of the stripe requested two before it.
+* A stripe's first granule opens only once every granule of the stripe before
+  it has opened, and a granule opens only once every beat of the granule
+  opened two before it has been sent. The block does not check these two
+  rules. An order that breaks them keeps every record correct but loses rate
+  (see Throughput).
 * At most two 64-byte granules (4 beat offsets of every member) are open at
   once. The window holds two open granules and the entries waiting to drain,
   so more can stall both ports until an entry timeout closes a stripe.
@@ -726,9 +731,15 @@ own granule:
 
 The fetch rules also let both ports draw on both open granules. A port can
 then carry the first beat of stripe k+2 as soon as the last beat of stripe k is
-sent. That beat waits in its port for stripe k's buffer pair, which is
-localizing or sending, and the beats of stripe k+1 behind it on that port wait
-too. In such orders a stripe takes up to these cycles at N = 4 to 6:
+sent and the last granule of stripe k+1 has opened. That beat waits in its
+port for stripe k's buffer pair, which is localizing or sending, and the beats
+of stripe k+1 behind it on that port wait too. The fetch rules leave at most
+the last granule of stripe k+1 (4N beats) outstanding, so stripe k+1's fill
+ends at most 4N cycles after the pair is free. The pair is free 512 cycles
+after stripe k's fill ends, or 768 with a correction strip, so a stripe takes
+the larger of the first table's figure and 512 + 4N cycles (768 + 4N with a
+correction strip). In such orders a stripe takes up to these cycles, plus at
+most 20 cycles a stripe at the stripe boundaries, at N = 4 to 6:
 
 .. list-table::
    :header-rows: 1
@@ -737,19 +748,19 @@ too. In such orders a stripe takes up to these cycles at N = 4 to 6:
      - cycles per stripe, no correction
      - cycles per stripe, with correction
    * - 4
-     - 533
-     - 749
+     - 528
+     - 784
    * - 5
      - 640
-     - 774
+     - 788
    * - 6
      - 768
-     - 795
+     - 792
 
-From N = 7 the table holds in these orders too.
+From N = 7 the first table holds in these orders too.
 
 The 16-member sustained figure must be at most 2,100 cycles a stripe, and it
-is in every fetch order.
+is in every fetch order that keeps the fetch rules.
 
 Collisions
 ----------

@@ -286,9 +286,10 @@ The depth is chosen by this rule:
 
 * First, the rate must hold on the worst fetch orders in which each port
   carries its own granule (bench runs workload and orders, member-major
-  within a granule). Orders in which both ports draw on both open granules
-  are slower at N = 4 to 6, as the interface specification's Throughput
-  section gives, and stay within the 16-member rate.
+  within a granule). Orders that keep the fetch rules and in which both
+  ports draw on both open granules are slower at N = 4 to 6, as the
+  interface specification's Throughput section gives, and stay within the
+  16-member rate.
 * Among the depths that hold the rate, we take the one nearest the planned
   50,000 cells.
 
