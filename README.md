@@ -437,6 +437,7 @@ Every target works on one grade, chosen by `LEVEL` (`scrb` unless given, or
 | `make views`, `make test-views`, `make test-abstract` | hand-off views, their two-instance timing test and the route to the abstract's pins |
 | `make mutant-proofs` | the proof on the RTL that the surviving localizer mutant changes no result, and its two failing inputs |
 | `make accum-paths` | the worst `accum_loop` paths by lane group at SS and FF |
+| `make orders-rate` | the sustained stripe rate of fetch orders that keep the fetch rules and of two that break them, on a copy of the bench with a rate run added (`runs/fetch_orders_rate.rst`); outside CI, about 15 minutes at 8 jobs |
 | `make triage` | sign-off's failing and near-failing endpoints by unit, group, mode and corner |
 | `make register-names` | the RTL names of the registers and clock gates that keep private netlist names (`build/scrb/synth/register_names.tsv`), which the triage and the path excerpts use, and `make test-register-names`, its failing input |
 | `make bench` | `signoff run --only lock,design,bench` |
