@@ -414,17 +414,23 @@ Known limits
   scan ports, and the routed pair is not checked against the block's GDS.
 * ASAP7 has no antenna rules and no LVS deck. LVS traces the GDS's metal and
   vias to the cells' pins, and extracts no device.
-* Some margins are thin: setup at SS is +20.5 ps against release 1.1's
-  +20 ps (the window's ``entry_map`` paths), and the die is 7 um2 inside
-  its goal. Flat timing of a top with
+* Some margins of r31 are thin: clock-pin slew is 58.99 ps at TT against
+  60 ps, worst cell slew 314.8 ps against 315 ps, hold at FF +8.3 ps, and
+  the die is 7 um2 inside its goal. Flat timing of a top with
   two instances can read hold inside a block a few picoseconds worse than the
   block alone, so the top should check the scan input ports' hold with its
   own input delays.
-* Sign-off's DRC deck runs on a sample of the die's windows (58 of 288; on
-  r24 two more draws of 58, ``--seed 1`` and ``--seed 2``, passed, as two
-  did on 1.0's layout) and does not judge about 40,000 markers in 15 or 16
-  rules that the kit's stock blocks break too (40,076 in r24's ``make
-  signoff``, 39,712 and 40,366 in the two draws).
+* Sign-off's DRC deck runs on a sample of the die's windows (58 of 288) and
+  does not judge about 40,000 markers in 15 or 16 rules that the kit's
+  stock blocks break too (40,565 in r31's record run). On r31 six more
+  draws, ``--seed 1`` to ``--seed 6``, passed, and with the record run's
+  draw they cover about 160 of the 288 windows.
+* The Throughput section's figures for orders in which both ports draw on
+  both open granules, and its 16-member figure in every order, rest on two
+  fetch rules on the order in which granules open, which the block does not
+  check. Orders that break them keep every record but lose rate, up to
+  2,547 cycles a 16-member stripe. The bound is measured on the bench's
+  fetch model, not proved (run o1, ``runs/fetch_orders_rate.rst``).
 * One mutant of sign-off's draw survives the top-level bench, an inverted
   term of the localizer's group compare (``u_localizer.z_zeros``).
   ``make mutant-proofs`` proves it equivalent on ``rtl/scrb_localizer.sv``

@@ -4,7 +4,7 @@ Runs
 Runs named r are the 1.0 GHz grade ``scrb``, at WINDOW_DEPTH 8 up to r1
 and at 9 from the depth 9 placement on. Runs named g are the 1.1 GHz grade
 ``scrb_1100`` at a core period of 909 ps, on the same RTL (depth 9), and s and
-b are studies for it. Slack is at SS with 5% OCV and
+b are studies for it. Run o1 is a bench study of fetch orders. Slack is at SS with 5% OCV and
 30 ps of setup uncertainty, in functional mode. Through detailed placement the
 clocks are ideal, the wires are estimated from placement and hold is at FF.
 From the clock tree on, the clocks are propagated and the figures are the
@@ -610,6 +610,16 @@ folder at depth 9. Sign-off figures are in ``signoff.csv``.
      - n/a
      - n/a
      - ``bench_1100.rst``
+   * - o1
+     - RTL 4bc9626, depths 9 and 12, commit b0d6a35
+     - study: ``make orders-rate``, 5,900 bench runs of fetch orders; orders within the fetch rules stay within the Throughput section's tables plus 20 cycles a stripe (16-member 2,064 at most), and orders that break a rule take up to 2,314 (a granule overtaken) and 2,547 (the stripe after next opened early) at N = 16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``fetch_orders_rate.rst``
    * - g1
      - frozen RTL, depth 9, commit bda6b03
      - ``make LEVEL=scrb_1100 signoff`` from an empty folder at 909 ps; 24 sign-off checks passed, setup at SS +7.8 ps on ``eg_tready`` and clock-pin slew 68.0 ps on two wide leaves failed

@@ -36,7 +36,8 @@ empty build folder at 8 threads, exited with status 0 in 2 h 03 min. Every
 database of its flow, from synthesis to the final one, has the hash of
 r31's, and its sign-off gave SIGNOFF PASS with 31 checks passed and 16 of 16
 record figures matched (`runs/route_r31.rst`, section r32). The later
-commits change documents and comments only.
+commits change documents and comments and add the fetch order study
+(`make orders-rate`), which builds nothing of the layout.
 
 Release 1.1.1 is commit d087eb7, the mended RTL with layout r31: in the
 copy of r31's build that the record run used, moved to d087eb7, `signoff run signoff/scrb.toml
@@ -250,6 +251,13 @@ Known limits, which sign-off passes but which integration should know
   --seed 1` to `--seed 6`, 58 windows each) passed. The draws overlap, so
   with the record run's draw they cover about 160 of the 288 windows. The
   whole die has not been run through the deck.
+- The interface specification's throughput figures for orders in which
+  both ports draw on both open granules, and its 16-member figure in every
+  order, rest on two fetch rules on the order in which granules open, which
+  the block does not check. Orders that break them keep every record but
+  lose rate, up to 2,547 cycles a 16-member stripe. The bound is measured on
+  the bench's fetch model, not proved (run o1,
+  `runs/fetch_orders_rate.rst`).
 - Sign-off's equivalence and RTL checks compare with `scan_en` low and leave
   the scan outputs out. The scan shift script shifts a pattern through
   every chain of the final netlist instead.
