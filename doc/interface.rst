@@ -251,8 +251,7 @@ strip and 15 the stored Q strip. It must keep these rules.
 * A stripe's first granule opens only once every granule of the stripe before
   it has opened, and a granule opens only once every beat of the granule
   opened two before it has been sent. The block does not check these two
-  rules. An order that breaks them keeps every record correct but loses rate
-  (see Throughput).
+  rules, and an order that breaks them loses rate (see Throughput).
 * At most two 64-byte granules (4 beat offsets of every member) are open at
   once. The window holds two open granules and the entries waiting to drain,
   so more can stall both ports until an entry timeout closes a stripe.

@@ -428,9 +428,10 @@ Known limits
 * The Throughput section's figures for orders in which both ports draw on
   both open granules, and its 16-member figure in every order, rest on two
   fetch rules on the order in which granules open, which the block does not
-  check. Orders that break them keep every record but lose rate, up to
-  2,547 cycles a 16-member stripe. The bound is measured on the bench's
-  fetch model, not proved (run o1, ``runs/fetch_orders_rate.rst``).
+  check. In run o1 (``runs/fetch_orders_rate.rst``) two orders that break
+  them kept every record correct but took up to 2,547 cycles a 16-member
+  stripe. The bound is measured on the bench's fetch model in that run, not
+  proved.
 * One mutant of sign-off's draw survives the top-level bench, an inverted
   term of the localizer's group compare (``u_localizer.z_zeros``).
   ``make mutant-proofs`` proves it equivalent on ``rtl/scrb_localizer.sv``

@@ -215,6 +215,11 @@ Not covered
 
 * The figures are measurements of the bench's fetch model, not a proof of
   the bound. Other orders within the rules may come closer to it.
+* In the overtaken order at N = 16 the first and last beats of the held
+  granule lie about 4,100 cycles apart (request 0 above, 2175 to 6270),
+  close to the reset ENTRY_TIMEOUT of 4,096 cycles. At a smaller setting
+  such an order can end a stripe with a timeout, so the records stayed
+  correct only at the settings run.
 * Ports that idle, egress backpressure, mixed stripe sizes and a mix of
   orders were not run, and each run has sixteen stripes.
 * WINDOW_DEPTH 12 is not the design's depth. It was run because the plan

@@ -254,10 +254,10 @@ Known limits, which sign-off passes but which integration should know
 - The interface specification's throughput figures for orders in which
   both ports draw on both open granules, and its 16-member figure in every
   order, rest on two fetch rules on the order in which granules open, which
-  the block does not check. Orders that break them keep every record but
-  lose rate, up to 2,547 cycles a 16-member stripe. The bound is measured on
-  the bench's fetch model, not proved (run o1,
-  `runs/fetch_orders_rate.rst`).
+  the block does not check. In run o1 (`runs/fetch_orders_rate.rst`) two
+  orders that break them kept every record correct but took up to 2,547
+  cycles a 16-member stripe. The bound is measured on the bench's fetch
+  model in that run, not proved.
 - Sign-off's equivalence and RTL checks compare with `scan_en` low and leave
   the scan outputs out. The scan shift script shifts a pattern through
   every chain of the final netlist instead.
