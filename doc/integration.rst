@@ -539,8 +539,8 @@ Hand-off views
 
 All of them are built by ``make views`` from the final database into
 ``build/scrb/views``, and the committed ones are copied to ``views/``. The
-committed views are those of run r31 (commit 20e89dd), release 1.1.1's
-layout of record. Release 1.1's views, of run r24, stay at its commit, b35ce5c, and
+committed views are those of run r31 (commit 20e89dd), release 1.1.1's layout
+of record. Release 1.1's views, of run r24, stay at its commit, b35ce5c, and
 release 1.0.1's, of run r13, at 92c81bf. Each Liberty model is written in a
 timer session of its own corner, so the fast model carries the fast clock to
 output, and from the functional constraints without ``set_driving_cell``, so
@@ -550,14 +550,13 @@ The 1.1 GHz grade
 -----------------
 
 ``scrb_1100`` is a second speed grade of the block, with the same pins,
-outline and supply straps and ``core_clk`` at 1.1 GHz. It drops into the
-slot of the 1.0 GHz grade ``scrb``, so a chip can change grades without
-moving the block, its pins or the routing to them. The grade is not
-released. A chip that needs a signed-off block uses the 1.0 GHz grade's
-views of release 1.1.1. The grade's layout of
-record (run g3) was laid out from the RTL before the reset mends of commit
-4bc9626 and has not been laid out again, so the grade's figures below are
-g3's.
+outline and supply straps and ``core_clk`` at 1.1 GHz. It drops into the slot
+of the 1.0 GHz grade ``scrb``, so a chip can change grades without moving the
+block, its pins or the routing to them. The grade is not released. A chip that
+needs a signed-off block uses the 1.0 GHz grade's views of release 1.1.1. The
+grade's layout of record (run g3) was laid out from the RTL before the reset
+mends of commit 4bc9626 and has not been laid out again, so the grade's
+figures below are g3's.
 
 Views by grade
 ~~~~~~~~~~~~~~
